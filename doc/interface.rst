@@ -60,11 +60,11 @@ block serves ``16 * LANES`` channels.
      - 8 each
      - east
      - Residual, two's complement (-127 to 127). Zero in every cycle in which ``res_valid`` is low.
-   * - ``prm_valid``, ``prm_last``
+   * - ``prm_valid``, ``prm_first``, ``prm_last``
      - in
      - 1 each
      - north
-     - Parameter stream handshake and end of set.
+     - Parameter stream handshake, first beat of a set and last beat of a set.
    * - ``prm_data``
      - in
      - 64
@@ -137,11 +137,18 @@ The residual of sample ``n`` is presented in slot 0 of period ``n + 1025``, whic
 strobe of sample ``n``. ``res_valid`` is high in that cycle alone. It stays low until the residual of sample 0 is
 presented, so it first rises 1,025 periods after the first strobe.
 
+Stamps in the parameter stream are sample numbers of this count. The tracking engine takes them from the residual
+strobes: the first ``res_valid`` after a core reset carries sample 0, and the ``n``-th strobe after it carries sample
+``n`` (modulo 65,536), because a residual is presented in every period from then on. ``SAMPLE_COUNT`` is for
+diagnosis only. A read of it passes a synchronizer, the bus and software, so it cannot tell the engine the exact
+sample.
+
 Parameter stream
 ----------------
 
 A beat is transferred at a rising edge of ``clk`` where ``prm_valid`` and ``prm_ready`` are both high. A set is
-exactly four beats, and ``prm_last`` is high on the fourth. Reserved bits are ignored.
+exactly four beats. ``prm_first`` is high on the first beat (the header) and low on the others, and ``prm_last`` is
+high on the fourth and low on the others. Reserved bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +200,19 @@ sampled band, which is its offset from the front end's local oscillator plus Dop
 
 ``prm_ready`` is low while the core is in reset, and high in every other cycle but one case. A pending set is due
 when its stamp ``s`` has ``(s - 1 - v) mod 65536`` at most 2, where ``v`` is the sample that the lanes visit in the
-current period. From the cycle after a header is accepted until the set's last beat is accepted, ``prm_ready`` is low
-in every cycle that follows one in which the set's channel has a due pending set, so the rest of the set waits until
-that activation is done. A pause between the beats of a set does not change this. An on-time set counts as pending
-for this rule from the cycle after its last beat is accepted, so a set that follows it for the same channel cannot
-write the bank that it will activate.
+current period. From the cycle after a header is accepted until the set ends, ``prm_ready`` is low in every cycle that
+follows one in which the set's channel has a due pending set, so the rest of the set waits until that activation is
+done. A pause between the beats of a set does not change this. An on-time set counts as pending for this rule from the
+cycle after its last beat is accepted, so a set that follows it for the same channel cannot write the bank that it
+will activate.
 
-A set whose ``prm_last`` comes before its fourth beat, or whose fourth beat lacks ``prm_last``, is discarded and counted in ``FORMAT_COUNT``. After a short set the next beat is a header. After a long
-one, beats are discarded up to and including the next beat with ``prm_last``. A set for a channel number of
-``16 * LANES`` or more is discarded and counted in ``FORMAT_COUNT``.
+A set is collected whole before it is judged, and nothing of it reaches a lane before its last beat. A beat with
+``prm_first`` high always starts a new set. The set that it cuts short, if one was open, is discarded. A set is also
+discarded if ``prm_last`` comes before its fourth beat, if its fourth beat lacks ``prm_last``, or if its channel
+number is ``16 * LANES`` or more. Each discarded set counts once in ``FORMAT_COUNT``. A header with ``prm_last``
+high is a short set, and where it also cuts a set short the beat counts once. After a discarded set, beats are dropped without a count up to the next
+beat with ``prm_first``. A beat with ``prm_first`` low that comes after a complete set, where a header was due, counts
+once in ``FORMAT_COUNT`` and is dropped with the beats after it up to the next header.
 
 Lateness
 ^^^^^^^^
@@ -209,7 +220,8 @@ Lateness
 A set stamped ``s`` for channel ``16 * lane + k`` is activated at the lane's visit of sample ``s - 1``. The visit of
 sample ``v`` to slot ``k`` takes place in slot ``k`` of period ``v + 1023``. Let ``E`` be the rising edge at which the
 set's last beat is transferred, and let ``v0`` be the first visit of the channel whose slot-``k`` cycle ends at least
-8 edges after ``E``. The set is on time if ``(s - 1 - v0) mod 65536`` is less than 32,768. The visits of the first sample period after
+8 edges after ``E``. The set is on time if ``(s - 1 - v0) mod 65536`` is less than 32,768. Only the last beat
+counts, so a set whose header is early but whose last beat comes after the limit is late. The visits of the first sample period after
 the slot counter starts (those of sample ``-1023``) activate no set. A set that is not on time is
 late. It is not applied, it sets the channel's ``late`` flag and it counts in ``LATE_COUNT``.
 
@@ -221,6 +233,12 @@ Pending sets
 An on-time set is written into the channel's inactive parameter bank and becomes pending with its stamp. If the
 channel already has a pending set, the new set replaces it, and the replacement counts in ``REPLACE_COUNT``. A late set
 leaves a pending set untouched. Sets are accepted and activated whether or not the channel is enabled.
+
+A write of ``CHANNEL_CONFIG`` with ``enable`` 0 clears the channel's pending set and cancels its sets in the staging
+unit. Let ``W`` be the edge at which the write lands. A set for the channel whose header was transferred before ``W``
+never becomes pending, even if it ends after ``W``. A set whose header is transferred more than 4 edges after ``W`` is
+handled as usual. For a header in between, either outcome is allowed. A cancelled set is still judged, so a late one
+sets ``late`` and counts in ``LATE_COUNT``, and one that ends while a set is pending counts in ``REPLACE_COUNT``.
 
 Registers
 ---------
@@ -300,8 +318,11 @@ of G2 stages whose sum forms the G2 output. It is unused for GLONASS. ``system``
 only while the channel is disabled.
 
 A channel is ``active`` while it produces a replica. It becomes active when a set is activated while it is enabled.
-A write of ``CHANNEL_CONFIG`` with ``enable`` 0 clears ``active`` at once. Setting ``enable`` alone does not make a
-channel active, so a channel produces a replica only after a set has been applied since it was enabled.
+A write of ``CHANNEL_CONFIG`` with ``enable`` 0 clears ``active`` and ``pending`` at once and cancels the channel's
+sets in the staging unit (see Pending sets). Setting ``enable`` alone does not make a channel active, so a channel
+produces a replica only after a set has been applied since it was enabled. To give a channel another signal, software
+writes ``CHANNEL_CONFIG`` with ``enable`` 0 and the new ``system`` and ``code_select``, then enables it. The channel
+stays silent until a set whose header follows the first write is activated.
 
 An access to any other offset, or to a channel of ``16 * LANES`` or more, completes with ``apb_slverr`` high, has no
 effect and reads 0.
@@ -347,19 +368,24 @@ Outcomes where requests meet
      - The newer on-time set replaces the pending one, and ``REPLACE_COUNT`` counts it.
    * - Set for a disabled channel
      - It is staged and activated by its stamp. The channel stays inactive.
+   * - Write of ``enable`` 0 against a set of the same channel
+     - A pending set is cleared. A set whose header was transferred before the write landed never becomes pending.
+       See Pending sets for the edges.
    * - Stream beat during or just after a core reset
-     - No beat is accepted while the core is in reset. After the release, beats are accepted and discarded up to and
-       including the first beat with ``prm_last``, because the tracking engine may be in the middle of a set.
+     - No beat is accepted while the core is in reset. After the release, beats are accepted and dropped without a
+       count up to the first beat with ``prm_first``, because the tracking engine may be in the middle of a set. That
+       beat starts a set that is handled as usual.
    * - APB access while the core is in reset
      - The transfer completes in the cycle after its request edge with ``apb_slverr`` high and no effect. The APB
-       side learns of the core reset through a synchronizer, so this holds from three ``pclk`` cycles after
-       ``rst_n`` falls.
-   * - APB access whose request edge falls in the first ``pclk`` cycles after ``rst_n`` rises
+       side learns of the core reset through its own synchronizer of ``rst_n``, so this holds from three ``pclk``
+       cycles after ``rst_n`` falls.
+   * - APB access whose request edge falls within 7 ``pclk`` cycles after ``rst_n`` rises
      - Either served normally or completed with ``apb_slverr`` high and no effect, because the APB side learns of the
-       release through a synchronizer.
-   * - APB access in progress when ``rst_n`` falls
-     - It completes with ``apb_slverr`` high. Its write took effect only if the core had carried it out before the
-       reset.
+       release through synchronizers. From the seventh ``pclk`` edge after the rise, every access is served.
+   * - APB access in progress when ``rst_n`` falls, for a pulse of any width
+     - It completes with ``apb_slverr`` high, or normally if the core had acknowledged it before the reset. Either way
+       nothing of it survives the reset: the core carries out no request after a reset that was raised before it,
+       and a write carried out before the reset is undone by it.
    * - APB access in progress when ``presetn`` falls
      - It is abandoned. Its write took effect only if the core had already carried it out.
    * - Sample strobe during or just after a core reset
@@ -383,10 +409,13 @@ first samples its inputs at the third rising edge of its clock after its reset p
 disabled and inactive, no set pending, gains zero, ``CONTROL`` at its reset value and ``STATUS.restart`` set.
 ``prm_ready`` and ``res_valid`` are 0, and ``smp_valid`` is ignored. After the release the slot counter waits for the
 first strobe, the sample counter restarts at 0, ``res_valid`` stays low until the residual of the new sample 0, and the
-staging unit discards beats up to the first ``prm_last``. Because the sample counter restarts, software reads
-``SAMPLE_COUNT`` and re-bases the tracking engine's stamps before it enables a channel. Power-up is a core reset too, so the first
-set after it is discarded as well: the tracking engine starts with one beat that has ``prm_last`` set. The memories keep their
-contents, which are not read before they are written again.
+staging unit drops beats up to the first ``prm_first``. The tracking engine re-bases its stamps on the first
+``res_valid`` after the release, which carries sample 0 (see Sample timing). Power-up is a core reset too. The
+memories keep their contents, which are not read before they are written again.
+
+``rst_n`` may be of any width. The APB side has its own synchronizer of ``rst_n``. Its fall clears the request to the
+core at once, and the request stays low until the APB side has seen the reset and ended the access in progress, so
+an access raised before a core reset is never carried out after it.
 
 ``presetn`` alone resets the APB interface and its half of the handshake. The core keeps running with its
 configuration. An access in the first ``pclk`` cycle after the release is served normally.

@@ -286,7 +286,8 @@ flops. In the order in which its effects combine:
 
 The activation visit still produces the replica of ``s - 1`` from the running state, because the phases that it would
 advance are replaced. A channel that was not active produces nothing at that visit and starts with zero sums, and the
-update at the end of its first, partial block is skipped. A write of ``enable`` 0 clears ``active`` at once.
+update at the end of its first, partial block is skipped. A write of ``enable`` 0 clears ``active`` and ``pending``
+at once, and the write wins over a post of the staging unit in the same cycle.
 
 Memories
 --------
@@ -335,6 +336,18 @@ checks the stamp against the rule in :doc:`interface`, writes the rates and load
 RAM2, and then sets the channel's ``pending`` flag and ``stamp``. The jump-ahead is pipelined so that one set can be
 accepted every four beats. From the transfer of the last beat to the pending flag takes fewer than 8 cycles, which
 is the margin in the lateness rule.
+
+The stream framing has three states: waiting for a header after a complete set, inside a set (beats 1 to 3 due), and
+dropping beats up to the next ``prm_first`` after a core reset or a discarded set. ``prm_first`` moves every state to
+the inside of a new set, so a set that a reset of the tracking engine cuts short costs only that set. Every field of a
+set is held in the staging unit until the last beat has been checked, and both RAM2 words are written after it. A
+pause anywhere in the set therefore only delays the judgement, which rests on the last beat.
+
+A lane that carries out a write of ``enable`` 0 clears the channel's ``pending`` flag and sends the channel number to
+the staging unit, which cancels the set that is open for that channel and any set of that channel that it has judged
+but not yet posted. For a few cycles after the write the lane also ignores a post for that channel, which covers a
+post already on its way. The cancelled set still runs through the lateness check and the counters, so only its post is
+missing.
 
 At the visit of ``s - 1`` the lane reads the inactive bank's load word in place of the rates, writes the loaded state
 for sample ``s`` and flips the bank. From the visit of ``s`` on, it reads the new bank's rates.
@@ -456,6 +469,12 @@ port is registered next to its pin (apart from the stream's ready flop and frami
 needs in the cycle of the beat), and every value that crosses a column or comes from a central unit is captured in
 a register at its destination before any logic. The two clocks are asynchronous. Every crossing passes a two-flop
 synchronizer, and the constraints bound each crossing path with a maximum delay of one ``clk`` period.
+
+``rst_n`` has a second reset synchronizer in the ``pclk`` domain. Its output clears the APB side's request flop
+asynchronously and marks the core reset until the APB side has seen it through a two-flop synchronizer. While it is
+marked, the request is not raised again, the access in progress ends with ``apb_slverr`` and a new access ends with
+``apb_slverr`` at once. The core leaves reset two ``clk`` edges after ``rst_n`` rises and finds the request already low,
+however short the pulse was.
 
 Floorplan
 ---------
