@@ -14,6 +14,24 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# Stages depend on a content stamp of their committed sources instead of the sources' dates. The
+# stamp is rewritten only when the content changes, so that a checkout or a touch starts nothing again.
+STAMP_DIR := $(BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).md5
+
+define STAMP_RULE
+$(STAMP_DIR)/$(1).md5: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@md5sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "sources of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# A generated file that comes out the same keeps its old date, so that the stages after it stay.
+KEEP_DATE_IF_SAME = if [ -f $(2) ] && cmp -s $(1) $(2); then touch -r $(2) $(1); fi
+
 # the netlist or DEF that the early sign-off and the equivalence check read
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -24,7 +42,9 @@ all: synth
 
 grade: $(PLATFORM)/grade.tcl
 
-$(PLATFORM)/grade.tcl: flow/grade_change.py
+$(eval $(call STAMP_RULE,grade,flow/grade_change.py))
+
+$(PLATFORM)/grade.tcl: $(call stamp,grade)
 	python3 flow/grade_change.py --kit $(KIT) --out $(PLATFORM)
 
 cells: $(SYNTH_NETLIST)

@@ -8,12 +8,17 @@ SEQUENTIAL_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ
 
 layout-inputs: $(LAYOUT_DIR)/floorplan.tcl
 
-$(LAYOUT_DIR)/scan_twins.txt: flow/scan_twins.py $(PLATFORM)/grade.tcl
+$(eval $(call STAMP_RULE,scan-twins,flow/scan_twins.py))
+$(eval $(call STAMP_RULE,synchronizers,flow/synchronizers.py $(RTL_FILES)))
+$(eval $(call STAMP_RULE,floorplan-script,flow/floorplan.py flow/netlist.py flow/layout.mk))
+$(eval $(call STAMP_RULE,picture,flow/picture.tcl))
+
+$(LAYOUT_DIR)/scan_twins.txt: $(call stamp,scan-twins) $(PLATFORM)/grade.tcl
 	mkdir -p $(LAYOUT_DIR)
 	python3 flow/scan_twins.py $(foreach lib,$(SEQUENTIAL_LIBS),--liberty $(lib)) --output $@
 
 # rewritten only when the list changes, so that an RTL edit elsewhere leaves the layout in place
-$(LAYOUT_DIR)/synchronizers.txt: flow/synchronizers.py $(RTL_FILES)
+$(LAYOUT_DIR)/synchronizers.txt: $(call stamp,synchronizers)
 	mkdir -p $(LAYOUT_DIR)
 	python3 flow/synchronizers.py --top $(TOP) --output $@.new $(RTL_FILES)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -23,7 +28,7 @@ $(LAYOUT_DIR)/synchronizers.txt: flow/synchronizers.py $(RTL_FILES)
 FLOORPLAN_GROWTH ?= 1.35
 
 $(LAYOUT_DIR)/floorplan.mk: $(LAYOUT_DIR)/floorplan.tcl
-$(LAYOUT_DIR)/floorplan.tcl: $(SYNTH_NETLIST) flow/floorplan.py flow/netlist.py $(LAYOUT_DIR)/scan_twins.txt flow/layout.mk
+$(LAYOUT_DIR)/floorplan.tcl: $(SYNTH_NETLIST) $(call stamp,floorplan-script) $(LAYOUT_DIR)/scan_twins.txt
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
 		--scan-twins $(LAYOUT_DIR)/scan_twins.txt --growth $(FLOORPLAN_GROWTH) --tcl $@ --make $(LAYOUT_DIR)/floorplan.mk \
 		--pins $(LAYOUT_DIR)/pin_order.csv --json $(LAYOUT_DIR)/floorplan.json \
@@ -62,8 +67,8 @@ LAYOUT_PICTURE = env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(abspath $(LAYOUT_L
 	> $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # placed cells and fences under the grid, and the routed block with its signal wires and clock trunks
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/3_place.def $(call stamp,picture)
 	$(call LAYOUT_PICTURE,$<,$@,Nets/Power Nets/Ground Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/Pad)
 
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/6_final.def $(call stamp,picture)
 	$(call LAYOUT_PICTURE,$<,$@,Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/Pad Misc/Regions)
