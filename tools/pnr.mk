@@ -20,26 +20,34 @@ cts: $(PNR_RESULTS)/4_cts.odb
 route: $(PNR_RESULTS)/5_route.odb
 final: $(LAYOUT_DIR)/6_final.gds
 
-$(PNR_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(PLATFORM)/grade.tcl $(LAYOUT_DIR)/floorplan.tcl
+$(eval $(call STAMP_RULE,layout-synth,$(SDC_FUNC)))
+$(eval $(call STAMP_RULE,layout-floorplan,flow/config.mk flow/scan_swap.tcl flow/cut_rows.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl))
+$(eval $(call STAMP_RULE,layout-place,flow/scan_stitch.tcl flow/fence_join.tcl flow/report_stage.tcl flow/place_repair.tcl))
+$(eval $(call STAMP_RULE,layout-views,flow/write_views.tcl))
+$(eval $(call STAMP_RULE,layout-cts,$(SDC_FUNC) flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_nets.tcl flow/clock_rules.tcl flow/report_clock.tcl flow/report_stage.tcl))
+$(eval $(call STAMP_RULE,layout-global-route,flow/route_layers.tcl flow/report_global_route.tcl tools/trunk_routing.tcl))
+$(eval $(call STAMP_RULE,layout-detail-route,tools/trunk_routing.tcl flow/route_check.tcl))
+$(eval $(call STAMP_RULE,layout-route,flow/route_repair.tcl flow/route_layers.tcl flow/route_check.tcl))
+$(eval $(call STAMP_RULE,layout-final,flow/layer_rc.tcl flow/report_final.tcl))
+
+$(PNR_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,layout-synth) $(PLATFORM)/grade.tcl $(LAYOUT_DIR)/floorplan.tcl
 	rm -rf $(PNR_RESULTS) $(PNR_LOGS)
 	mkdir -p $(PNR_RESULTS) $(LAYOUT_DIR)/reports
 	cp $(SYNTH_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(SDC_FUNC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) do-1_synth
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(LAYOUT_DIR)/synchronizers.txt \
-		flow/config.mk flow/scan_swap.tcl flow/cut_rows.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(LAYOUT_DIR)/synchronizers.txt $(call stamp,layout-floorplan)
 	$(PNR_FLOW) do-floorplan
 
-$(LAYOUT_DIR)/2_floorplan.def: $(PNR_RESULTS)/2_floorplan.odb flow/write_views.tcl
+$(LAYOUT_DIR)/2_floorplan.def: $(PNR_RESULTS)/2_floorplan.odb $(call stamp,layout-views)
 	$(call PNR_VIEWS,$<,$(abspath $@),$(abspath $(LAYOUT_DIR)/2_floorplan.v))
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/fence_join.tcl \
-		flow/report_stage.tcl flow/place_repair.tcl
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(call stamp,layout-place)
 	rm -f $(LAYOUT_DIR)/reports/stage_timing.txt
 	$(PNR_FLOW) do-place
 
-$(LAYOUT_DIR)/3_place.def: $(PNR_RESULTS)/3_place.odb flow/write_views.tcl
+$(LAYOUT_DIR)/3_place.def: $(PNR_RESULTS)/3_place.odb $(call stamp,layout-views)
 	$(call PNR_VIEWS,$<,$(abspath $@),$(abspath $(LAYOUT_DIR)/3_place.v))
 	@for log in $(PNR_LOGS)/[123]_*.log; do \
 		printf '  %-28s %s\n' $$(basename $$log .log) "$$(grep -h -o 'Elapsed time: [0-9:.]*' $$log)"; done
@@ -50,29 +58,28 @@ PNR_ELAPSED = @for log in $(1); do printf '  %-28s %s\n' $$(basename $$log .log)
 PNR_TRIM = for report in $(LAYOUT_DIR)/reports/stage_timing.txt $(LAYOUT_DIR)/reports/clock_tree.txt; do \
 	if [ -f $$report ]; then sed -i '/^== $(1)/,$$d' $$report; fi; done
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(SDC_FUNC) flow/clock_trunk.tcl flow/clock_repair.tcl \
-		flow/clock_nets.tcl flow/clock_rules.tcl flow/report_clock.tcl flow/report_stage.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call stamp,layout-cts)
 	rm -f $(LAYOUT_DIR)/reports/clock_tree.txt
 	$(call PNR_TRIM,clock tree)
 	$(PNR_FLOW) do-cts
 	$(call PNR_ELAPSED,$(PNR_LOGS)/4_*.log)
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/route_layers.tcl flow/report_global_route.tcl tools/trunk_routing.tcl
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call stamp,layout-global-route)
 	$(call PNR_TRIM,global route)
 	$(PNR_FLOW) do-5_1_grt
 	$(call PNR_ELAPSED,$(PNR_LOGS)/5_1_*.log)
 
-$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb tools/trunk_routing.tcl flow/route_check.tcl
+$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call stamp,layout-detail-route)
 	$(PNR_FLOW) do-5_2_route
 	$(call PNR_ELAPSED,$(PNR_LOGS)/5_2_*.log)
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb flow/route_repair.tcl flow/route_layers.tcl flow/route_check.tcl
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb $(call stamp,layout-route)
 	$(call PNR_TRIM,detailed route)
 	$(PNR_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call PNR_ELAPSED,$(PNR_LOGS)/5_3_*.log)
 
 # fill, the final report with extraction and drop analysis, then the GDS merge with the open tools
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb flow/layer_rc.tcl flow/report_final.tcl
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb $(call stamp,layout-final)
 	$(call PNR_TRIM,final)
 	$(PNR_FLOW) do-finish
 	$(call PNR_ELAPSED,$(PNR_LOGS)/6_*.log)

@@ -14,7 +14,12 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(DESIGN) $(RTL_FILES) $(PLATFORM)/grade.tcl
+$(eval $(call STAMP_RULE,synth,tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(DESIGN) $(RTL_FILES)))
+
+# the last netlist is kept aside, so that a run that gives the same netlist keeps its date
+$(SYNTH_NETLIST): $(call stamp,synth) $(PLATFORM)/grade.tcl
+	rm -f $(BUILD)/synth.last.v
+	if [ -f $@ ]; then cp -p $@ $(BUILD)/synth.last.v; fi
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	env PLATFORM_DIR=$(realpath $(PLATFORM)) GRADE_TCL=$(realpath $(PLATFORM))/grade.tcl \
@@ -27,6 +32,7 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(DESIGN) $(RTL_FIL
 	grep -E '\[(FLOW-040|PROOF-001)\]' $(SYNTH_DIR)/synth.log
 	python3 flow/netlist_cells.py $@ > $(SYNTH_DIR)/reports/units.txt || { cat $(SYNTH_DIR)/reports/units.txt; rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/reports/units.txt
+	$(call KEEP_DATE_IF_SAME,$@,$(BUILD)/synth.last.v)
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in its
 # own folder, so it runs in the real build folder with its inputs one level down.
