@@ -6,17 +6,11 @@ source [file join $here report_stage.tcl]
 
 # Sign-off wants a buffer at every port that switches, and timing repair would take out those that
 # the placement stage put there, so they are kept as they are.
+source [file join $here port_buffers.tcl]
 set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
+foreach inst [port_buffers [ord::get_db_block]] {
+  $inst setDoNotTouch 1
+  incr kept
 }
 utl::info FLW 931 "$kept port buffers kept from repair"
 

@@ -38,15 +38,9 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 }
 
 # The port buffers, kept from timing repair so far, may be sized or followed by a buffer now.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 0
-    }
-  }
+source [file join $here port_buffers.tcl]
+foreach inst [port_buffers $block] {
+  $inst setDoNotTouch 0
 }
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 
