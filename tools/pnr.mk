@@ -22,12 +22,12 @@ final: $(LAYOUT_DIR)/6_final.gds
 
 $(eval $(call STAMP_RULE,layout-synth,$(SDC_FUNC)))
 $(eval $(call STAMP_RULE,layout-floorplan,flow/config.mk flow/scan_swap.tcl flow/cut_rows.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl))
-$(eval $(call STAMP_RULE,layout-place,flow/scan_stitch.tcl flow/fence_join.tcl flow/report_stage.tcl flow/place_repair.tcl))
+$(eval $(call STAMP_RULE,layout-place,flow/scan_stitch.tcl flow/fence_join.tcl flow/report_stage.tcl flow/place_repair.tcl flow/port_buffers.tcl))
 $(eval $(call STAMP_RULE,layout-views,flow/write_views.tcl))
 $(eval $(call STAMP_RULE,layout-cts,$(SDC_FUNC) flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_nets.tcl flow/clock_rules.tcl flow/report_clock.tcl flow/report_stage.tcl))
 $(eval $(call STAMP_RULE,layout-global-route,flow/route_layers.tcl flow/report_global_route.tcl tools/trunk_routing.tcl))
 $(eval $(call STAMP_RULE,layout-detail-route,tools/trunk_routing.tcl flow/route_check.tcl))
-$(eval $(call STAMP_RULE,layout-route,flow/route_repair.tcl flow/route_layers.tcl flow/route_check.tcl))
+$(eval $(call STAMP_RULE,layout-route,flow/route_repair.tcl flow/route_layers.tcl flow/route_check.tcl flow/port_buffers.tcl))
 $(eval $(call STAMP_RULE,layout-final,flow/layer_rc.tcl flow/report_final.tcl))
 
 $(PNR_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,layout-synth) $(PLATFORM)/grade.tcl $(LAYOUT_DIR)/floorplan.tcl
