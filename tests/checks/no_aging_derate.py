@@ -3,9 +3,11 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from bad_input import run_check  # noqa: E402
 
 AGING = re.compile(r"\s*\*\s*\(\s*1(?:\.0*)?\s*\+\s*\$grade_aging_late_cell_derate\s*\)")
 
@@ -24,11 +26,8 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
 
-    command = args.check[1:] if args.check[:1] == ["--"] else args.check
-    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    result, lines = run_check(args.check)
     Path(args.log).write_text(result.stdout + result.stderr)
-    lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-    print("\n".join(lines))
     if result.returncode == 0:
         sys.exit(f"no_aging_derate: the check passed an SDC without the aging term ({args.out})")
     if not any(line.startswith("FAIL late cell delay derate of design") for line in lines):

@@ -3,9 +3,11 @@
 
 import argparse
 import csv
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from bad_input import run_check  # noqa: E402
 
 
 def main():
@@ -35,10 +37,7 @@ def main():
         writer.writeheader()
         writer.writerows(rows)
 
-    command = (args.check[1:] if args.check[:1] == ["--"] else args.check) + ["--pins", args.out]
-    result = subprocess.run(command, capture_output=True, text=True, check=False)
-    lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-    print("\n".join(lines))
+    result, lines = run_check(args.check, ["--pins", args.out])
     if result.returncode == 0:
         sys.exit(f"swapped_pins: the check passed with {args.first} and {args.second} exchanged")
     for name in (args.first, args.second):

@@ -3,9 +3,11 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from bad_input import run_check  # noqa: E402
 
 
 def main():
@@ -28,10 +30,7 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(moved)
 
-    command = (args.check[1:] if args.check[:1] == ["--"] else args.check) + ["--def", args.out]
-    result = subprocess.run(command, capture_output=True, text=True, check=False)
-    lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-    print("\n".join(lines))
+    result, lines = run_check(args.check, ["--def", args.out])
     if result.returncode == 0:
         sys.exit(f"wrong_pin_edge: the check passed {args.pin} on the north edge")
     if not any(args.pin in line and "pin sides" in line for line in lines):
