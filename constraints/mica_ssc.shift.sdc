@@ -58,7 +58,7 @@ set_input_delay {*}$core -max 380 $samples
 set_input_delay {*}$core -min 0 $samples
 
 # parameter stream, north edge
-set stream_in [get_ports {prm_valid prm_last prm_data[*]}]
+set stream_in [get_ports {prm_valid prm_first prm_last prm_data[*]}]
 set_input_delay {*}$core -max 475 $stream_in
 set_input_delay {*}$core -min 0 $stream_in
 set_output_delay {*}$core -max 475 [get_ports prm_ready]

@@ -422,10 +422,10 @@ def place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, dela
             sys.exit(f"floorplan: no edge for port {name}")
     groups["north_apb"].sort(key=lambda p: p[0] not in ("pclk", "presetn"))
 
-    # The stall rule joins valid, last and ready in one cycle, so they sit together in the middle of
+    # The stall rule joins valid, first, last and ready in one cycle, so they sit together in the middle of
     # the stream pins, with the data bits on either side.
     stream = groups["north_stream"]
-    handshake = [p for p in stream if p[0] in ("prm_valid", "prm_last", "prm_ready")]
+    handshake = [p for p in stream if p[0] in ("prm_valid", "prm_first", "prm_last", "prm_ready")]
     data = [p for p in stream if p not in handshake]
     groups["north_stream"] = data[:len(data) // 2] + handshake + data[len(data) // 2:]
 

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Name patterns of the synchronizer instances, whose flops stay out of the scan chains."""
+"""Name patterns of the synchronizer instances and of the registers with asynchronous controls.
+
+Their flops stay out of the scan chains: a synchronizer must not shift, and the kit has no scan flop
+with an asynchronous set or clear."""
 
 import argparse
 import re
@@ -15,20 +18,42 @@ def main():
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
-    instance = re.compile(r"\b(" + "|".join(map(re.escape, args.modules)) + r")\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?"
-                          r"(\w+)\s*(\[[^\]]*\])?\s*\(")
-    patterns = []
+    bodies = {}
     for source in args.sources:
         text = Path(source).read_text()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", " ", text)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
-            module, body = match.groups()
-            if module in args.modules:
-                continue
-            for _, name, array in instance.findall(body):
-                name = name + (r"\[*\]" if array else "")
-                pattern = f"{name}.*" if module == args.top else f"*.{name}.*"
+            bodies[match.group(1)] = match.group(2)
+
+    # registers of an always_ff block with a second edge in its event list
+    asynchronous = {}
+    for module, body in bodies.items():
+        if module in args.modules:
+            continue
+        for block in re.finditer(r"\balways_ff\s*@\s*\(\s*(?:pos|neg)edge\s+\w+\s+or\s+(?:pos|neg)edge\s+\w+\s*\)"
+                                 r"(.*?)\bend\s*(?=\balways|\bassign|\blogic|\bssc_|\bendmodule|$)", body + " endmodule", re.S):
+            for name in re.findall(r"(\w+)\s*<=", block.group(1)):
+                asynchronous.setdefault(module, []).append(name)
+
+    def instances(names):
+        return re.compile(r"\b(" + "|".join(map(re.escape, names)) + r")\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?"
+                          r"(\w+)\s*(\[[^\]]*\])?\s*\(")
+
+    patterns = []
+    wrappers = instances(args.modules)
+    holders = instances(list(asynchronous)) if asynchronous else None
+    for module, body in bodies.items():
+        if module in args.modules:
+            continue
+        found = [(name, array, ["*"]) for _, name, array in wrappers.findall(body)]
+        if holders:
+            found += [(name, array, [f"{register}$*" for register in asynchronous[kind]])
+                      for kind, name, array in holders.findall(body)]
+        for name, array, tails in found:
+            name = name + (r"\[*\]" if array else "")
+            for tail in tails:
+                pattern = f"{name}.{tail}" if module == args.top else f"*.{name}.{tail}"
                 if pattern not in patterns:
                     patterns.append(pattern)
     if not patterns:

@@ -12,6 +12,7 @@ module mica_ssc #(
   output logic [7:0]  res_i,
   output logic [7:0]  res_q,
   input  logic        prm_valid,
+  input  logic        prm_first,
   input  logic        prm_last,
   input  logic [63:0] prm_data,
   output logic        prm_ready,
@@ -31,7 +32,7 @@ module mica_ssc #(
 
   logic                    rst;
   logic                    apb_rst;
-  logic                    core_reset_state;
+  logic                    apb_core_reset;
 
   // time base
   logic                    running;
@@ -60,6 +61,8 @@ module mica_ssc #(
   logic [3:0]              query_channel;
   logic [LANES-1:0][12:0]  query_config;
   logic [LANES-1:0]        query_pending;
+  logic [LANES-1:0]        set_cancel;
+  logic [LANES-1:0][3:0]   set_cancel_channel;
   logic [LANES-1:0]        stage_write;
   logic                    stage_word;
   logic [3:0]              stage_channel;
@@ -100,6 +103,14 @@ module mica_ssc #(
     .reset_n   (presetn),
     .scan_mode (scan_mode),
     .reset     (apb_rst)
+  );
+
+  // the core reset as the APB side sees it, for a pulse of any width
+  ssc_reset_sync u_core_reset_apb (
+    .clk       (pclk),
+    .reset_n   (rst_n),
+    .scan_mode (scan_mode),
+    .reset     (apb_core_reset)
   );
 
   // samples in
@@ -186,6 +197,8 @@ module mica_ssc #(
       .stage_post         (stage_post[L]),
       .stage_stamp        (stage_stamp),
       .stage_late         (stage_late[L]),
+      .set_cancel         (set_cancel[L]),
+      .set_cancel_channel (set_cancel_channel[L]),
       .activation_soon    (activation_soon[L]),
       .query_channel      (query_channel),
       .query_config       (query_config[L]),
@@ -222,37 +235,34 @@ module mica_ssc #(
   ssc_staging #(
     .LANES (LANES)
   ) u_staging (
-    .clk                  (clk),
-    .rst                  (rst),
-    .prm_valid            (prm_valid),
-    .prm_last             (prm_last),
-    .prm_data             (prm_data),
-    .prm_ready            (prm_ready),
-    .slot                 (slot),
-    .sample_count         (sample_count),
-    .lane_activation_soon (activation_soon),
-    .query_channel        (query_channel),
-    .lane_query_config    (query_config),
-    .lane_query_pending   (query_pending),
-    .stage_write          (stage_write),
-    .stage_word           (stage_word),
-    .stage_channel        (stage_channel),
-    .stage_data           (stage_data),
-    .stage_post           (stage_post),
-    .stage_stamp          (stage_stamp),
-    .stage_late           (stage_late),
-    .late_event           (late_event),
-    .replace_event        (replace_event),
-    .format_event         (format_event)
+    .clk                     (clk),
+    .rst                     (rst),
+    .prm_valid               (prm_valid),
+    .prm_first               (prm_first),
+    .prm_last                (prm_last),
+    .prm_data                (prm_data),
+    .prm_ready               (prm_ready),
+    .slot                    (slot),
+    .sample_count            (sample_count),
+    .lane_activation_soon    (activation_soon),
+    .query_channel           (query_channel),
+    .lane_query_config       (query_config),
+    .lane_query_pending      (query_pending),
+    .lane_set_cancel         (set_cancel),
+    .lane_set_cancel_channel (set_cancel_channel),
+    .stage_write             (stage_write),
+    .stage_word              (stage_word),
+    .stage_channel           (stage_channel),
+    .stage_data              (stage_data),
+    .stage_post              (stage_post),
+    .stage_stamp             (stage_stamp),
+    .stage_late              (stage_late),
+    .late_event              (late_event),
+    .replace_event           (replace_event),
+    .format_event            (format_event)
   );
 
   // registers
-
-  // the APB side sees the core reset from a flop, never from the scan bypass mux
-  always_ff @(posedge clk) begin
-    core_reset_state <= rst;
-  end
-
   ssc_apb_interface u_apb (
     .pclk               (pclk),
     .rst                (apb_rst),
@@ -264,7 +274,7 @@ module mica_ssc #(
     .apb_rdata          (apb_rdata),
     .apb_ready          (apb_ready),
     .apb_slverr         (apb_slverr),
-    .core_reset         (core_reset_state),
+    .core_reset         (apb_core_reset),
     .request            (request),
     .request_address    (request_address),
     .request_write      (request_write),

@@ -20,8 +20,11 @@ module ssc_apb_interface (
 );
 
   logic acknowledge_sync;
+  logic core_reset_seen;
   logic core_in_reset;
   logic waiting;
+  logic raised;
+  logic raise_next;
   logic transfer_start;
 
   ssc_sync u_acknowledge_sync (
@@ -30,11 +33,21 @@ module ssc_apb_interface (
     .data_out (acknowledge_sync)
   );
 
+  // core reset mark, kept until the state machine has seen it
   ssc_sync u_core_reset_sync (
     .clk      (pclk),
-    .data_in  (core_reset),
+    .data_in  (core_reset_seen),
     .data_out (core_in_reset)
   );
+
+  // asynchronous set, so that a core reset pulse shorter than a pclk cycle is still marked
+  always_ff @(posedge pclk or posedge core_reset) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_in_reset) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
 
   // a new transfer is never taken in the cycle that completes the previous one
   assign transfer_start = apb_sel && apb_enable && !waiting && !apb_ready;
@@ -47,15 +60,33 @@ module ssc_apb_interface (
     end
   end
 
-  // four-phase handshake, where a request waits for the previous acknowledge to fall
+  // Four-phase handshake, where a request waits for the previous acknowledge to fall. raised follows
+  // the request as the state machine sets it, so the request is raised at most once for an access
+  // and never read back here.
+  always_comb begin
+    raise_next = raised;
+    if (transfer_start) begin
+      raise_next = !core_in_reset && !acknowledge_sync;
+    end else if (waiting) begin
+      if (core_in_reset) begin
+        raise_next = 1'b0;
+      end else if (!raised) begin
+        raise_next = !acknowledge_sync;
+      end else if (acknowledge_sync) begin
+        raise_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (rst) begin
       waiting <= 1'b0;
-      request <= 1'b0;
+      raised <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= 32'd0;
     end else begin
+      raised <= raise_next;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= 32'd0;
@@ -65,24 +96,30 @@ module ssc_apb_interface (
           apb_slverr <= 1'b1;
         end else begin
           waiting <= 1'b1;
-          request <= !acknowledge_sync;
         end
       end else if (waiting) begin
         if (core_in_reset) begin
           waiting <= 1'b0;
-          request <= 1'b0;
           apb_ready <= 1'b1;
           apb_slverr <= 1'b1;
-        end else if (!request) begin
-          request <= !acknowledge_sync;
-        end else if (acknowledge_sync) begin
+        end else if (raised && acknowledge_sync) begin
           waiting <= 1'b0;
-          request <= 1'b0;
           apb_ready <= 1'b1;
           apb_slverr <= response_error;
           apb_rdata <= response_read_data;
         end
       end
+    end
+  end
+
+  // asynchronous clear, so that the core never finds a request from before its reset
+  always_ff @(posedge pclk or posedge core_reset) begin
+    if (core_reset) begin
+      request <= 1'b0;
+    end else if (rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= raise_next && !core_reset_seen;
     end
   end
 

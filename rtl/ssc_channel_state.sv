@@ -117,13 +117,16 @@ module ssc_channel_state (
     end
   end
 
+  // a write of enable 0 wins over a post in the same cycle
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       if (rst) begin
         pending[c] <= 1'b0;
         bank[c] <= 1'b0;
       end else begin
-        if (post_hit[c]) begin
+        if (config_write[c] && !reg_write_data[0]) begin
+          pending[c] <= 1'b0;
+        end else if (post_hit[c]) begin
           pending[c] <= 1'b1;
         end else if (visit_hit[c] && activate_s2) begin
           pending[c] <= 1'b0;

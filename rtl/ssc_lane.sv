@@ -25,6 +25,8 @@ module ssc_lane #(
   input  logic        stage_post,
   input  logic [15:0] stage_stamp,
   input  logic        stage_late,
+  output logic        set_cancel,
+  output logic [3:0]  set_cancel_channel,
   output logic [15:0] activation_soon,
   input  logic [3:0]  query_channel,
   output logic [12:0] query_config,
@@ -72,6 +74,9 @@ module ssc_lane #(
   logic              post_valid;
   logic [15:0]       post_stamp;
   logic              late_valid;
+  logic [1:0]        cancel_age;
+  logic              post_blocked;
+  logic              post_accepted;
 
   logic              memory_enable;
   logic [3:0]        read_channel;
@@ -160,6 +165,24 @@ module ssc_lane #(
     end
   end
 
+  // A write of enable 0 cancels the channel's sets in the staging unit, which registers the strobe at
+  // the edge after the write and holds back every later post from the edge after that. A post sent
+  // before then sets post_valid at most two edges after the write, so posts of the channel are
+  // ignored for three cycles from the write on. reg_channel holds the channel until the next access.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_cancel <= 1'b0;
+      cancel_age <= 2'd0;
+    end else begin
+      set_cancel <= reg_write && reg_field == 2'd0 && !reg_write_data[0];
+      cancel_age <= {cancel_age[0], set_cancel};
+    end
+  end
+
+  assign set_cancel_channel = reg_channel;
+  assign post_blocked = (set_cancel || cancel_age != 2'd0) && parameter_write_address[3:0] == reg_channel;
+  assign post_accepted = post_valid && !post_blocked;
+
   // clock gate of the datapath, the state memories and the parameter read port
   ssc_lane_clock_control u_clock_control (
     .clk          (clk),
@@ -206,7 +229,7 @@ module ssc_lane #(
     .reg_channel     (reg_channel),
     .reg_field       (reg_field),
     .reg_write_data  (reg_write_data),
-    .post_valid      (post_valid),
+    .post_valid      (post_accepted),
     .late_valid      (late_valid),
     .stage_channel   (parameter_write_address[3:0]),
     .post_stamp      (post_stamp),
@@ -265,7 +288,7 @@ module ssc_lane #(
     .bank             (bank),
     .active           (active),
     .first_block      (first_block),
-    .post_valid       (post_valid),
+    .post_valid       (post_accepted),
     .post_channel     (parameter_write_address[3:0]),
     .post_stamp       (post_stamp),
     .memory_enable    (memory_enable),

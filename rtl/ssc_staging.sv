@@ -4,6 +4,7 @@ module ssc_staging #(
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   prm_valid,
+  input  logic                   prm_first,
   input  logic                   prm_last,
   input  logic [63:0]            prm_data,
   output logic                   prm_ready,
@@ -13,6 +14,8 @@ module ssc_staging #(
   output logic [3:0]             query_channel,
   input  logic [LANES-1:0][12:0] lane_query_config,
   input  logic [LANES-1:0]       lane_query_pending,
+  input  logic [LANES-1:0]       lane_set_cancel,
+  input  logic [LANES-1:0][3:0]  lane_set_cancel_channel,
   output logic [LANES-1:0]       stage_write,
   output logic                   stage_word,
   output logic [3:0]             stage_channel,
@@ -39,12 +42,15 @@ module ssc_staging #(
   // input registers, and the framing of the beat that they hold
   logic        input_valid;
   logic        input_ready;
+  logic        input_first;
   logic        input_last;
   logic [63:0] input_data;
   logic        input_discarding;
   logic [1:0]  input_beat;
+  logic        input_transfer;
   logic        in_set;
   logic        header_beat;
+  logic        stray_beat;
   logic        channel_valid;
   logic        set_complete;
   logic        set_end;
@@ -78,6 +84,17 @@ module ssc_staging #(
   logic [15:0] lateness_margin;
   logic        on_time;
   logic        pending_now;
+
+  // sets cancelled by a write of enable 0
+  logic [LANES-1:0]        cancel_copy;
+  logic [LANES-1:0][3:0]   cancel_channel_copy;
+  logic                    open_cancel_hit;
+  logic                    commit_cancel_hit;
+  logic [RECORDS-1:0]      record_cancel_hit;
+  logic                    set_cancelled;
+  logic                    open_cancelled;
+  logic                    commit_cancelled;
+  logic                    commit_live;
 
   // decided sets
   logic        apply;
@@ -117,20 +134,23 @@ module ssc_staging #(
 
   // Framing at the pins, which only the stall and the configuration query need: the beat count, the
   // discard state and the header's channel. Everything else is decoded a cycle later from the input
-  // registers, so that no pin drives more than these few flops and prm_ready.
+  // registers, so that no pin drives more than these few flops and prm_ready. A beat count of zero
+  // outside the discard state means that a header is due after a complete set.
   assign transfer = prm_valid && prm_ready;
-  assign header_transfer = transfer && !discarding && beat == 2'd0;
+  assign header_transfer = transfer && prm_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       discarding <= 1'b1;
       beat <= 2'd0;
-    end else if (transfer) begin
-      if (discarding) begin
-        discarding <= !prm_last;
-      end else if (prm_last) begin
+    end else if (header_transfer) begin
+      discarding <= prm_last;
+      beat <= prm_last ? 2'd0 : 2'd1;
+    end else if (transfer && !discarding) begin
+      if (beat == 2'd3 && prm_last) begin
+        discarding <= !channel_valid;
         beat <= 2'd0;
-      end else if (beat == 2'd3) begin
+      end else if (beat == 2'd0 || beat == 2'd3 || prm_last) begin
         discarding <= 1'b1;
         beat <= 2'd0;
       end else begin
@@ -149,18 +169,23 @@ module ssc_staging #(
   always_ff @(posedge clk) begin
     input_valid <= prm_valid;
     input_ready <= prm_ready;
+    input_first <= prm_first;
     input_last <= prm_last;
     input_data <= prm_data;
     input_discarding <= discarding;
     input_beat <= beat;
   end
 
-  assign in_set = input_valid && input_ready && !input_discarding;
-  assign header_beat = in_set && input_beat == 2'd0;
+  // beats 1 to 3 of an open set, and a beat without prm_first where a header was due
+  assign input_transfer = input_valid && input_ready;
+  assign header_beat = input_transfer && input_first;
+  assign in_set = input_transfer && !input_first && input_beat != 2'd0;
+  assign stray_beat = input_transfer && !input_first && !input_discarding && input_beat == 2'd0;
   assign channel_valid = 32'(header_channel[5:4]) < LANES;
   assign set_complete = in_set && input_beat == 2'd3 && input_last && channel_valid;
 
-  // a short or long set, or a complete one for a channel that does not exist
+  // A header that cuts an open set short, a short or long set, a complete one for a channel that
+  // does not exist, or a stray beat. A header with prm_last that also cuts a set counts once.
   always_ff @(posedge clk) begin
     if (rst) begin
       format_event <= 1'b0;
@@ -168,7 +193,9 @@ module ssc_staging #(
       jump_start <= 1'b0;
       header_loaded <= 1'b0;
     end else begin
-      format_event <= in_set && (input_last ? input_beat != 2'd3 || !channel_valid : input_beat == 2'd3);
+      format_event <= header_beat && (input_last || input_beat != 2'd0)
+                      || in_set && (input_last ? input_beat != 2'd3 || !channel_valid : input_beat == 2'd3)
+                      || stray_beat;
       set_end <= set_complete;
       jump_start <= in_set && input_beat == 2'd1;
       header_loaded <= header_beat;
@@ -252,6 +279,61 @@ module ssc_staging #(
     end
   end
 
+  // Sets of a channel that a lane has written with enable 0. The strobes cross columns, so they are
+  // registered here before the compares.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_copy <= '0;
+    end else begin
+      cancel_copy <= lane_set_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cancel_channel_copy <= lane_set_cancel_channel;
+  end
+
+  always_comb begin
+    open_cancel_hit = 1'b0;
+    commit_cancel_hit = 1'b0;
+    record_cancel_hit = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cancel_copy[lane] && header_channel == {2'(lane), cancel_channel_copy[lane]}) begin
+        open_cancel_hit = 1'b1;
+      end
+      if (cancel_copy[lane] && commit_channel == {2'(lane), cancel_channel_copy[lane]}) begin
+        commit_cancel_hit = 1'b1;
+      end
+      for (int r = 0; r < RECORDS; r++) begin
+        if (cancel_copy[lane] && record_channel[r] == {2'(lane), cancel_channel_copy[lane]}) begin
+          record_cancel_hit[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The open set's mark follows header_channel, which a header loads a cycle before it is decoded
+  // here. A cancelled set is judged and counted as usual, but it is neither posted nor recorded.
+  always_ff @(posedge clk) begin
+    if (header_beat) begin
+      set_cancelled <= open_cancel_hit;
+    end else if (open_cancel_hit) begin
+      set_cancelled <= 1'b1;
+    end
+  end
+
+  assign open_cancelled = set_cancelled || open_cancel_hit;
+
+  always_ff @(posedge clk) begin
+    if (set_complete) begin
+      commit_cancelled <= open_cancelled;
+    end else if (commit_cancel_hit) begin
+      commit_cancelled <= 1'b1;
+    end
+  end
+
+  assign commit_live = !commit_cancelled && !commit_cancel_hit;
+
   // pending in the lane, or applied and not yet visible there
   always_comb begin
     pending_now = pending_copy[commit_channel[5:4]];
@@ -284,7 +366,7 @@ module ssc_staging #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         stage_write[lane] <= (apply || apply_delay[2]) && commit_channel[5:4] == 2'(lane);
-        stage_post[lane] <= apply_delay[2] && commit_channel[5:4] == 2'(lane);
+        stage_post[lane] <= apply_delay[2] && commit_live && commit_channel[5:4] == 2'(lane);
         stage_late[lane] <= late && commit_channel[5:4] == 2'(lane);
       end
       late_event <= late;
@@ -312,12 +394,12 @@ module ssc_staging #(
   end
 
   // an applied set is recorded from the edge after its decision until its post shows in the soon flags
-  assign record_push = apply;
+  assign record_push = apply && commit_live;
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
       record_due[r] = stamp_due(record_stamp[r], count_copy, count_behind);
-      aged_valid[r] = record_valid[r] && record_age[r] != RECORD_LIFE;
+      aged_valid[r] = record_valid[r] && record_age[r] != RECORD_LIFE && !record_cancel_hit[r];
       aged_age[r] = record_age[r] + 3'd1;
     end
   end
@@ -344,8 +426,9 @@ module ssc_staging #(
 
   // A set that ends counts before it is recorded: in the cycle after its last beat, by the lateness
   // found in that cycle, and in the cycle of its decision.
-  assign ending_due = set_complete && !lateness_margin[15] && stamp_due(header_stamp, count_copy, count_behind);
-  assign applied_due = apply && stamp_due(commit_stamp, count_copy, count_behind);
+  assign ending_due = set_complete && !open_cancelled && !lateness_margin[15]
+                      && stamp_due(header_stamp, count_copy, count_behind);
+  assign applied_due = apply && commit_live && stamp_due(commit_stamp, count_copy, count_behind);
 
   // Hold the rest of a set whose channel has a set due, until that activation is done. The lanes
   // register their soon flags, which are read here without a copy, because a copy would move the
@@ -375,10 +458,10 @@ module ssc_staging #(
   end
 
   // A header at the pins is checked by its own channel, and a set already open by the channel of its
-  // header, which stays open after this cycle unless its last beat goes now.
+  // header, which stays open after this cycle unless it ends now or a new header cuts it short.
   assign set_middle = !discarding && beat != 2'd0;
   assign stall_next = header_transfer && !prm_last && header_due
-                      || set_middle && set_due && !(transfer && (prm_last || beat == 2'd3));
+                      || set_middle && set_due && !(transfer && (prm_first || prm_last || beat == 2'd3));
 
   always_ff @(posedge clk) begin
     if (rst) begin

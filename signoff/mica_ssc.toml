@@ -54,11 +54,6 @@ from = ["u_apb.request", "u_registers.acknowledge"]
 reason = "the four-phase request and acknowledge each pass a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_reset_state"]
-reason = "the APB side learns the core reset state through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data"]
 reason = "held by the APB side while the request is up, and loaded by the core only on the synchronized request"
@@ -73,7 +68,7 @@ reason = "held by the core until the request falls, and loaded by the APB side o
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
 
 [[crossing]]
 scheme = "other"

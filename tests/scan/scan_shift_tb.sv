@@ -31,6 +31,7 @@ module scan_shift_tb;
     .smp_i(4'd0),
     .smp_q(4'd0),
     .prm_valid(1'b0),
+    .prm_first(1'b0),
     .prm_last(1'b0),
     .prm_data(64'd0),
     .apb_sel(1'b0),
