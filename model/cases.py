@@ -53,7 +53,8 @@ class Case:
         self.random = random.Random(seed)
         self.satellites = []
         self.noise = 0.0
-        self.beat(release + 6, 1, 0)
+        # the end of a set that a reset of the tracking engine cut short, which the block drops
+        self.words(release + 6, [0x0064_0001, 0], firsts=[0, 0])
 
     # time
     def cycle(self, period, slot=0, c0=None):
@@ -83,13 +84,15 @@ class Case:
             self.strobe(self.cycle(period, 0, c0), value)
 
     # stream
-    def beat(self, cycle, last, data):
-        self.scenario.beats.append(Beat(cycle, last, data))
+    def beat(self, cycle, first, last, data):
+        self.scenario.beats.append(Beat(cycle, first, last, data))
 
-    def words(self, cycle, words, lasts=None):
+    def words(self, cycle, words, lasts=None, firsts=None):
+        """Beats in consecutive cycles, by default one set: prm_first on the first, prm_last on the last."""
         lasts = lasts or [0] * (len(words) - 1) + [1]
-        for offset, (word, last) in enumerate(zip(words, lasts)):
-            self.beat(cycle + offset, last, word)
+        firsts = firsts or [1] + [0] * (len(words) - 1)
+        for offset, (word, first, last) in enumerate(zip(words, firsts, lasts)):
+            self.beat(cycle + offset, first, last, word)
         return cycle + len(words) - 1
 
     def send(self, cycle, channel, satellite, stamp):
@@ -165,7 +168,7 @@ def write_case(folder, scenario, block):
 
     lines = [HEADER]
     for beat in scenario.beats:
-        lines.append(f"{beat.cycle} {beat.last} {beat.data:016x}\n")
+        lines.append(f"{beat.cycle} {beat.first} {beat.last} {beat.data:016x}\n")
     (folder / "beats.txt").write_text("".join(lines))
 
     timing = {"normal": 0, "inreset": 1, "aborted": 2, "either": 3, "abandoned": 4}

@@ -8,7 +8,7 @@ from pathlib import Path
 from cases import (CONTROL, FORMAT_COUNT, LATE_COUNT, REPLACE_COUNT, SAMPLE_COUNT, SATURATION_COUNT, STATUS,
                    STROBE_ERROR_COUNT, Case, config_address, config_word, control_word, flags_address, gain_address,
                    gain_word)
-from signals import (CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select)
+from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
 from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
 from ssc_model import clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs, solve
 
@@ -133,10 +133,14 @@ def lateness():
     case.noise = 0.5
     on_time = gps(3, 2.5, 1500.0, offset=0.4)
     late = beidou(4, 2.0, -2200.0, offset=-0.7)
-    case.satellites = [on_time, late]
+    paused = gps(12, 1.5, -800.0, offset=1.1)
+    dropped = glonass(-5, 1.5, 2400.0, offset=-0.3)
+    case.satellites = [on_time, late, paused, dropped]
     case.samples(0, 1500)
     configure(case, 0, 3, on_time, true_gain(on_time))
     configure(case, 0, 24, late, true_gain(late))
+    configure(case, 0, 12, paused, true_gain(paused))
+    configure(case, 0, 29, dropped, true_gain(dropped))
     configure(case, 0, 41, gps(9))
 
     # at the limit and one cycle beyond it
@@ -177,6 +181,17 @@ def lateness():
     case.read(case.cycle(1130), flags_address(24))
     case.write(case.cycle(1150), LATE_COUNT, 0)
     case.read(case.cycle(1200), LATE_COUNT)
+
+    # the header is early and a pause moves the last beat to the limit, or one edge beyond it
+    for channel, satellite, beyond in ((12, paused, 0), (29, dropped, 1)):
+        stamp = 1250 - VISIT_LAG + 1 + 20 * beyond
+        words = satellite.beats(channel, stamp)
+        limit = case.on_time_limit(stamp, channel)
+        case.words(limit - 60, words[:3], lasts=[0, 0, 0])
+        case.words(limit + beyond, words[3:], firsts=[0])
+    case.read(case.cycle(1320), LATE_COUNT)
+    for channel in (12, 29):
+        case.read(case.cycle(1320), flags_address(channel))
     return case
 
 
@@ -234,7 +249,7 @@ def pending():
     words = gps(25 % 32, 1.0, 700.0, phase=1.5).beats(25, due + 10)
     boundary = case.cycle(due - 3 + VISIT_LAG)
     case.words(boundary - 20, words[:3], lasts=[0, 0, 0])
-    case.words(boundary + 8, words[3:])
+    case.words(boundary + 8, words[3:], firsts=[0])
     case.read(case.cycle(1000), REPLACE_COUNT)
 
     # set E for channel 5 comes while set D is due within two periods, and waits at prm_ready
@@ -248,17 +263,35 @@ def pending():
     later = glonass(2, 2.0, -1700.0, offset=-0.4, phase=0.5)
     words = later.beats(40, 1500 - 1023)
     case.words(case.cycle(1390, 3), words[:1], lasts=[0])
-    case.words(case.cycle(1398, 2), words[1:])
+    case.words(case.cycle(1398, 2), words[1:], firsts=[0, 0, 0])
     case.read(case.cycle(1300), REPLACE_COUNT)
     case.read(case.cycle(1300), flags_address(5))
     case.read(case.cycle(1300), flags_address(40))
     case.read(case.cycle(1650), flags_address(5))
     case.read(case.cycle(1650), flags_address(40))
+    paused_sets(case)
     return case
 
 
+def paused_sets(case):
+    # set B pauses while the pending set A falls due, and its rest waits for A's activation. Each set
+    # moves the carrier phase, so the residuals show where it applies.
+    plan = ((5, lambda phase: gps(5, 2.0, 800.0, offset=0.3, chip_offset=400.0, phase=phase), 2),
+            (40, lambda phase: glonass(2, 2.0, -1700.0, offset=-0.4, phase=phase), 3))
+    for number, (channel, signal, resume) in enumerate(plan):
+        activation = 1560 + 20 * number
+        stamp = activation - VISIT_LAG + 1
+        case.send(case.cycle(1510 + 2 * number), channel, signal(0.6), stamp)
+        words = signal(1.2).beats(channel, stamp + 40)
+        case.words(case.cycle(activation - 15), words[:resume], lasts=[0] * resume)
+        case.words(case.cycle(activation - 2) + 6, words[resume:], firsts=[0] * (4 - resume))
+
+
+RESETS_PERIODS = 2560
+
+
 def resets():
-    case = Case("resets", 2500, seed=15)
+    case = Case("resets", RESETS_PERIODS, seed=15)
     case.noise = 0.7
     signals = [gps(1, 1.5, 2000.0, offset=0.2), beidou(7, 1.5, -900.0, offset=1.0), glonass(-3, 1.2, 300.0)]
     case.satellites = signals
@@ -283,11 +316,9 @@ def resets():
     # the first strobe after the release comes long after the lanes would drain, and the software's first
     # accesses run in scan mode with shift off, which changes nothing while the reset pins hold still
     c1 = rise + 202
-    case.samples(0, 2500 - (c1 - case.c0) // SLOTS - 2, c0=c1)
+    case.samples(0, RESETS_PERIODS - (c1 - case.c0) // SLOTS - 2, c0=c1)
     case.scenario.scan_windows.append((rise + 250, rise + 2000))
-    words = signals[0].beats(6, 1200)
-    case.words(fall - 2, words[:2], lasts=[0, 0])
-    case.words(fall - 0, words[2:], lasts=[0, 1])
+    cut_by_reset(case, fall, c1, signals[0])
 
     # software reads the restart, re-bases its stamps and sets the channels up again
     case.read(rise + 300, STATUS)
@@ -298,10 +329,11 @@ def resets():
         read_channel(case, rise + 400, channel)
     case.read(rise + 400, config_address(6))
     case.read(rise + 400, CONTROL)
+    case.read(rise + 400, FORMAT_COUNT)
     for channel, satellite in zip(channels[:2], signals):
         configure(case, rise + 600, channel, satellite, true_gain(satellite))
-    for index, (channel, satellite) in enumerate(zip(channels[:2], signals)):
-        case.send(rise + 3000 + 40 * index, channel, satellite, 3)
+    configure(case, rise + 600, COUNTED, signals[2], true_gain(signals[2]))
+    case.send(rise + 3040, 22, signals[1], 3)
     # lane 3 stays idle until residuals flow again, and then takes a register write that lands before
     # its chain slot
     edge = first_pclk_edge_at(clock_edge_fs(case.cycle(1100, 0, c0=c1)))
@@ -317,7 +349,60 @@ def resets():
     case.read(case.cycle(700, 0, c0=c1), gain_address(22))
     for channel in channels:
         read_channel(case, case.cycle(1300, 0, c0=c1), channel)
+    counted_stamp(case, rise, signals[2])
+    rise = short_resets(case, case.cycle(1340, 0, c0=c1))
+    set_after_reset(case, rise)
     return case
+
+
+def cut_by_reset(case, fall, start, satellite):
+    # the third beat waits for the release and is dropped up to the next header
+    words = satellite.beats(6, 1200)
+    case.words(fall - 2, words[:2], lasts=[0, 0])
+    case.words(fall - 0, words[2:3], lasts=[0], firsts=[0])
+    case.send(start + 2, 6, satellite, 3)
+
+
+COUNTED = 40
+
+
+def counted_stamp(case, rise, satellite):
+    # stamped as the tracking engine does, by counting residual strobes from the first after the release
+    case.scenario.beats.sort(key=lambda beat: beat.cycle)
+    case.scenario.ops.sort(key=lambda op: op.earliest)
+    probe = solve(case.scenario)
+    strobes = [cycle for cycle, _, _ in probe.residuals if cycle > rise]
+    count = 10
+    case.send(strobes[count] + 3, COUNTED, satellite, count + 150)
+
+
+def short_resets(case, start):
+    # rst_n low for 13 cycles, falling one cycle after the request edge of a write
+    edge = first_pclk_edge_at(clock_edge_fs(start))
+    for address, data in ((config_address(9), config_word(1, SYSTEM_GLONASS, 0x155)),
+                          (CONTROL, control_word(cancel=0, scale=3, gain_shift=4))):
+        case.at_edge(case.write(0, address, data), edge)
+        fall = first_clock_edge_after(pclk_edge_fs(edge)) + 1
+        case.scenario.core_resets.append((fall, fall + 13))
+        case.at_edge(case.read(0, address), edge + 9)
+        edge += 18
+
+    # the read's request edge is the third pclk edge after the release
+    request = edge + 4
+    rise = first_clock_edge_after(pclk_edge_fs(request - 3)) + 2
+    case.scenario.core_resets.append((rise - 13, rise))
+    case.at_edge(case.read(0, 0x000), request)
+    return rise
+
+
+def set_after_reset(case, rise):
+    # the stream was idle at the reset
+    start = min(cycle for cycle in case.scenario.strobes if cycle >= rise + 2)
+    signal = gps(12, 1.0, 600.0)
+    case.send(start + 1, 12, signal, 20 - VISIT_LAG + 1)
+    case.write(rise + 60, config_address(12), config_word(1, signal.system, signal.code_select))
+    case.read(rise + 150, flags_address(12))
+    case.read(rise + 400, flags_address(12))
 
 
 def gating():
@@ -327,7 +412,10 @@ def gating():
     spare = beidou(3, 1.8, -600.0, offset=-0.2)
     outside = glonass(4, 1.5, 900.0, offset=0.9)
     lane_three = gps(20, 1.5, -3000.0, offset=-1.1)
-    case.satellites = [lane_two, spare, outside, lane_three]
+    moved = gps(26, 1.5, 2200.0, offset=0.7)
+    renamed = glonass(6, 1.5, -1400.0, offset=-0.6)
+    cancelled = gps(11, 1.5, 1700.0, offset=1.9)
+    case.satellites = [lane_two, spare, outside, lane_three, moved, renamed, cancelled]
     case.samples(0, 1600)
     configure(case, 0, 37, lane_two, true_gain(lane_two))
     configure(case, 0, 9, outside, true_gain(outside))
@@ -356,7 +444,42 @@ def gating():
     case.write(case.cycle(1200), config_address(37), config_word(1, lane_two.system, lane_two.code_select))
     for channel in (37, 45, 50, 60):
         read_channel(case, case.cycle(1450), channel)
+    reassign(case, moved, renamed)
+    cancel_in_set(case, cancelled)
     return case
+
+
+def reassign(case, moved, renamed):
+    # a GPS channel with a set pending far ahead is given a GLONASS signal and enabled again
+    configure(case, 0, 26, moved, true_gain(moved))
+    case.send(case.cycle(400), 26, moved, 0)
+    case.send(case.cycle(1040), 26, moved, 1400 - VISIT_LAG + 1)
+    case.write(case.cycle(1100), config_address(26), config_word(0, renamed.system, renamed.code_select))
+    case.write(case.cycle(1100), gain_address(26), gain_word(*true_gain(renamed)))
+    case.read(case.cycle(1150), flags_address(26))
+    case.write(case.cycle(1290), config_address(26), config_word(1, renamed.system, renamed.code_select))
+    case.read(case.cycle(1420), flags_address(26))
+    case.send(case.cycle(1425), 26, renamed, 1480 - VISIT_LAG + 1)
+    case.read(case.cycle(1500), flags_address(26))
+
+
+def cancel_in_set(case, cancelled):
+    # set C spans the landing of a write of enable 0, and set D starts 6 edges after its window, in each
+    # lane. Channel 11 follows a signal, and the others show a kept set C in REPLACE_COUNT alone.
+    for lane, channel in enumerate((11, 27, 43, 59)):
+        signal = cancelled if lane == 0 else gps(channel % 32)
+        configure(case, 0, channel, signal, true_gain(signal) if lane == 0 else None)
+        edge = case.edge_clear_of(case.cycle(1230 + 10 * lane), channel % SLOTS)
+        case.at_edge(case.write(0, config_address(channel), config_word(0, signal.system, signal.code_select)), edge)
+        low, high = landing(edge)
+        words = signal.beats(channel, 1400 - VISIT_LAG + 1)
+        case.words(low - 4, words[:3], lasts=[0, 0, 0])
+        case.words(high + 1, words[3:], firsts=[0])
+        case.send(high + 5, channel, signal, 1450 - VISIT_LAG + 1)
+        case.write(case.cycle(1300), config_address(channel), config_word(1, signal.system, signal.code_select))
+        case.read(case.cycle(1310), flags_address(channel))
+        case.read(case.cycle(1500), flags_address(channel))
+    case.read(case.cycle(1310), REPLACE_COUNT)
 
 
 # B1I code selections by lane parity, so that every lane sees each G2 stage in some mask
@@ -531,10 +654,18 @@ def saturation():
 
 
 CONVERGING = 50
+# first landing edge of each sweep write, counted from the cycle of its channel's block-end visit
+SWEEP = (-6, -5, -4, -3, -2, 0, 1, 2, 3, 4, 5, 7)
+# the sweep's channels are activated at the visit of sample 1535, the last residual of the converging
+# channel's third update, so that its first three updates do not depend on them
+SWEEP_START = 1023 + 2 + BLOCK * 4
+SWEEP_STAMP = 1536
 
 
 def gain_write():
-    case = Case("gain_write", 2700, seed=21)
+    ends = [SWEEP_START + BLOCK * index for index in range(len(SWEEP))]
+    periods = ends[-1] + 24
+    case = Case("gain_write", periods, seed=21)
     case.noise = 0.5
     case.write(0, CONTROL, control_word(gain_shift=4))
     targets = []
@@ -551,38 +682,75 @@ def gain_write():
         signals[channel] = gps(channel, 1.5, 500.0 * channel - 3000, offset=0.3 * block)
     # a channel that starts at gain zero and is left to the loop
     signals[CONVERGING] = glonass(3, 1.5, -2500.0, offset=2.2)
+    sweep = sweep_targets(case, ends, set(signals))
+    late = [satellite for _, _, satellite in sweep]
     case.satellites = list(signals.values())
-    case.samples(0, 2700)
+    case.samples(0, periods, source=lambda period: mix(case.satellites + (late if period >= SWEEP_STAMP else []),
+                                                        period, case.noise, case.random))
+    starts = {}
     for channel, satellite in signals.items():
-        start = (0, 0) if channel == CONVERGING else true_gain(satellite, satellite.offset + 0.6)
-        configure(case, 0, channel, satellite, start)
+        starts[channel] = (0, 0) if channel == CONVERGING else true_gain(satellite, satellite.offset + 0.6)
+        configure(case, 0, channel, satellite, starts[channel])
         case.send(case.cycle(300 + 4 * channel), channel, satellite, 0)
     for period in (1023 + 514 + 20, 1023 + 1026 + 20, 1023 + 1538 + 20):
         case.read(case.cycle(period), gain_address(CONVERGING))
-    writes = []
     for channel, edge, block in targets:
-        op = case.at_edge(case.write(0, gain_address(channel), 0), edge)
-        writes.append((op, channel, block))
+        # the write around the update keeps the top bytes, so that the replica of that visit is known
+        gain_i, gain_q = starts[channel]
+        if block == 0:
+            data = gain_word(gain_i & ~0xFF | 0x5A, gain_q & ~0xFF | 0xA5)
+        else:
+            data = gain_word(-3000 * (block + 1), 2500 * block)
+        case.at_edge(case.write(0, gain_address(channel), data), edge)
         period = 1023 + 514 + BLOCK * block
         case.read(case.cycle(period + 8), gain_address(channel))
         case.read(case.cycle(period + 100), gain_address(channel))
-
-    # the write around the update keeps the gain's top bytes, so that the replica of that visit is known
-    case.scenario.beats.sort(key=lambda beat: beat.cycle)
-    case.scenario.ops.sort(key=lambda op: op.earliest)
-    kept = case.scenario.ops
-    case.scenario.ops = [op for op in kept if op is not writes[0][0]]
-    probe = solve(case.scenario)
-    case.scenario.ops = kept
-    for op, channel, block in writes:
-        low = landing(op.min_edge)[0]
-        value_i = probe.read_value(gain_address(channel), low - 40, low - 39)[0]
-        gain_i, gain_q = value_i & 0xFFFF, value_i >> 16
-        if block == 0:
-            op.data = (gain_i & 0xFF00 | 0x5A) | (gain_q & 0xFF00 | 0xA5) << 16
-        else:
-            op.data = gain_word(-3000 * (block + 1), 2500 * block)
+    gain_sweep(case, ends, sweep)
     return case
+
+
+def sweep_targets(case, ends, used):
+    # a channel and request edge for each block end, by the visit's place in the landing window
+    found = []
+    for number, (period, offset) in enumerate(zip(ends, SWEEP)):
+        edge = first_pclk_edge_at(clock_edge_fs(case.cycle(period - 2)))
+        while True:
+            slot = landing(edge)[0] - offset - case.cycle(period)
+            free = [slot + SLOTS * lane for lane in range(4) if slot + SLOTS * lane not in used]
+            if 0 <= slot < SLOTS and free:
+                channel = free[number % len(free)]
+                break
+            edge += 1
+        used.add(channel)
+        found.append((channel, edge, beidou(number, 0.6, 300.0 * number - 1800, offset=0.5 * number)))
+    return found
+
+
+def gain_sweep(case, ends, sweep):
+    # each channel's gain is set before its block end, so the write can keep the top bytes
+    activation = SWEEP_STAMP - 1 + VISIT_LAG
+    for number, (channel, _, satellite) in enumerate(sweep):
+        configure(case, case.cycle(activation - 260), channel, satellite, (0, 0))
+        case.send(case.cycle(activation - 100) + 4 * number, channel, satellite, SWEEP_STAMP)
+    case.write(case.cycle(SWEEP_START - 400), CONTROL, control_word(gain_shift=8))
+    for (channel, edge, satellite), period in zip(sweep, ends):
+        gain_i, gain_q = (value & ~0xFF for value in true_gain(satellite))
+        case.write(case.cycle(period - 60), gain_address(channel), gain_word(gain_i, gain_q))
+        case.at_edge(case.write(0, gain_address(channel), gain_word(gain_i | 0x5A, gain_q | 0xA5)), edge)
+        case.read(case.cycle(period + 8), gain_address(channel))
+
+
+def framing(case):
+    # a header cuts a set, a header with prm_last cuts a set, and beats follow a complete set
+    stamp = 500 - VISIT_LAG + 1
+    sets = {channel: gps(channel - 35).beats(channel, stamp) for channel in range(35, 41)}
+    case.words(case.cycle(360), sets[35][:2], lasts=[0, 0])
+    case.words(case.cycle(360) + 2, sets[36])
+    case.words(case.cycle(365), sets[37][:2], lasts=[0, 0])
+    case.words(case.cycle(365) + 2, sets[38][:2], lasts=[1, 0])
+    case.words(case.cycle(370), sets[39])
+    case.words(case.cycle(370) + 4, sets[39][1:3], firsts=[0, 0])
+    case.words(case.cycle(375), sets[40])
 
 
 def errors():
@@ -601,11 +769,14 @@ def errors():
     case.send(case.cycle(340), 33, satellite, 20)
     # a complete set with pauses before each of its beats
     for index, word in enumerate(gps(3).beats(34, 30)):
-        case.beat(case.cycle(350) + 5 * index, int(index == 3), word)
+        case.beat(case.cycle(350) + 5 * index, int(index == 0), int(index == 3), word)
+    framing(case)
     case.read(case.cycle(400), FORMAT_COUNT)
     case.read(case.cycle(400), STROBE_ERROR_COUNT)
     case.read(case.cycle(400), STATUS)
     case.read(case.cycle(400), FORMAT_COUNT)
+    for channel in range(35, 41):
+        case.read(case.cycle(400), flags_address(channel))
     case.write(case.cycle(450), STATUS, 0x2)
     case.read(case.cycle(450), STATUS)
     case.write(case.cycle(450), FORMAT_COUNT, 0)
@@ -640,7 +811,7 @@ def errors():
     for channel, signal in enumerate(rounds[1]):
         case.write(case.cycle(1570), config_address(channel), config_word(0, signal.system, signal.code_select))
     for channel, signal in enumerate(rounds[1]):
-        case.send(case.cycle(1960) + 4 * channel, channel, signal, 2430 - VISIT_LAG + 1)
+        case.send(case.cycle(2000) + 4 * channel, channel, signal, 2430 - VISIT_LAG + 1)
         case.write(case.cycle(1980), config_address(channel), config_word(1, signal.system, signal.code_select))
     return case
 

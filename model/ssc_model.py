@@ -37,6 +37,11 @@ def first_pclk_edge_at(time_fs):
     return max(0, -((PCLK_OFFSET_FS + PCLK_FS // 2 - time_fs) // PCLK_FS))
 
 
+def served_after(rise_fs):
+    """Time of the seventh pclk edge after a rise of rst_n, from which every access is served."""
+    return pclk_edge_fs(first_pclk_edge_at(rise_fs + 1) + 6)
+
+
 # rst_n changes a quarter cycle after the posedge that starts its cycle
 def core_reset_fs(cycle):
     return clock_edge_fs(cycle) + CLOCK_FS // 4
@@ -67,6 +72,7 @@ class ApbOp:
 @dataclass
 class Beat:
     cycle: int
+    first: int
     last: int
     data: int
 
@@ -134,6 +140,7 @@ class Channel:
         self.gain_written = False
         self.history = [(False, 0, 0)] * 3
         self.last_visit = None
+        self.judged = None
 
 
 class Block:
@@ -180,9 +187,10 @@ class Block:
         self.sums = {}
         self.results = {}
         self.c0 = None
-        self.skip_beats = True
+        self.framing = "drop"
         self.collected = []
         self.header_edge = None
+        self.header_lag = 0
         self.set_channel = None
         self.set_held = False
         self.hold_start = None
@@ -190,6 +198,8 @@ class Block:
         self.hold_lag = 0
         self.staging_queue = []
         self.ending = {}
+        self.cancels = {}
+        self.cancelled_due = {}
 
     def count(self, name, first, last):
         self.counts[name] = min(self.counts[name] + 1, COUNTER - 1)
@@ -313,6 +323,11 @@ class Block:
         # the rest of a set waits in every cycle after one in which its channel has a due set
         stamp = None if self.set_channel is None else self._due_stamp(self.set_channel, cycle - 1)
         held = stamp is not None
+        if self.set_channel is not None and self.c0 is not None and cycle - 1 >= self.c0:
+            sample = self.visit_sample(cycle - 1)
+            for cancelled in self.cancelled_due.get(self.set_channel, []):
+                if (cancelled - 1 - sample) % COUNTER <= 2:
+                    self.conflicts.append(f"set for channel {self.set_channel} follows a cancelled set that is due")
         if held:
             for first, lag, _ in self.ending.get(self.set_channel, []):
                 if first <= cycle - 1 < first + lag:
@@ -348,45 +363,71 @@ class Block:
         self._decode(beat, cycle + 1, lag)
 
     def _decode(self, beat, edge, lag):
-        if self.skip_beats:
-            if beat.last:
-                self.skip_beats = False
-            return
-        self.collected.append(beat)
-        count = len(self.collected)
-        if count == 1:
-            self.header_edge = edge
-            self.set_held = False
+        window = (edge - 1, edge + 8 + lag)
+        if beat.first:
+            # a header that cuts a set, and is itself a short set, counts once
+            cut = self.framing == "inside"
+            self.collected = [beat]
+            self.set_channel = None
+            if beat.last or cut:
+                self.count("format", *window)
             if beat.last:
                 self.collected = []
-                self.count("format", edge - 1, edge + 8 + lag)
+                self.framing = "drop"
                 return
+            self.framing = "inside"
+            self.header_edge = edge
+            self.header_lag = lag
+            self.set_held = False
             number = beat.data & 0x3F
             self.set_channel = number if number < CHANNELS else None
             return
-        if beat.last:
-            words = [item.data for item in self.collected]
-            self.collected = []
-            self.set_channel = None
-            if count != 4 or words[0] & 0x3F >= CHANNELS:
-                self.count("format", edge - 1, edge + 8 + lag)
-                return
-            number = words[0] & 0x3F
-            stamp = words[0] >> 16 & 0xFFFF
-            if self.c0 is not None and (stamp - 1 - self.first_visit(edge, number % SLOTS)) % COUNTER < COUNTER // 2:
-                self.ending.setdefault(number, []).append((edge, lag, stamp))
-            self.staging_queue.append((edge + 7, words, edge, self.header_edge, lag, self.set_held))
-            self.staging_queue.sort(key=lambda item: item[0])
+        if self.framing == "drop":
             return
-        if count == 4:
-            self.collected = []
-            self.set_channel = None
-            self.skip_beats = True
-            self.count("format", edge - 1, edge + 8 + lag)
+        if self.framing == "header":
+            self.count("format", *window)
+            self.framing = "drop"
+            return
+        self.collected.append(beat)
+        count = len(self.collected)
+        if count < 4 and not beat.last:
+            return
+        words = [item.data for item in self.collected]
+        self.collected = []
+        self.set_channel = None
+        if count != 4 or not beat.last or words[0] & 0x3F >= CHANNELS:
+            self.count("format", *window)
+            self.framing = "drop"
+            return
+        self.framing = "header"
+        number = words[0] & 0x3F
+        stamp = words[0] >> 16 & 0xFFFF
+        if self.c0 is not None and (stamp - 1 - self.first_visit(edge, number % SLOTS)) % COUNTER < COUNTER // 2:
+            if self._cancelled(number, self.header_edge, self.header_lag, edge, lag):
+                self.cancelled_due.setdefault(number, []).append(stamp)
+            else:
+                self.ending.setdefault(number, []).append((edge, lag, stamp))
+        self.staging_queue.append((edge + 7, words, edge, self.header_edge, lag, self.set_held, self.header_lag))
+        self.staging_queue.sort(key=lambda item: item[0])
 
-    def _apply_staging(self, words, edge, header_edge, slack, held):
+    def _cancelled(self, number, header_edge, header_lag, edge, slack):
+        """Whether a write of enable 0 that has landed cancels a set of the channel with this header."""
+        cancelled = False
+        for low, high, index, cleared in self.cancels.get(number, []):
+            if header_edge > high + 4:
+                continue
+            if header_edge + header_lag < low:
+                cancelled = True
+                if cleared and edge - 1 <= high and edge + slack + 8 >= low:
+                    self.conflicts.append((index, f"write of enable 0 meets the judgement of a set for channel {number}"))
+                continue
+            self.conflicts.append((index, f"header of a set for channel {number} meets a write of enable 0"))
+        return cancelled
+
+    def _apply_staging(self, words, edge, header_edge, slack, held, header_lag):
         number = words[0] & 0x3F
         self.ending[number] = [entry for entry in self.ending.get(number, []) if entry[0] != edge]
+        cancelled = self._cancelled(number, header_edge, header_lag, edge, slack)
         stamp = words[0] >> 16 & 0xFFFF
         slot = number % SLOTS
         channel = self.channels[number]
@@ -396,10 +437,12 @@ class Block:
         on_time = (stamp - 1 - first) % COUNTER < COUNTER // 2
         if on_time != ((stamp - 1 - self.first_visit(edge + slack, slot)) % COUNTER < COUNTER // 2):
             self.conflicts.append(f"lateness of the set for channel {number} at edge {edge} is undecided")
+        # a write of enable 0 follows the cancellation rule. Any other configuration write must keep clear
+        # of the set, whose jump-ahead reads it.
         for index in self.ops_by_channel.get(number, []):
             op = self.scenario.ops[index]
             low, high = op.window_edges
-            if op.address & 0xC == 0 and high >= header_edge - 2 and low <= edge + slack + 8:
+            if op.address & 0xC == 0 and op.data & 1 and high >= header_edge - 2 and low <= edge + slack + 8:
                 self.conflicts.append((index, f"configuration write meets the set for channel {number}"))
         window = (edge - 1, edge + slack + 8)
         if not on_time:
@@ -410,6 +453,7 @@ class Block:
         last = self.last_activation.get(number)
         if last is not None and edge - 10 <= last <= edge + slack + 9 and not held:
             self.conflicts.append(f"set for channel {number} meets an activation")
+        channel.judged = (edge - 1, edge + slack + 8, channel.pending is not None)
         if channel.pending is not None:
             sample = self.visit_sample(edge)
             ahead = (channel.pending.stamp - 1 - sample) % COUNTER
@@ -417,6 +461,8 @@ class Block:
             if activation <= edge + slack + 9:
                 self.conflicts.append(f"set for channel {number} meets the activation of its pending set")
             self.count("replace", *window)
+        if cancelled:
+            return
         g1, g2 = jump(channel.system, channel.code_select, words[1] >> 16 & 0x7FF)
         signs = (words[3] & 0x3FF) ^ (words[3] >> 16 & 0x3FF)
         channel.pending = Staged(stamp, (words[1] & 0xFFFF) << 13, (words[2] & 0xFFFF) << 8, 1 << 10 | signs,
@@ -513,7 +559,8 @@ class Block:
                 other = op.applied_old if applied else (channel.enable, channel.system, channel.code_select)
                 staged = channel.pending
                 activate = staged is not None and (staged.stamp - 1 - sample) % COUNTER == 0
-                if (new[0] != other[0] and (activate or channel.loaded)) or (new[1:] != other[1:] and channel.loaded):
+                if ((new[0] != other[0] and (activate or channel.loaded)) or (new[1:] != other[1:] and channel.loaded)
+                        or (not new[0] and activate)):
                     self.conflicts.append((index, f"configuration write meets the visit of channel {number}"))
 
     def _check_control(self, cycle, before, after, bits):
@@ -559,16 +606,17 @@ class Block:
             fall_fs, rise_fs = core_reset_fs(fall), core_reset_fs(rise)
             if fall == 0 and request < rise_fs:
                 op.timing, op.effect = "inreset", False
-            elif request >= fall_fs + 3 * PCLK_FS and request <= rise_fs:
-                op.timing, op.effect = "inreset", False
-            elif fall_fs - 7 * PCLK_FS < request < fall_fs + 3 * PCLK_FS:
-                if clock_edge_fs(op.window_edges[0]) > fall_fs and request < fall_fs:
+            elif fall_fs - 7 * PCLK_FS < request < fall_fs:
+                # refused at the fall if the core cannot have carried it out before
+                if clock_edge_fs(op.window_edges[0]) > fall_fs:
                     op.timing, op.effect = "aborted", False
-                elif request < fall_fs - 7 * PCLK_FS + 1:
-                    pass
                 else:
                     raise Conflict(index, f"APB transfer at edge {op.edge} meets the core reset at cycle {fall}")
-            elif rise_fs < request < rise_fs + 4 * PCLK_FS:
+            elif fall_fs <= request <= rise_fs:
+                if request < fall_fs + 3 * PCLK_FS:
+                    raise Conflict(index, f"APB transfer at edge {op.edge} before the APB side sees the core reset")
+                op.timing, op.effect = "inreset", False
+            elif rise_fs < request < served_after(rise_fs):
                 if op.write:
                     raise Conflict(index, f"APB write at edge {op.edge} just after the core reset")
                 op.timing, op.effect = "either", False
@@ -631,6 +679,8 @@ class Block:
                 if not channel.enable and channel.active:
                     channel.active = False
                     self.set(("active", number), 0, *window, tag=index)
+                if not channel.enable:
+                    self._cancel(index, number, low, high)
             elif register == 4:
                 op.applied_old = (channel.gain_i >> 8, channel.gain_q >> 8)
                 channel.gain_i = signed(data, 16)
@@ -644,6 +694,21 @@ class Block:
                         op.touched.append((name, number))
                         setattr(channel, name, 0)
                         self.set((name, number), 0, *window, tag=index)
+
+    def _cancel(self, index, number, low, high):
+        channel = self.channels[number]
+        judged = channel.judged
+        if judged and judged[2] and judged[0] <= high and judged[1] >= low:
+            self.conflicts.append((index, f"write of enable 0 meets the judgement of a set for channel {number}"))
+        if self.set_channel == number and any(self._due_at(number, cycle) for cycle in range(low - 1, high + 2)):
+            self.conflicts.append((index, f"write of enable 0 meets a hold of channel {number}"))
+        cleared = channel.pending is not None
+        if cleared:
+            channel.pending = None
+            self.set(("pending", number), 0, low, high)
+        for _, _, stamp in self.ending.pop(number, []):
+            self.cancelled_due.setdefault(number, []).append(stamp)
+        self.cancels.setdefault(number, []).append((low, high, index, cleared))
 
     def _check_clears(self):
         for index, op in enumerate(self.scenario.ops):
@@ -754,10 +819,10 @@ def acceptable(scenario, epochs, op, edge):
         if fall_fs - 7 * PCLK_FS < request < pclk_edge_fs(rise + 3) and not op.abandon:
             return False
     for fall, rise in scenario.core_resets[1:]:
-        fall_fs = core_reset_fs(fall)
+        fall_fs, rise_fs = core_reset_fs(fall), core_reset_fs(rise)
         if fall_fs - 7 * PCLK_FS < request < fall_fs + 3 * PCLK_FS:
             return False
-        if op.write and core_reset_fs(rise) < request < core_reset_fs(rise) + 4 * PCLK_FS:
+        if op.write and rise_fs < request < served_after(rise_fs):
             return False
     if not op.write or op.window == "free":
         return True

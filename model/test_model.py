@@ -4,7 +4,8 @@ from cases import (CONTROL, FORMAT_COUNT, LATE_COUNT, REPLACE_COUNT, SAMPLE_COUN
                    config_address, config_word, flags_address, gain_address, gain_word)
 from signals import CARRIER, Satellite, ca_select
 from ssc_arith import SLOTS, SYSTEM_CA, VISIT_LAG
-from ssc_model import ID_VALUE, landing, solve
+from ssc_model import (ID_VALUE, clock_edge_fs, core_reset_fs, first_clock_edge_after, first_pclk_edge_at, landing,
+                       pclk_edge_fs, solve)
 
 
 def prepare(case):
@@ -25,6 +26,30 @@ class Latency(unittest.TestCase):
         found = [entry for entry in block.residuals if entry[1:] != (0, 0)]
         self.assertEqual(found, [(case.c0 + SLOTS * (5 + 1025), 24, -16)])
         self.assertEqual(block.residuals[0][0], case.c0 + SLOTS * 1025)
+
+
+class Restart(unittest.TestCase):
+    def build(self, counted):
+        case = Case("restart", 2400)
+        signal = satellite()
+        case.satellites = [signal]
+        case.samples(0, 2400)
+        fall = case.cycle(700, 5)
+        case.scenario.core_resets.append((fall, fall + 30))
+        case.write(case.cycle(720), config_address(9), config_word(1, signal.system, signal.code_select))
+        case.write(case.cycle(720), gain_address(9), gain_word(4400, 1200))
+        strobes = [cycle for cycle, _, _ in prepare(case).residuals if cycle > fall]
+        if counted:
+            case.send(strobes[20] + 1, 9, signal, 20 + 200)
+        start = min(cycle for cycle in case.scenario.strobes if cycle >= fall + 32)
+        return strobes, start, prepare(case).residuals
+
+    def test_stamps_from_residual_strobes(self):
+        strobes, start, plain = self.build(False)
+        self.assertEqual(strobes[0], start + SLOTS * 1025)
+        _, _, counted = self.build(True)
+        changed = [cycle for (cycle, *value), (_, *other) in zip(counted, plain) if value != other]
+        self.assertEqual(changed[0], strobes[0] + SLOTS * 220)
 
 
 class Registers(unittest.TestCase):
@@ -98,6 +123,65 @@ class Stream(unittest.TestCase):
         prepare(case)
         self.assertEqual(count.expect, 2)
         self.assertEqual(flags.expect & 2, 2)
+
+    def test_first(self):
+        case = Case("first", 200)
+        case.samples(0, 200)
+        sets = [satellite().beats(channel, 100) for channel in range(6)]
+        case.words(case.cycle(20), sets[0][:2], lasts=[0, 0])
+        case.words(case.cycle(20) + 2, sets[1])
+        case.words(case.cycle(30), sets[2][:3], lasts=[0, 0, 0])
+        case.words(case.cycle(30) + 3, sets[3][:1] + sets[3][2:4], lasts=[1, 0, 1], firsts=[1, 0, 0])
+        case.words(case.cycle(40), sets[4])
+        case.words(case.cycle(40) + 4, sets[4][1:3], firsts=[0, 0])
+        case.words(case.cycle(50), sets[5])
+        count = case.read(case.cycle(100), FORMAT_COUNT)
+        flags = [case.read(case.cycle(100), flags_address(channel)) for channel in range(6)]
+        prepare(case)
+        self.assertEqual(count.expect, 3)
+        self.assertEqual([op.expect >> 1 & 1 for op in flags], [0, 1, 0, 0, 1, 1])
+
+    def test_enable_zero_cancels(self):
+        outcomes = []
+        for header in (-3, 7, 2):
+            case = Case("cancel", 200)
+            case.samples(0, 200)
+            edge = case.edge_clear_of(case.cycle(40), 6)
+            case.at_edge(case.write(0, config_address(6), config_word(0)), edge)
+            low, high = landing(edge)
+            case.words(high + header - 1, satellite().beats(6, 150), lasts=[0, 0, 0, 1])
+            flags = case.read(case.cycle(60), flags_address(6))
+            try:
+                prepare(case)
+                outcomes.append(flags.expect >> 1 & 1)
+            except ValueError:
+                outcomes.append(None)
+        self.assertEqual(outcomes, [0, 1, None])
+
+
+class ShortReset(unittest.TestCase):
+    def test_write_against_a_short_reset(self):
+        case = Case("short", 200)
+        case.samples(0, 200)
+        edge = first_pclk_edge_at(clock_edge_fs(case.cycle(50)))
+        write = case.at_edge(case.write(0, CONTROL, 0x0003_0300), edge)
+        fall = first_clock_edge_after(pclk_edge_fs(edge)) + 1
+        case.scenario.core_resets.append((fall, fall + 13))
+        early = case.at_edge(case.read(0, CONTROL), edge + 9)
+        prepare(case)
+        self.assertEqual((write.timing, write.slverr), ("aborted", 1))
+        self.assertEqual((early.timing, early.expect), ("normal", 0x0008_0501))
+
+    def test_window_after_the_rise(self):
+        for seventh, timing in ((False, "either"), (True, "normal")):
+            case = Case("short", 200)
+            case.samples(0, 200)
+            fall = case.cycle(50)
+            case.scenario.core_resets.append((fall, fall + 12))
+            first = first_pclk_edge_at(core_reset_fs(fall + 12) + 1)
+            read = case.at_edge(case.read(0, CONTROL), first + 5 + seventh)
+            prepare(case)
+            self.assertEqual(read.timing, timing)
 
 
 class Transfers(unittest.TestCase):
