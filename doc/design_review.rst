@@ -94,6 +94,70 @@ covers it. Bench runs are named by their ``+test`` value. The status of each run
      - The carrier rate in a set is the signal's full frequency in the sampled band.
      - Bench run ``codes`` uses frequencies across 1559 to 1606 MHz, GLONASS slots included.
 
+Second review
+-------------
+
+A second review of the plan worked six more cases through it. Each held for the plan as written. Two of them
+(RV-2 and RV-3) were already closed by the specification, and the others changed it, the RTL and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-1
+     - serious
+     - Software re-bases the tracking engine's stamps by reading the sample counter over APB. The read is 150 ns
+       (10 samples) late, so every set lands 0.16 GPS chip off, the code correlation drops to 0.84 and only
+       5.4 dB of the signal is cancelled, with no flag.
+     - Stamps are counted from the first ``res_valid`` after a reset, which carries sample 0. ``SAMPLE_COUNT`` is
+       for diagnosis only.
+     - Bench run ``resets``: the first residual strobe after each reset comes exactly 16,400 cycles after the first
+       strobe, and a set stamped by counting residual strobes applies at that sample.
+   * - RV-2
+     - serious
+     - The tracking engine pauses in the middle of set B while set A of the same channel falls due, so B's words
+       fall on both sides of A's activation. A set whose header is on time but whose last beat is late is taken
+       65,536 samples later.
+     - Already in the specification: a set is collected whole and judged on its last beat, both RAM2 words are
+       written after it, and the rest of a set waits while its channel has a set due.
+     - Bench runs ``pending`` and ``lateness``: pauses between beats 1 and 2 and between beats 2 and 3 while a
+       set falls due, and a paused set whose last beat is one edge past the limit.
+   * - RV-3
+     - serious
+     - The gain update takes the old gain, an APB write to the gain lands, and the update then writes over it.
+     - Already in the specification: a write that lands from the channel's previous visit through the edge of the
+       update's write discards the update.
+     - Bench run ``gain_write``: one write per block end, each on another channel, with first landing edges from 6
+       edges before the block-end visit to 7 after it. The written value stands in every case.
+   * - RV-4
+     - serious
+     - After a core reset the staging unit drops beats up to the first ``prm_last``, so with the stream idle at the
+       reset the first complete set is dropped, and the channel waits up to 10 ms for the next one.
+     - A ``prm_first`` port marks the header. After a reset, beats are dropped only up to the first header.
+     - Bench runs ``errors`` and ``resets``: a set right after a reset, a set cut by the reset, a header that cuts a
+       set, and beats out of place.
+   * - RV-5
+     - serious
+     - A channel is disabled and given another signal while a set for its old signal is pending. The set activates
+       later with the old generator states under the new code and adds a false signal to the residual.
+     - A write of ``enable`` 0 clears the pending set and cancels every set of the channel whose header came before
+       it, in the staging unit and on its way to the lane.
+     - Bench run ``gating``: reassignment with a set pending, and in every lane a set whose header comes before the
+       write and whose last beat after it, and a set whose header comes 6 edges after it.
+   * - RV-6
+     - serious
+     - ``rst_n`` pulses low for 12 ns while a channel-enable write is in progress. The core leaves reset, sees the
+       request still up and carries the write out, while the APB side ends the access with ``PSLVERR``.
+     - A second reset synchronizer of ``rst_n`` in the ``pclk`` domain clears the request at once and holds it until
+       the APB side has ended the access.
+     - Bench run ``resets``: short core resets against a configuration write and a control write, read back after
+       the reset.
+
 Raised without a failing case
 -----------------------------
 

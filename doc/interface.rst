@@ -235,10 +235,17 @@ channel already has a pending set, the new set replaces it, and the replacement 
 leaves a pending set untouched. Sets are accepted and activated whether or not the channel is enabled.
 
 A write of ``CHANNEL_CONFIG`` with ``enable`` 0 clears the channel's pending set and cancels its sets in the staging
-unit. Let ``W`` be the edge at which the write lands. A set for the channel whose header was transferred before ``W``
-never becomes pending, even if it ends after ``W``. A set whose header is transferred more than 4 edges after ``W`` is
-handled as usual. For a header in between, either outcome is allowed. A cancelled set is still judged, so a late one
-sets ``late`` and counts in ``LATE_COUNT``, and one that ends while a set is pending counts in ``REPLACE_COUNT``.
+unit, whether or not the channel was enabled. Let ``W`` be the edge at which the write lands. A set for the channel
+whose header was transferred before ``W`` never becomes pending, even if it ends after ``W``. A set whose header is
+transferred more than 4 edges after ``W`` is handled as usual. For a header in between, either outcome is allowed. A
+cancelled set is still judged, so a late one sets ``late`` and counts in ``LATE_COUNT``, and one that ends while a set
+is pending counts in ``REPLACE_COUNT``. Where ``W`` falls within 8 edges after a set's last beat, whether that set
+counts as a replacement is open. A cancelled set holds the stream under the rule above until at most 2 edges after
+``W``.
+
+The tracking engine sends sets only after it has seen the first ``res_valid`` after a core reset, because its stamps
+count from that strobe. The outcome of a set whose last beat comes before the first strobe after a core reset is not
+specified.
 
 Registers
 ---------
@@ -376,9 +383,10 @@ Outcomes where requests meet
        count up to the first beat with ``prm_first``, because the tracking engine may be in the middle of a set. That
        beat starts a set that is handled as usual.
    * - APB access while the core is in reset
-     - The transfer completes in the cycle after its request edge with ``apb_slverr`` high and no effect. The APB
-       side learns of the core reset through its own synchronizer of ``rst_n``, so this holds from three ``pclk``
-       cycles after ``rst_n`` falls.
+     - The transfer completes with ``apb_slverr`` high and no effect. The APB side learns of the core reset through
+       its own synchronizer of ``rst_n``. From three ``pclk`` cycles after ``rst_n`` falls the transfer completes in
+       the cycle after its request edge, and one whose request edge comes earlier but not before the fall completes
+       within five ``pclk`` cycles.
    * - APB access whose request edge falls within 7 ``pclk`` cycles after ``rst_n`` rises
      - Either served normally or completed with ``apb_slverr`` high and no effect, because the APB side learns of the
        release through synchronizers. From the seventh ``pclk`` edge after the rise, every access is served.
