@@ -9,6 +9,11 @@ HANDOFF_NETLIST ?= $(HANDOFF_DEF:.def=.v)
 HANDOFF_GDS ?= $(HANDOFF_DEF:.def=.gds)
 HANDOFF_PIN_ORDER ?= $(LAYOUT_DIR)/pin_order.csv
 
+# The views follow the layout's content. make signoff holds the layout files as built (make -o), and
+# their dates then count for nothing, so a date rule would keep the views of an older layout.
+$(eval $(call STAMP_RULE,handoff-layout,$(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_PIN_ORDER)))
+HANDOFF_LAYOUT = $(call stamp,handoff-layout)
+
 # OpenROAD writes the LEF and Liberty views unless the tool settings name another program
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_VIEW_TOOL ?= $(HANDOFF_OPENROAD)
@@ -58,7 +63,7 @@ $(HANDOFF_SEQUENTIAL_DIR)/%.lib: $(HANDOFF_LIB_DIR)/%.lib
 		echo "$@: the clock gate's condition was not found or not removed"; rm -f $@; exit 1; fi
 
 # One set of RC rules serves every corner, so one extraction serves SS and FF.
-$(HANDOFF_SPEF): $(HANDOFF_DEF) flow/handoff.tcl
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT) flow/handoff.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call HANDOFF_SESSION,parasitics,$(HANDOFF_OPENROAD),$(HANDOFF_WORK)/parasitics.log,HANDOFF_CORNERS= \
 		HANDOFF_SET_RC=$(PLATFORM)/setRC.tcl HANDOFF_RC_RULES=$(PLATFORM)/rcx_patterns.rules)
@@ -89,17 +94,17 @@ $(HANDOFF_FF_LIB): $(HANDOFF_SPEF) $(HANDOFF_WORK)/func.view.sdc flow/handoff.tc
 	$(call HANDOFF_SESSION,view,$(HANDOFF_VIEW_TOOL),$(HANDOFF_WORK)/view.FF.log,HANDOFF_CORNERS=FF \
 		HANDOFF_SDC=$(HANDOFF_WORK)/func.view.sdc HANDOFF_LIBRARY=$(TOP)_ff HANDOFF_LIBERTY_OUT=$(HANDOFF_FF_LIB))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(HANDOFF_NETLIST) $@
 
-$(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_PIN_ORDER)
+$(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(HANDOFF_PIN_ORDER) $@
 
 $(HANDOFF_DIR)/grade.tcl: $(PLATFORM)/grade.tcl
 	mkdir -p $(HANDOFF_DIR)
