@@ -397,7 +397,7 @@ Size
 The first synthesis of the full RTL (``make synth``, the slow corner, scan not yet inserted) counted 51,921 cells, of
 which 11,069 are registers, plus the 13 macros. The planned size was about 48,000 instances with four lanes. One lane
 is about 10,400 cells, so three lanes would give about 41,500, and four lanes come nearest to the plan. ``LANES`` stays
-at 4.
+at 4. The RTL frozen at commit 7d95540 synthesizes to 53,722 cells, of which 11,778 are registers.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +480,10 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle, long side east-west, 238.14 by 119.07 um (28,355 um2) with a core ring of 1.08 um. The
-floorplan generator (``flow/floorplan.py``) derives it from the synthesized netlist: 8,661 um2 of cells with scan
+floorplan generator (``flow/floorplan.py``) derives it from the synthesized netlist: 8,696 um2 of cells with scan
 flops, grown by 1.35 for the repair buffers, taps and clock tree that placement adds (measured on the earlier
 layouts), placed at 54% of the area that the macros and their halos (1 um, 3 um on the pin edge) leave free in each
-lane column. The die as a whole is at 51.6% of its free area, because the west strip beside the delay memory is
+lane column. The die as a whole is at 51.9% of its free area, because the west strip beside the delay memory is
 sparse.
 
 .. list-table::
@@ -496,16 +496,16 @@ sparse.
      - 1.08 to 16.09
      - Delay memory at mid-height, pins east, with the sample input registers above and below it.
    * - Lane columns 0 to 3
-     - 16.09, 69.88, 124.79, 179.60, 237.06
+     - 16.09, 69.93, 124.85, 179.55, 237.06
      - The lane's three memories in a stack at the column's west side (RAM2 north, RAM0, RAM1), mirrored so that their
        pins face east, 0.08 um apart, and the lane's logic in a fence east of them. Columns are sized so that each
        holds its lane at 54%.
    * - East region
-     - 225.18 to 237.06, y 42.93 to 66.96
+     - 225.07 to 237.06, y 42.93 to 66.96
      - The output unit, at the east edge of lane 3's column beside the residual pins.
    * - North band
-     - y 108.81 to 117.99
-     - Staging unit (x 16.09 to 189.43) under the stream pins, APB interface and registers (x 189.43 to 237.06) under
+     - y 108.54 to 117.99
+     - Staging unit (x 16.09 to 190.57) under the stream pins, APB interface and registers (x 190.57 to 237.06) under
        the APB pins.
 
 Pins are placed by edge: samples on the west edge, residuals on the east edge, the stream, APB, clocks and resets on
@@ -550,6 +550,6 @@ shifts patterns through all 16 chains of the netlist and checks every bit.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bf84d2b, the last change of ``rtl/`` (the reset synchronizer's scan bypass as a kit
-cell). A later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and its
-commit message gives that reason.
+The RTL was frozen at commit bf84d2b and reopened once, for the cases RV-4 to RV-6 of the second review
+(:doc:`design_review`). It is frozen again at commit 7d95540, the last change of ``rtl/``. A later change of the RTL
+needs a reason from a sign-off report, a review finding or a failing test, and its commit message gives that reason.

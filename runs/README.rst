@@ -68,3 +68,13 @@ record beside this table.
      - 0
      - 81,476 placed cells
      - 238.14 x 119.07
+   * - route-3, :doc:`signoff-3`
+     - 7d95540
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +45.6
+     - 0
+     - +8.7
+     - 80 tracks over adjusted capacity on 75 gcell edges, all with free tracks
+     - 0
+     - 78,119 placed cells
+     - 238.14 x 119.07

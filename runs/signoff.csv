@@ -2,16 +2,16 @@ name,figure,value
 mica_ssc,bench_cycles,43280
 mica_ssc,bench_cycles_per_residual,16
 mica_ssc,bench_latency_samples,1025
-mica_ssc,cell_area_um2,11800.8
+mica_ssc,cell_area_um2,12167
 mica_ssc,core_area_um2,27588.4
 mica_ssc,die_area_um2,28355.3
-mica_ssc,excepted_endpoints,8666
+mica_ssc,excepted_endpoints,8710
 mica_ssc,exceptions,16
-mica_ssc,hold_slack_ns,0.008033
+mica_ssc,hold_slack_ns,0.008666
 mica_ssc,max_delays_ns,10.9546
 mica_ssc,period_ns,0.9546
-mica_ssc,power_mw,119.25
-mica_ssc,setup_slack_ns,0.032709
-mica_ssc,synth_cells,53225
-mica_ssc,timed_endpoints,48954
-mica_ssc,wire_length_um,423787
+mica_ssc,power_mw,119.534
+mica_ssc,setup_slack_ns,0.045638
+mica_ssc,synth_cells,53722
+mica_ssc,timed_endpoints,49107
+mica_ssc,wire_length_um,503362

@@ -9,48 +9,52 @@ block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macr
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run route-2: the delay memory in the west strip, one column per lane with its
+The picture is the routed block of run route-3: the delay memory in the west strip, one column per lane with its
 three memories stacked at the column's west side, pins facing east toward the lane's logic.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-2 ran on the layout of
-route-2, built from commit af74032 with the RTL frozen at bf84d2b. That run gave **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks passed on the same
-layout.
+Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-3 ran on the layout of
+route-3, built with the RTL frozen at 7d95540 and the flow of the same commit, and the bench and vectors of b87990d.
+That run gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), and the project's own checks passed on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +32.7 ps (func, SS) | signoff-2 |
-| Hold at SS and FF, both modes | slack >= 0 | +8.0 ps (FF), +20.2 ps (SS) | signoff-2 |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 18 ps | signoff-2 (sdc, clocks) |
-| Max transition | 60 ps data, 40 ps clock | no pin over; clock pins 22.7 ps at TT | signoff-2 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +45.6 ps (func, SS) | signoff-3 |
+| Hold at SS and FF, both modes | slack >= 0 | +8.7 ps (FF), +23.0 ps (SS) | signoff-3 |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 16.3 ps | signoff-3 (sdc, clocks) |
+| Max transition | 60 ps data, 40 ps clock | no pin over; clock pins 20.7 ps at TT | signoff-3 |
 | Throughput | one residual every 16 cycles | 16 cycles | bench `workload` |
 | Latency | 1,025 sample periods | 1,025 | bench `impulse` |
-| SLVT share | at most 25% of cells | 3.5% of the routed netlist | route-2, `make check-slvt` |
-| Utilization of free area | 54% | lane columns 52.2 to 55.5% placed, 54.5 to 55.1% routed | route-2, `make check-floorplan` |
-| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.3 mW | signoff-2 |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 171 nets, all on M6/M7 apart from pin access | route-2, `make check-clock-layers` |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-2 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.4% | signoff-2 |
-| Instances | about 48,000 planned | 53,225 synthesized, 81,476 placed cells | signoff-2 |
+| SLVT share | at most 25% of cells | 5.2% of the routed netlist | route-3, `make check-slvt` |
+| Utilization of free area | 54% | lane columns 52.5 to 55.2% placed | route-3, `make check-floorplan` |
+| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.5 mW | signoff-3 |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 183 nets, all on M6/M7 apart from pin access | route-3, `make check-clock-layers` |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-3 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | signoff-3 |
+| Instances | about 48,000 planned | 53,722 synthesized, 78,119 placed cells | signoff-3 |
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL at full size (frozen at bf84d2b), the
-self-checking testbench (12 runs), constraints for both modes, synthesis, floorplan, power grid, scan, placement,
-clock tree, routing, GDS and the whole sign-off (signoff-2), with the project's own checks.
+Closed: the specification (doc/), the reference model and its vectors, the RTL at full size (frozen at 7d95540 after
+the second review's cases RV-4 to RV-6), the self-checking testbench (12 runs, with the directed cases of both
+reviews), constraints for both modes, synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS,
+the whole sign-off (signoff-3) with the project's own checks, and the hand-off views (handoff-3).
 
-Open: `make signoff` has not yet been run end to end from a clean checkout (signoff-2 and the own checks ran on a
-build of the same commits); hold margin is thin (8 ps at FF on the stream's valid); the make rules rebuild a stage when an input's date changes,
-not only its content. The instance count is above the plan because placement adds taps, scan conversion and repair
-buffers to the 53,225 synthesized cells.
+Open: `make signoff` has not been run end to end from a clean checkout on this commit (signoff-3, the own checks and
+the hand-off ran on a build of the same commits, step by step). Hold margin is thin (8.7 ps at FF inside a lane's
+unit-replica delay line). Six mutants survive and are argued equivalent, not proved (runs/signoff-3.rst), and the
+bench never starts an APB transfer within two `pclk` cycles of the previous one's end. The instance count is above
+the plan because placement adds taps, scan conversion and repair buffers to the 53,722 synthesized cells.
 
 ## Using the repository
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys with
 its SystemVerilog front end, KLayout, Python 3, the sign-off command `signoff`, and the team's synthesis, layout,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` is a scratch folder.
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` is a scratch folder. A
+stage runs again when the content of its sources changes, not their dates: each stage depends on a sum of its sources
+in `build/stamps/`, which is rewritten only when the sum changes.
 
 | Command | What it does |
 |---|---|
