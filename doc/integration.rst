@@ -9,9 +9,8 @@ registers are given in :doc:`interface`.
 ``make handoff`` writes the views into ``build/handoff`` from the routed layout (``HANDOFF_DEF``, by default
 ``build/layout/6_final.def``, with its netlist and GDS beside it). ``make signoff`` runs it after the sign-off run and
 the project's own checks. The folder's ``manifest.txt`` lists every view with the way it was made and its figures,
-and it is the reference for the layout at hand. The figures below are those of the first routed layout (run
-route-1, 230.04 x 115.02 um), from ``make handoff`` on a copy of it. The signed-off layout, route-2, is 238.14 x
-119.07 um, and the figures of its views (ports, clocks, read-back timing) are in the record handoff-2 in ``runs/``.
+and it is the reference for the layout at hand. The figures below are those of the signed-off layout, route-3
+(238.14 x 119.07 um, run signoff-3), from ``make handoff`` on it (record handoff-3 in ``runs/``).
 
 Views
 -----
@@ -58,7 +57,7 @@ into a placement test, where their pins must agree bit by bit.
 Placement
 ---------
 
-The outline of route-1 is 230.04 x 115.02 um, a whole number of the block's rows (0.27 um) and sites (0.054 um). The
+The outline of route-3 is 238.14 x 119.07 um, a whole number of the block's rows (0.27 um) and sites (0.054 um). The
 block has no site of its own, so the top's rows are cut around it. Its pins lie on the platform's M4 and M5 tracks
 (both 0.048 um apart, offset 0.012 um) with the block at the origin. Placed at a multiple of 0.048 um in x and in y,
 they stay on the top's tracks. ``place_macro`` snaps to that grid: the placement test asked for (21, 21) and placed
@@ -68,7 +67,7 @@ The pin order describes orientation R0, with the sample input on the west edge. 
 with it (``MY`` puts the samples on the east edge).
 
 The placement test in ``build/handoff/placetest`` is the SoC team's first step. It reads the technology LEF, the
-cell LEF and the abstract, writes a top with the block and one buffer at each of its 212 signal pins, places the
+cell LEF and the abstract, writes a top with the block and one buffer at each of its 213 signal pins, places the
 block with ``place_macro``, cuts the rows 1.08 um around it, puts each buffer 2 um outside its pin, legalizes them
 and runs ``check_placement``. It then routes every pin net, and the detailed router leaves no violation. A second run
 with one buffer fixed over the block must fail ``check_placement`` on the overlap.
@@ -87,27 +86,27 @@ west edges. ``flow/floorplan.py`` writes the order, and ``make handoff`` holds t
    * - Edge
      - Pins
      - Order
-     - Place on the edge in route-1 (um)
+     - Place on the edge in route-3 (um)
    * - north
-     - 152
-     - ``prm_valid``, ``prm_last``, ``prm_data[63:0]``, ``prm_ready``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
-       ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``, ``apb_wdata[31:0]``, ``apb_rdata[31:0]``,
-       ``apb_ready``, ``apb_slverr``
-     - x from 16.86 to 228.35. The stream ends at 119.72, ``clk`` is at 122.03 and ``pclk`` at 125.15, and the APB
-       group starts at 127.69.
+     - 153
+     - ``prm_data[63:32]``, ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_ready``, ``prm_data[31:0]``, ``clk``,
+       ``rst_n``, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
+       ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - x from 35.96 to 236.80. ``prm_valid`` is at 67.98, the stream ends at 102.97, ``clk`` is at 124.33 and
+       ``pclk`` at 190.86, and the APB group starts at 191.96.
    * - south
      - 34
      - ``scan_in[i]`` and ``scan_out[i]`` of each chain side by side, chain 0 in the west, with ``scan_en`` and
        ``scan_mode`` in the middle
-     - x from 5.34 to 224.70, ``scan_en`` at 114.54
+     - x from 5.48 to 232.62, ``scan_en`` at 118.57
    * - east
      - 17
      - ``res_valid``, ``res_i[7:0]``, ``res_q[7:0]``
-     - y from 49.50 to 65.53
+     - y from 46.96 to 62.94
    * - west
      - 9
      - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
-     - y from 81.04 to 89.00
+     - y from 83.05 to 91.02
 
 Buses run from their top bit to bit 0 in the direction of the order.
 
@@ -126,28 +125,28 @@ the top balances against them. The top's clock must reach the pins within the 40
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-1)
+   * - Figure (route-3)
      - SS
      - FF
    * - ``clk`` insertion delay, registers and memories, least to most
-     - 186 to 322 ps
-     - 119 to 193 ps
+     - 208 to 343 ps
+     - 125 to 204 ps
    * - ``clk`` mean arrival at the registers, with the input driver of sign-off
-     - 307.5 ps
-     - 185.9 ps
+     - 316.5 ps
+     - 193.3 ps
    * - ``pclk`` insertion delay, least to most
-     - 82 to 92 ps
-     - 52 to 58 ps
+     - 104 to 117 ps
+     - 56 to 75 ps
    * - Capacitance of the ``clk`` and ``pclk`` pins
-     - 2.87 fF, 4.44 fF
-     - 3.33 fF, 4.90 fF
+     - 2.94 fF, 2.92 fF
+     - 3.40 fF, 3.38 fF
    * - Least period in the views, ``clk``
-     - 907.8 ps
-     - 512.6 ps
+     - 903.1 ps
+     - 503.7 ps
 
 The insertion delays are those of the views at zero input slew. Both resets are asserted asynchronously and released
-through a two-flop synchronizer in their own domain, so the top needs no timing relation between a reset pin and
-either clock. The constraints bound each reset pin's path to one period of the mode's clock, with no hold check, and
+through two-flop synchronizers, ``presetn`` in the ``pclk`` domain and ``rst_n`` in both domains, so the top needs no
+timing relation between a reset pin and either clock. ``rst_n`` may be a pulse of any width. The constraints bound each reset pin's path to one period of the mode's clock, with no hold check, and
 the views turn that bound into a setup arc at ``rst_n`` and ``presetn``. In scan mode the synchronizers are bypassed
 and the tester drives both resets.
 
@@ -155,13 +154,13 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, in vertical stripes 0.8 um wide at a pitch of 4.32 um that
-alternate between the nets. In route-1 there are 53 of each, ``VSS`` at x = 1.76 + 4.32 k um and ``VDD`` at
-x = 3.92 + 4.32 k um, each from y = 1.071 to 113.949 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
+alternate between the nets. In route-3 there are 55 of ``VSS`` at x = 1.76 + 4.32 k um and 54 of ``VDD`` at
+x = 3.92 + 4.32 k um, each from y = 1.071 to 117.999 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
 straps and the M1 and M2 follow-pins, and the memories join it through M5 straps over each stack. The top's grid
 connects to the stripes from above.
 
 The static drop of the block adds to that of the top's grid, so the 2% limit per rail is shared between the two. The
-block's own drop, measured by sign-off on the layout of route-2 (run signoff-2) at the workload's 119.3 mW, is 1.23%
+block's own drop, measured by sign-off on the layout of route-3 (run signoff-3) at the workload's 119.5 mW, is 1.23%
 (8.6 mV) on the worst rail.
 
 Routing layers
@@ -191,7 +190,7 @@ register that stands for that mean.
      - ``clk``
      - 380 ps
      - 0
-   * - ``prm_valid``, ``prm_last``, ``prm_data`` (input)
+   * - ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data`` (input)
      - ``clk``
      - 475 ps
      - 0
@@ -230,36 +229,39 @@ left for the path to the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arcs of the views (route-1), least to most
+   * - Arcs of the views (route-3), least to most
      - SS
      - FF
    * - Setup at ``smp_*``
-     - -143 to 14 ps
-     - -100 to -24 ps
+     - -148 to -31 ps
+     - -106 to -52 ps
    * - Hold at ``smp_*``
-     - 175 to 229 ps
-     - 118 to 154 ps
-   * - Setup at ``prm_valid``, ``prm_last``, ``prm_data``
-     - -143 to 85 ps
-     - -100 to 32 ps
-   * - Hold at ``prm_valid``, ``prm_last``, ``prm_data``
-     - 136 to 241 ps
-     - 96 to 157 ps
+     - 173 to 242 ps
+     - 122 to 165 ps
+   * - Setup at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
+     - -162 to 72 ps
+     - -112 to 22 ps
+   * - Hold at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
+     - 85 to 259 ps
+     - 75 to 170 ps
    * - Clock to output, ``res_*`` (least load)
-     - 410 to 610 ps
-     - 237 to 352 ps
+     - 411 to 651 ps
+     - 241 to 399 ps
    * - Clock to output, ``prm_ready``
-     - 401 to 438 ps
-     - 235 to 257 ps
+     - 512 to 556 ps
+     - 309 to 334 ps
    * - Setup at the APB inputs
-     - 42 to 591 ps
-     - 8 to 281 ps
+     - 301 to 990 ps
+     - 160 to 493 ps
    * - Clock to output, APB outputs
-     - 192 to 377 ps
-     - 106 to 199 ps
+     - 234 to 872 ps
+     - 126 to 459 ps
 
-Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-1 has a worst
-setup slack of +47.1 ps at SS and a worst hold slack of +10.1 ps at FF, which equal the figures of sign-off. Paths
+The APB arcs are long because the 4.5 ns budgets on a 10 ns clock leave those paths to plain wires and small
+drivers. They still leave more than 3 ns of the ``pclk`` period to the top.
+
+Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-3 has a worst
+setup slack of +45.8 ps at SS and a worst hold slack of +8.7 ps at FF, against +45.6 ps and +8.7 ps in sign-off. Paths
 that touch the memories rest on their typical-only views and are estimates.
 
 What the abstract does not carry
