@@ -15,8 +15,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff
 
-# Build to GDS, run the sign-off command, the project's own checks and the hand-off. Every step runs
-# and prints its verdict, and the target fails if any step failed.
+# Build to GDS, with the placed design's views that the floorplan and scan checks read, run the sign-off
+# command, the project's own checks and the hand-off. Every step runs and prints its verdict, and the
+# target fails if any step failed.
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@passed=0; failed=""; \
@@ -25,7 +26,7 @@ signoff:
 		if "$$@" > $$log 2>&1; then verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed="$$failed $$name"; fi; \
 		printf '%-20s %s %6d s  %s\n' $$name $$verdict $$(($$(date +%s) - start)) $$log; \
 	}; \
-	step final $(SIGNOFF_MAKE) final; \
+	step final $(SIGNOFF_MAKE) place final; \
 	step signoff-run $(SIGNOFF_RUN); \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/signoff-run.log || echo "signoff-run: no verdict line"; \
 	for check in $(SIGNOFF_CHECKS); do \
