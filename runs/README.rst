@@ -78,3 +78,13 @@ record beside this table.
      - 0
      - 78,119 placed cells
      - 238.14 x 119.07
+   * - :doc:`release-2`
+     - fea71ff, then 0231fc8
+     - make signoff from a clean clone: SIGNOFF PASS and every own check and the hand-off (second run)
+     - +45.6
+     - 0
+     - +8.7
+     - as route-3
+     - 0
+     - 78,119 placed cells, route-3 rebuilt bit for bit
+     - 238.14 x 119.07

@@ -16,6 +16,8 @@ three memories stacked at the column's west side, pins facing east toward the la
 
 Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-3 ran on the layout of
 route-3, built with the RTL frozen at 7d95540 and the flow of the same commit, and the bench and vectors of b87990d.
+The release run release-2 repeated the whole of `make signoff` on commit 0231fc8 from a clean clone with the same
+layout and figures.
 That run gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable), and the project's own checks passed on the same layout.
 
@@ -42,11 +44,14 @@ the second review's cases RV-4 to RV-6), the self-checking testbench (12 runs, w
 reviews), constraints for both modes, synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS,
 the whole sign-off (signoff-3) with the project's own checks, and the hand-off views (handoff-3).
 
-Open: `make signoff` has not been run end to end from a clean checkout on this commit (signoff-3, the own checks and
-the hand-off ran on a build of the same commits, step by step). Hold margin is thin (8.7 ps at FF inside a lane's
-unit-replica delay line). Six mutants survive and are argued equivalent, not proved (runs/signoff-3.rst), and the
-bench never starts an APB transfer within two `pclk` cycles of the previous one's end. The instance count is above
-the plan because placement adds taps, scan conversion and repair buffers to the 53,722 synthesized cells.
+`make signoff` from a clean clone (run release-2, commit 0231fc8) rebuilt route-3 bit for bit and passed every step:
+SIGNOFF PASS, the own checks and the hand-off.
+
+Open: hold margin is thin (8.7 ps at FF on a scan link inside a lane's unit-replica delay line). Six mutants survive
+and are argued equivalent, not proved (runs/signoff-3.rst), and the bench never starts an APB transfer within two
+`pclk` cycles of the previous one's end. The lane and the output unit still hold an identical slot counter. The
+memories' figures rest on typical-only timing views and are estimates. The instance count is above the plan because
+placement adds taps, scan conversion and repair buffers to the 53,722 synthesized cells.
 
 ## Using the repository
 
