@@ -10,6 +10,19 @@ import sys
 from pathlib import Path
 
 
+def statement(text, start):
+    """The statement that begins at text[start:]: up to its matching end, or its semicolon."""
+    depth = 0
+    for token in re.finditer(r"\b(?:begin|end)\b|;", text[start:]):
+        if token.group() == "begin":
+            depth += 1
+        elif token.group() == "end":
+            depth -= 1
+        if depth == 0:
+            return text[start:start + token.end()]
+    return text[start:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -28,12 +41,12 @@ def main():
 
     # registers of an always_ff block with a second edge in its event list
     asynchronous = {}
+    header = re.compile(r"\balways_ff\s*@\s*\(\s*(?:pos|neg)edge\s+\w+\s+or\s+(?:pos|neg)edge\s+\w+\s*\)")
     for module, body in bodies.items():
         if module in args.modules:
             continue
-        for block in re.finditer(r"\balways_ff\s*@\s*\(\s*(?:pos|neg)edge\s+\w+\s+or\s+(?:pos|neg)edge\s+\w+\s*\)"
-                                 r"(.*?)\bend\s*(?=\balways|\bassign|\blogic|\bssc_|\bendmodule|$)", body + " endmodule", re.S):
-            for name in re.findall(r"(\w+)\s*<=", block.group(1)):
+        for block in header.finditer(body):
+            for name in re.findall(r"(\w+)\s*<=", statement(body, block.end())):
                 asynchronous.setdefault(module, []).append(name)
 
     def instances(names):
