@@ -174,7 +174,7 @@ def main():
     parser.add_argument("--synchronizers", required=True, help="name patterns of synchronizer instances")
     parser.add_argument("--chain-count", type=int, default=16)
     parser.add_argument("--utilization", type=float, default=54.0, help="target, percent of the free area")
-    parser.add_argument("--die-tolerance", type=float, default=3.0, help="points either side, whole die")
+    parser.add_argument("--die-tolerance", type=float, default=1.0, help="points either side, whole die")
     parser.add_argument("--column-tolerance", type=float, default=5.0, help="points either side, each lane column")
     parser.add_argument("--halo", type=float, default=1.0)
     parser.add_argument("--tap-distance", type=float, default=30.0)
@@ -264,8 +264,9 @@ def main():
     if not lanes or lanes != list(range(len(lanes))):
         fail(f"lane stacks found for lanes {lanes}")
         lanes = []
-    edges = [core[0]] + [stack_west[lane] for lane in lanes] + [core[2]]
-    columns = ["west strip"] + [f"lane {lane}" for lane in lanes]
+    # lane 0's column takes in the west strip, whose south part is in its fence
+    edges = [core[0]] + [stack_west[lane] for lane in lanes[1:]] + [core[2]]
+    columns = [f"lane {lane}" for lane in lanes]
 
     # utilization of free area
     cell_area = [0.0] * len(columns)
@@ -295,7 +296,7 @@ def main():
         lane = LANE_CELL.match(name)
         if component["x"] is None or not lane or not lanes or TIE.match(component["master"]):
             continue
-        x0, x1 = edges[int(lane.group(1)) + 1], edges[int(lane.group(1)) + 2]
+        x0, x1 = edges[int(lane.group(1))], edges[int(lane.group(1)) + 1]
         distance = max(x0 - component["x"], component["x"] - x1, 0.0)
         if distance > 0.0:
             beyond[name] = distance
@@ -345,9 +346,7 @@ def main():
     for index, column in enumerate(columns):
         share = 100.0 * cell_area[index] / free[index] if free[index] > 0 else 0.0
         text = f"{column}: {edges[index]:.2f}..{edges[index + 1]:.2f} um, {cell_area[index]:.0f} of {free[index]:.0f} um2 free, {share:.1f}%"
-        if index == 0:
-            print(f"info {text} (not held: the delay memory's strip)")
-        elif held:
+        if held:
             (ok if low <= share <= high else fail)(f"{text} (target {args.utilization:g} +- {args.column_tolerance:g})")
         else:
             print(f"info {text} (placement target {args.utilization:g}, not held after it)")

@@ -40,10 +40,22 @@ def snap_near(value, step, offset=0.0):
 
 
 def free_box(x0, y0, x1, y1, halos):
-    total = (x1 - x0) * (y1 - y0)
-    for hx0, hy0, hx1, hy1 in halos:
-        total -= max(0.0, min(x1, hx1) - max(x0, hx0)) * max(0.0, min(y1, hy1) - max(y0, hy0))
-    return total
+    """Area of the box outside every halo; stacked memories' halos overlap."""
+    clipped = [(max(x0, hx0), max(y0, hy0), min(x1, hx1), min(y1, hy1)) for hx0, hy0, hx1, hy1 in halos]
+    clipped = [box for box in clipped if box[2] > box[0] and box[3] > box[1]]
+    xs = sorted({value for box in clipped for value in (box[0], box[2])})
+    covered = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += (high - low) * (right - left)
+                top = high
+            elif high > top:
+                covered += (high - top) * (right - left)
+                top = high
+    return (x1 - x0) * (y1 - y0) - covered
 
 
 def read_scan_twins(path):
@@ -233,33 +245,39 @@ def main():
     stack_box_h = stack_h + 2 * halo
     blocked = delay_box_w * delay_box_h + lane_count * stack_box_w * stack_box_h
 
-    # Die: 2:1, grown a row at a time until the lane columns, which hold all but the sample path, fill
-    # to the target share of their free area. Each column is as wide as its own cells need, so the
-    # last one, which also holds the output logic, is the widest.
+    # Die: 2:1, grown a row at a time until the cells fill the block's free area to the target share.
     m = args.margin
     a = args.aspect
     core_needed = cell_area / args.utilization + blocked
     die_h = ((a + 1) * 2 * m + math.sqrt(((a + 1) * 2 * m) ** 2 - 4 * a * (4 * m * m - core_needed))) / (2 * a)
     core_h = snap_up(die_h - 2 * m, ROW_HEIGHT)
-    strip_w = max(delay_box_w, args.min_row)
-    north_area = sum(area.get(unit, 0.0) for unit in NORTH_UNITS) + area.get("shared", 0.0)
-    lane_area = [area.get(f"lane{lane}", 0.0) + (area.get("east", 0.0) if lane == lane_count - 1 else 0.0)
-                 for lane in range(lane_count)]
-    stack_block = stack_box_w * stack_box_h
     while True:
         die_h = round(core_h + 2 * m, 3)
         die_w = round(a * die_h, 3)
         core_x0, core_y0 = m, m
         core_w = snap_down(die_w - 2 * m, SITE_WIDTH)
         core_x1, core_y1 = round(core_x0 + core_w, 4), round(core_y0 + core_h, 4)
-        lanes_w = core_w - strip_w
-        column_density = (sum(lane_area) + north_area) / (lanes_w * core_h - lane_count * stack_block)
-        band_h = north_area / column_density / lanes_w
-        widths = [(lane_area[lane] / column_density + stack_block) / (core_h - band_h) for lane in range(lane_count)]
-        widths = [width * lanes_w / sum(widths) for width in widths]
-        if column_density <= args.utilization:
+        if cell_area / (core_w * core_h - blocked) <= args.utilization:
             break
         core_h = round(core_h + ROW_HEIGHT, 4)
+
+    # The west strip beside the delay memory is split at the memory. North of it, the staging unit
+    # runs on from the north band, next to the stream pins. South of it stand the sample path, by the
+    # sample pins, and the glue between units.
+    strip_w = max(delay_box_w, args.min_row)
+    delay_y = snap_near(core_y0 + (core_h - delay_h) / 2, M4_PITCH)
+    strip_south = delay_y - halo
+    strip_north = snap_up(delay_y + delay_h + halo - core_y0, ROW_HEIGHT) + core_y0
+    open_area = area.get("west", 0.0) + area.get("shared", 0.0)
+    north_area = sum(area.get(unit, 0.0) for unit in NORTH_UNITS)
+    lane_area = [area.get(f"lane{lane}", 0.0) + (area.get("east", 0.0) if lane == lane_count - 1 else 0.0)
+                 for lane in range(lane_count)]
+    stack_block = stack_box_w * stack_box_h
+    open_free = strip_w * (strip_south - core_y0)
+    column_density = (sum(lane_area) + north_area) / (core_w * core_h - blocked - open_free)
+    lanes_w = core_w - strip_w
+    needed = [lane_area[lane] / column_density + stack_block for lane in range(lane_count)]
+    widths = [value * lanes_w / sum(needed) for value in needed]
     stack_split = core_h < stack_box_h + args.stack_margin
 
     # west strip: delay memory flush with the core edge, rows beside it kept long enough for taps
@@ -269,7 +287,6 @@ def main():
         return snap_near(y, M4_PITCH)
 
     delay_x = snap_up(core_x0, SITE_WIDTH)
-    delay_y = on_m4(core_y0 + (core_h - delay_h) / 2)
     placements = [("delay", None, None, delay_x, delay_y, "MY", delay_w, delay_h)]
     stack_y = on_m4(core_y0 + (core_h - stack_h) / 2)
     stack_x = [round(column_x[lane] + halo, 3) for lane in range(lane_count)]
@@ -302,13 +319,18 @@ def main():
     die_free = west_free + sum(column_free)
     target = cell_area / die_free
 
-    # The lane columns hold the lanes, the east logic and the north units at one density, and the west
-    # strip only the sample path. Every lane fence ends at the north band, which is sized for the
-    # staging unit, the APB interface, the registers and the glue between units.
-    column_density = (sum(lane_area) + north_area) / sum(column_free)
+    # The lane fences, the north band and the strip north of the delay memory hold their units at one
+    # density, and the rest of the strip what is left. Every lane fence ends at the north band, which
+    # is sized for the staging unit, the APB interface and the registers.
+    open_free = free_box(core_x0, core_y0, column_x[0], strip_south, halos)
+    column_density = (sum(lane_area) + north_area) / (die_free - open_free)
     band_x0, band_x1 = column_x[0], core_x1
     band_y = core_y1
-    while band_y - ROW_HEIGHT > core_y0 and free_box(band_x0, band_y, band_x1, core_y1, halos) * column_density < north_area:
+
+    def north_free(y):
+        return free_box(band_x0, y, band_x1, core_y1, halos) + free_box(core_x0, strip_north, column_x[0], core_y1, halos)
+
+    while band_y - ROW_HEIGHT > core_y0 and north_free(band_y) * column_density < north_area:
         band_y = round(band_y - ROW_HEIGHT, 4)
 
     # The output logic takes a block at the east edge of the last column, centred on the residual
@@ -328,29 +350,37 @@ def main():
         fences.append((f"lane{lane}", boxes))
     fences.append(("east", [(east_x0, east_y0, core_x1, east_y1)]))
 
-    # north units side by side in the band, each as wide as its share, staging by the stream pins
-    north_total = sum(area.get(unit, 0.0) for unit in NORTH_UNITS)
+    # north units side by side in the band, each as wide as its share, staging by the stream pins and
+    # in the strip north of the delay memory
+    strip_box = (core_x0, strip_north, column_x[0], core_y1)
+    strip_cells = free_box(*strip_box, halos) * column_density
+    north_total = sum(area.get(unit, 0.0) for unit in NORTH_UNITS) - strip_cells
     x0 = band_x0
     for unit in NORTH_UNITS:
-        x1 = band_x1 if unit == NORTH_UNITS[-1] else snap_near(x0 + (band_x1 - band_x0) * area.get(unit, 0.0) / north_total,
+        share = area.get(unit, 0.0) - (strip_cells if unit == "staging" else 0.0)
+        x1 = band_x1 if unit == NORTH_UNITS[-1] else snap_near(x0 + (band_x1 - band_x0) * share / north_total,
                                                                SITE_WIDTH, core_x0)
-        fences.append((unit, [(x0, band_y, x1, core_y1)]))
+        boxes = [(x0, band_y, x1, core_y1)] + ([strip_box] if unit == "staging" else [])
+        fences.append((unit, boxes))
         x0 = x1
 
     def fence_free(boxes):
         return sum(free_box(*box, halos) for box in boxes)
 
     expected = {key: area.get(key, 0.0) / fence_free(boxes) for key, boxes in fences}
+    # lane 0's column takes in the west strip, as the floorplan check counts it
     expected_columns = []
     for lane in range(lane_count):
         lane_free = fence_free(fences[lane][1])
-        cells = area.get(f"lane{lane}", 0.0) + (column_free[lane] - lane_free) * column_density
-        expected_columns.append(cells / column_free[lane])
+        whole = column_free[lane] + (west_free if lane == 0 else 0.0)
+        band = whole - lane_free - (open_free if lane == 0 else 0.0)
+        cells = area.get(f"lane{lane}", 0.0) + band * column_density + (open_area if lane == 0 else 0.0)
+        expected_columns.append(cells / whole)
 
     # pins
     regions = dict(fences)
     pins = place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, delay_y, delay_h, halo,
-                      regions["staging"][0], regions["control"][0], (east_y0 + east_y1) / 2)
+                      (core_x0,) + regions["staging"][0][1:], regions["control"][0], (east_y0 + east_y1) / 2)
 
     write_tcl(args, placements, halos, fences, pins, die_w, die_h, core_x0, core_y0, core_x1, core_y1)
     write_make(args.make, die_w, die_h, core_x0, core_y0, core_x1, core_y1)
@@ -370,9 +400,9 @@ def main():
         "growth": args.growth,
         "cell_area_um2": round(cell_area, 2),
         "unit_area_um2": {k: round(v, 2) for k, v in sorted(area.items())},
-        "free_area_um2": {"die": round(die_free, 2), "west": round(west_free, 2),
+        "free_area_um2": {"die": round(die_free, 2), "west": round(west_free, 2), "open": round(open_free, 2),
                           **{f"lane{lane}": round(column_free[lane], 2) for lane in range(lane_count)}},
-        "expected_utilization": {"die": round(target, 4), "west": round(area.get("west", 0.0) / west_free, 4),
+        "expected_utilization": {"die": round(target, 4), "open": round(open_area / open_free, 4),
                                  **{f"lane{lane}": round(expected_columns[lane], 4) for lane in range(lane_count)}},
         "expected_region_density": {key: round(value, 4) for key, value in expected.items()},
         "stack_split": stack_split,
@@ -383,9 +413,9 @@ def main():
           f"({', '.join(f'{k} {v:.0f}' for k, v in sorted(area.items()))})")
     print(f"die {die_w:.3f} x {die_h:.3f} um, core {core_w:.3f} x {core_h:.3f} um at ({core_x0}, {core_y0})")
     print(f"macros and halos {blocked:.1f} um2, free {die_free:.1f} um2, utilization of free area {100 * target:.1f}%")
-    print(f"west strip {strip_w:.2f} um wide, free {west_free:.1f} um2, delay and sample logic "
-          f"{100 * area.get('west', 0.0) / west_free:.1f}% of it")
-    print(f"lane columns at {100 * column_density:.1f}%, north band {band_y:.2f}..{core_y1:.2f} um")
+    print(f"west strip {strip_w:.2f} um wide, free {west_free:.1f} um2: sample path and glue up to {strip_south:.2f} um "
+          f"({open_free:.1f} um2 free, {100 * open_area / open_free:.1f}% used), staging from {strip_north:.2f} um")
+    print(f"lane fences and north band at {100 * column_density:.1f}%, north band {band_y:.2f}..{core_y1:.2f} um")
 
     def boxes_text(boxes):
         return " + ".join(f"{x0:.2f},{y0:.2f} {x1:.2f},{y1:.2f}" for x0, y0, x1, y1 in boxes)
@@ -393,7 +423,7 @@ def main():
     for lane in range(lane_count):
         print(f"lane {lane}: column {column_x[lane]:.2f}..{column_x[lane + 1]:.2f} um ({column_x[lane + 1] - column_x[lane]:.2f} wide), "
               f"free {column_free[lane]:.1f} um2, fence {boxes_text(fences[lane][1])}, "
-              f"expected utilization {100 * expected_columns[lane]:.1f}%")
+              f"expected utilization {100 * expected_columns[lane]:.1f}%" + (" with the west strip" if lane == 0 else ""))
     for key, boxes in fences[lane_count:]:
         print(f"{key}: region {boxes_text(boxes)}, {area.get(key, 0.0):.0f} um2 of cells, "
               f"{100 * expected[key]:.1f}% of its free area")
@@ -445,11 +475,11 @@ def place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, dela
                 x = 0.0 if edge == "west" else die_w
             pins.append({"pin": name, "direction": direction, "edge": edge, "layer": layer, "x_um": x, "y_um": y})
 
-    # samples above the delay memory, residuals at mid-height
+    # samples below the delay memory, residuals at mid-height
     pitch = 1.0
     west = groups["west"]
-    low = delay_y + delay_h + halo + 1.0
-    spread(west, "west", low, low + pitch * len(west), "M4")
+    high = delay_y - halo - 1.0
+    spread(west, "west", high - pitch * len(west), high, "M4")
     east = groups["east"]
     spread(east, "east", residual_y - pitch * len(east) / 2, residual_y + pitch * len(east) / 2, "M4")
 
