@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+source [file join $here scan_reorder.tcl]
+estimate_parasitics -placement
+
 set ::clock_report_stage "clock tree"
 set timing_stage "clock tree"
 source [file join $here report_stage.tcl]

@@ -37,6 +37,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_TWINS = $(LAYOUT_DIR)/scan_twins.txt
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_FILE = $(LAYOUT_DIR)/scan_chains.txt
+export SCAN_CHAIN_FINAL_FILE = $(LAYOUT_DIR)/scan_chains_final.txt
 export SCAN_KEEP = $(LAYOUT_DIR)/synchronizers.txt
 
 # placement

@@ -34,22 +34,25 @@ $(LAYOUT_DIR)/floorplan.tcl: $(SYNTH_NETLIST) $(call stamp,floorplan-script) $(L
 		--pins $(LAYOUT_DIR)/pin_order.csv --json $(LAYOUT_DIR)/floorplan.json \
 		--members $(LAYOUT_DIR)/fence_members.txt | tee $(LAYOUT_DIR)/floorplan.txt
 
+# The chains are stitched again after the tree, so the routed design has a chain list of its own.
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --config flow/config.mk \
-	--chains $(LAYOUT_DIR)/scan_chains.txt --synchronizers $(LAYOUT_DIR)/synchronizers.txt
+	--synchronizers $(LAYOUT_DIR)/synchronizers.txt
+CHECK_PLACED = $(CHECK_FLOORPLAN) --chains $(LAYOUT_DIR)/scan_chains.txt
+CHECK_FINAL = $(CHECK_FLOORPLAN) --chains $(LAYOUT_DIR)/scan_chains_final.txt --stage final
 
 # The placed design against the floorplan's targets, and once with a residual pin moved to the north
 # edge, where it must fail. A routed design of the same placement is then held to what still applies.
 check-floorplan: $(LAYOUT_DIR)/3_place.def
-	$(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/3_place.def
+	$(CHECK_PLACED) --def $(LAYOUT_DIR)/3_place.def
 	python3 tests/layout/wrong_pin_edge.py --def $(LAYOUT_DIR)/3_place.def --out $(LAYOUT_DIR)/tests/wrong_pin_edge.def \
-		-- $(CHECK_FLOORPLAN)
-	@if [ $(LAYOUT_DIR)/6_final.def -nt $(LAYOUT_DIR)/scan_chains.txt ]; then \
-		echo "$(CHECK_FLOORPLAN) --stage final --def $(LAYOUT_DIR)/6_final.def"; \
-		$(CHECK_FLOORPLAN) --stage final --def $(LAYOUT_DIR)/6_final.def; \
+		-- $(CHECK_PLACED)
+	@if [ $(LAYOUT_DIR)/6_final.def -nt $(LAYOUT_DIR)/scan_chains.txt ] && [ -f $(LAYOUT_DIR)/scan_chains_final.txt ]; then \
+		echo "$(CHECK_FINAL) --def $(LAYOUT_DIR)/6_final.def"; \
+		$(CHECK_FINAL) --def $(LAYOUT_DIR)/6_final.def; \
 	else echo "final design: not checked, no routed layout of this placement"; fi
 
 check-floorplan-final: $(LAYOUT_DIR)/6_final.def
-	$(CHECK_FLOORPLAN) --stage final --def $(LAYOUT_DIR)/6_final.def
+	$(CHECK_FINAL) --def $(LAYOUT_DIR)/6_final.def
 
 CHECK_CLOCK_LAYERS = python3 flow/check_clock_layers.py $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --sdc $(SDC_FUNC)
 

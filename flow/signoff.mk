@@ -3,13 +3,16 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 SIGNOFF_CHECKS ?= check-floorplan check-clock-layers check-derate check-slvt scan-sim xcheck
 
-# the cell counts and the derate check read the netlist that is handed over
-SIGNOFF_CHECK_SETTINGS ?= NETLIST=$(LAYOUT_DIR)/6_final.v DERATE_NETLIST=$(LAYOUT_DIR)/6_final.v
+# The cell counts, the derate check and the scan shift read the netlist that is handed over, with
+# the chains as stitched again after the tree.
+SIGNOFF_CHECK_SETTINGS ?= NETLIST=$(LAYOUT_DIR)/6_final.v DERATE_NETLIST=$(LAYOUT_DIR)/6_final.v \
+	SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v SCAN_CHAIN_LIST=$(LAYOUT_DIR)/scan_chains_final.txt
 
 # Steps after the build take the layout as it stands. Where the build failed, they then fail on
 # what it left, rather than start the layout again.
 SIGNOFF_AS_BUILT = $(foreach file,$(SYNTH_NETLIST) $(PLATFORM)/grade.tcl $(LAYOUT_DIR)/floorplan.tcl \
-	$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/pin_order.csv \
+	$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_chains_final.txt \
+	$(LAYOUT_DIR)/pin_order.csv \
 	$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.gds,-o $(file))
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
