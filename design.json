@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=impulse",

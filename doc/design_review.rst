@@ -158,6 +158,53 @@ A second review of the plan worked six more cases through it. Each held for the 
      - Bench run ``resets``: short core resets against a configuration write and a control write, read back after
        the reset.
 
+Outcomes settled from the RTL
+-----------------------------
+
+Three outcomes at the ports, which the interface left open or stated wrongly, were settled by directed simulation of
+the RTL frozen at commit 7d95540 over every edge of the window in question. The RTL did not change, and the interface
+and the model now give what it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-7
+     - minor
+     - Set A of a channel is pending when set B of the channel ends, and a write of ``enable`` 0 lands within 8
+       edges after B's last beat. Whether B counts in ``REPLACE_COUNT`` was open, so no test could read the counter
+       after such a write.
+     - B counts if the write lands after the edge of its last beat and does not if it lands before it. At that edge
+       the RTL counts B only if A ended within 7 edges before B, so either outcome is allowed there.
+     - Bench run ``gating``: writes whose first landing edge comes 1, 4 and 8 edges after B's last beat, and whose
+       last comes 1 and 2 edges before it, each with ``REPLACE_COUNT`` read back alone.
+   * - RV-8
+     - minor
+     - A set ends before the first ``res_valid`` after a core reset, or before the first strobe. Its outcome was left
+       open, and the interface said that the visits of sample -1023 activate no set, while the RTL activates a set
+       stamped -1022 there for slots 8 to 15.
+     - Such a set is handled by the usual rules on the new count. One that ends before the edge that samples the first
+       strobe is judged as if it ended at that edge, and until then a pending set is due against sample -1023.
+     - Bench run ``lateness``: sets that end before the first strobe at both ends of the on-time range of slots 7 and
+       8, one whose last beat comes an edge before the edge that samples the strobe, and two that end after it, at the
+       limit of slot 11 and one edge beyond that of slot 14. Bench run ``resets``: a set held behind a due set before
+       the first strobe.
+   * - RV-9
+     - minor
+     - An APB transfer starts in the cycle after the previous one completed. The interface said that it waits about two
+       ``pclk`` cycles more for the handshake, but at the functional clocks the acknowledge is low again three ``clk``
+       edges after the request falls, so the transfer takes the usual 3 to 6 cycles and a check of the stated timing
+       would fail.
+     - The timing of the handshake is stated, and such a transfer is served like any other.
+     - Bench run ``errors``: 14 transfers back to back, to one register and to others. Bench run ``resets``: a burst
+       that a core reset cuts, and one that an APB reset cuts, each with an access in the first cycle after the
+       reset ends.
+
 Raised without a failing case
 -----------------------------
 

@@ -198,13 +198,13 @@ high on the fourth and low on the others. Reserved bits are ignored.
 Code period 0 is the period that holds sample ``s``. The carrier rate is the full frequency of the signal in the
 sampled band, which is its offset from the front end's local oscillator plus Doppler.
 
-``prm_ready`` is low while the core is in reset, and high in every other cycle but one case. A pending set is due
-when its stamp ``s`` has ``(s - 1 - v) mod 65536`` at most 2, where ``v`` is the sample that the lanes visit in the
-current period. From the cycle after a header is accepted until the set ends, ``prm_ready`` is low in every cycle that
-follows one in which the set's channel has a due pending set, so the rest of the set waits until that activation is
-done. A pause between the beats of a set does not change this. An on-time set counts as pending for this rule from the
-cycle after its last beat is accepted, so a set that follows it for the same channel cannot write the bank that it
-will activate.
+``prm_ready`` is low while the core is in reset, and high in every other cycle but one case. A pending set is due when
+its stamp ``s`` has ``(s - 1 - v) mod 65536`` at most 2, where ``v`` is the sample that the lanes visit in the current
+period, or -1023 before the first strobe after a core reset. From the cycle after a header is accepted until the set
+ends, ``prm_ready`` is low in every cycle that follows one in which the set's channel has a due pending set, so the
+rest of the set waits until that activation is done. A pause between the beats of a set does not change this. An
+on-time set counts as pending for this rule from the cycle after its last beat is accepted, so a set that follows it
+for the same channel cannot write the bank that it will activate.
 
 A set is collected whole before it is judged, and nothing of it reaches a lane before its last beat. A beat with
 ``prm_first`` high always starts a new set. The set that it cuts short, if one was open, is discarded. A set is also
@@ -221,11 +221,14 @@ A set stamped ``s`` for channel ``16 * lane + k`` is activated at the lane's vis
 sample ``v`` to slot ``k`` takes place in slot ``k`` of period ``v + 1023``. Let ``E`` be the rising edge at which the
 set's last beat is transferred, and let ``v0`` be the first visit of the channel whose slot-``k`` cycle ends at least
 8 edges after ``E``. The set is on time if ``(s - 1 - v0) mod 65536`` is less than 32,768. Only the last beat
-counts, so a set whose header is early but whose last beat comes after the limit is late. The visits of the first sample period after
-the slot counter starts (those of sample ``-1023``) activate no set. A set that is not on time is
+counts, so a set whose header is early but whose last beat comes after the limit is late. A set that is not on time is
 late. It is not applied, it sets the channel's ``late`` flag and it counts in ``LATE_COUNT``.
 
 A set that arrives up to 1,016 samples after sample ``s`` is therefore on time by at least 5 periods.
+
+A set whose last beat is transferred before the edge at which the block samples the first strobe after a core reset
+is judged as though ``E`` were that edge. For slots 0 to 7 ``v0`` is then -1022, and for slots 8 to 15 it is -1023, so
+a set stamped -1022 for one of these slots activates at its visit of sample -1023 in the first period.
 
 Pending sets
 ^^^^^^^^^^^^
@@ -239,13 +242,15 @@ unit, whether or not the channel was enabled. Let ``W`` be the edge at which the
 whose header was transferred before ``W`` never becomes pending, even if it ends after ``W``. A set whose header is
 transferred more than 4 edges after ``W`` is handled as usual. For a header in between, either outcome is allowed. A
 cancelled set is still judged, so a late one sets ``late`` and counts in ``LATE_COUNT``, and one that ends while a set
-is pending counts in ``REPLACE_COUNT``. Where ``W`` falls within 8 edges after a set's last beat, whether that set
-counts as a replacement is open. A cancelled set holds the stream under the rule above until at most 2 edges after
-``W``.
+is pending counts in ``REPLACE_COUNT``. A write that lands after the edge ``E`` of the set's last beat clears the
+pending set only after the judgement, so the set counts as a replacement, and one that lands before ``E`` clears it
+first, so the set does not count. For a write that lands at ``E`` either outcome is allowed. A cancelled set holds the
+stream under the rule above until at most 2 edges after ``W``.
 
 The tracking engine sends sets only after it has seen the first ``res_valid`` after a core reset, because its stamps
-count from that strobe. The outcome of a set whose last beat comes before the first strobe after a core reset is not
-specified.
+count from that strobe. A set whose last beat comes earlier is handled by the same rules, with stamps of the new count.
+A set stamped for a sample before 0 (-1022 to -1, that is 64,514 to 65,535) activates at a visit that comes before the
+first residual, and one that ends before the first strobe is judged as given in Lateness.
 
 Registers
 ---------
@@ -346,8 +351,14 @@ not yet returned to idle, at the first ``pclk`` edge after it has. The core carr
 of ``clk`` from the third to the fifth after the edge that raised the request (where that edge and a ``clk`` edge fall
 at the same instant, that ``clk`` edge is not counted). A write lands in that edge, and a read returns the value that
 the register holds just before it. A transfer that starts with the handshake idle takes between 3 and 6 ``pclk``
-cycles from the request edge to the completing edge. A transfer that starts in the cycle after the previous one
-completed waits about two ``pclk`` cycles more.
+cycles from the request edge to the completing edge.
+
+The APB side lowers its request at the edge before the completing edge, and the core's acknowledge falls at the third
+``clk`` edge after that. The handshake is idle again once the APB side's two-flop synchronizer of the acknowledge has
+seen it low. At the functional clocks this is done by the edge after the completing edge, so a transfer that starts in
+the cycle after the previous one completed, with its request edge two cycles after that completing edge, finds the
+handshake idle and takes 3 to 6 cycles like any other. The wait for the handshake would delay a transfer only if
+three ``clk`` cycles took longer than one ``pclk`` cycle.
 
 A lane's visit to channel ``16 * lane + k`` uses that channel's registers (``enable``, ``system``, ``code_select``,
 gain) as they stand at edges within four cycles of the end of its slot-``k`` cycle. A write that lands more than four
@@ -378,10 +389,17 @@ Outcomes where requests meet
    * - Write of ``enable`` 0 against a set of the same channel
      - A pending set is cleared. A set whose header was transferred before the write landed never becomes pending.
        See Pending sets for the edges.
+   * - Write of ``enable`` 0 against the last beat of a set while another set of the channel is pending
+     - The set counts in ``REPLACE_COUNT`` if the write lands after the edge of its last beat, and does not if it lands
+       before it. For a write at that edge either outcome is allowed.
    * - Stream beat during or just after a core reset
      - No beat is accepted while the core is in reset. After the release, beats are accepted and dropped without a
        count up to the first beat with ``prm_first``, because the tracking engine may be in the middle of a set. That
        beat starts a set that is handled as usual.
+   * - Set whose last beat comes before the first ``res_valid`` after a core reset
+     - Judged and activated by the usual rules on the new count. One whose last beat comes before the edge that samples
+       the first strobe is judged as if it came at that edge, and until that edge a pending set is due by its stamp
+       against sample -1023 (see Lateness).
    * - APB access while the core is in reset
      - The transfer completes with ``apb_slverr`` high and no effect. The APB side learns of the core reset through
        its own synchronizer of ``rst_n``. From three ``pclk`` cycles after ``rst_n`` falls the transfer completes in
@@ -396,6 +414,9 @@ Outcomes where requests meet
        and a write carried out before the reset is undone by it.
    * - APB access in progress when ``presetn`` falls
      - It is abandoned. Its write took effect only if the core had already carried it out.
+   * - APB access in the cycle after the previous one completed
+     - Served like any other, in 3 to 6 ``pclk`` cycles, because the handshake is idle again by then (see Transfers and
+       their timing).
    * - Sample strobe during or just after a core reset
      - Ignored until the core leaves reset. The first strobe sampled afterwards is sample 0.
    * - Strobe out of slot 0

@@ -109,6 +109,19 @@ class Case:
         self.scenario.ops.append(op)
         return op
 
+    def then(self, previous, write, address, data=0, **options):
+        """A transfer that starts in the cycle after the previous one completes."""
+        op = ApbOp(write, address, data, previous.earliest, after=previous, **options)
+        self.scenario.ops.append(op)
+        return op
+
+    def burst(self, first, transfers, **options):
+        """Transfers back to back after first, each given as (write, address, data)."""
+        ops = [first]
+        for write, address, data in transfers:
+            ops.append(self.then(ops[-1], write, address, data, **options))
+        return ops
+
     def at_edge(self, op, edge):
         """Request the transfer at exactly this pclk edge."""
         op.exact = True
@@ -158,6 +171,8 @@ def write_case(folder, scenario, block):
         lines.append(f"loose {first} {last}\n")
     for first, last in scenario.scan_windows:
         lines.append(f"scan {first} {last}\n")
+    if block.apply:
+        lines.append(f"apply {scenario.gain_apply}\n")
     (folder / "control.txt").write_text("".join(lines))
 
     lines = [HEADER]
@@ -171,12 +186,20 @@ def write_case(folder, scenario, block):
         lines.append(f"{beat.cycle} {beat.first} {beat.last} {beat.data:016x}\n")
     (folder / "beats.txt").write_text("".join(lines))
 
-    timing = {"normal": 0, "inreset": 1, "aborted": 2, "either": 3, "abandoned": 4}
+    # one class for each request edge from the earliest to the latest
+    timing = {"normal": 0, "inreset": 1, "aborted": 2, "either": 3, "abandoned": 4, "cut": 5, "refused": 6}
     lines = [HEADER]
     for op in scenario.ops:
-        lines.append(f"{op.edge} {int(op.write)} {op.address:03x} {op.data:08x} {op.expect:08x} {op.mask:08x} "
-                     f"{op.slverr} {timing[op.timing]}\n")
+        classes = "".join(str(timing[kind]) for kind in op.timings)
+        lines.append(f"{op.edge} {op.latest} {int(op.chained)} {int(op.write)} {op.address:03x} {op.data:08x} "
+                     f"{op.expect:08x} {op.mask:08x} {op.slverr} {classes}\n")
     (folder / "apb.txt").write_text("".join(lines))
+
+    if block.apply:
+        lines = [HEADER]
+        for cycle, (old_i, old_q), (new_i, new_q) in block.apply:
+            lines.append(f"{cycle} {old_i & 0xFF:02x} {old_q & 0xFF:02x} {new_i & 0xFF:02x} {new_q & 0xFF:02x}\n")
+        (folder / "apply.txt").write_text("".join(lines))
 
     lines = [HEADER]
     for cycle, value_i, value_q in block.residuals:

@@ -10,7 +10,8 @@ from cases import (CONTROL, FORMAT_COUNT, LATE_COUNT, REPLACE_COUNT, SAMPLE_COUN
                    gain_word)
 from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
 from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
-from ssc_model import clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs, solve
+from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
+                       schedule, solve)
 
 CA_DELAYS = [5, 6, 7, 8, 17, 18, 139, 140, 141, 251, 252, 254, 255, 256, 257, 258, 469, 470, 471, 472, 473, 474,
              509, 512, 513, 514, 515, 516, 859, 860, 861, 862]
@@ -108,6 +109,10 @@ def workload():
     case.read(case.cycle(2300), LATE_COUNT)
     for channel in range(1, 64, 6):
         read_channel(case, case.cycle(2350), channel)
+
+    # most channels make their first update at the end of block 1, and the bench measures from the start of
+    # block 2 when the new gains apply
+    case.scenario.gain_apply = 2 * BLOCK
     return case
 
 
@@ -128,14 +133,19 @@ def impulse():
     return case
 
 
+# the first strobe comes long after the release, so that sets can end before it
+LATENESS_FIRST_STROBE = 1200
+
+
 def lateness():
-    case = Case("lateness", 1500, seed=13)
+    case = Case("lateness", 1500, seed=13, first_strobe=LATENESS_FIRST_STROBE)
     case.noise = 0.5
     on_time = gps(3, 2.5, 1500.0, offset=0.4)
     late = beidou(4, 2.0, -2200.0, offset=-0.7)
     paused = gps(12, 1.5, -800.0, offset=1.1)
     dropped = glonass(-5, 1.5, 2400.0, offset=-0.3)
-    case.satellites = [on_time, late, paused, dropped]
+    early = before_first_strobe(case)
+    case.satellites = [on_time, late, paused, dropped] + early
     case.samples(0, 1500)
     configure(case, 0, 3, on_time, true_gain(on_time))
     configure(case, 0, 24, late, true_gain(late))
@@ -193,6 +203,31 @@ def lateness():
     for channel in (12, 29):
         case.read(case.cycle(1320), flags_address(channel))
     return case
+
+
+def before_first_strobe(case):
+    # Sets that end before the edge that samples the first strobe are judged as if they ended at that
+    # edge, so slots 0 to 7 are on time from stamp -1021 and slots 8 to 15 from -1022, which activates at
+    # the visits of sample -1023. Those that end after it follow the usual rule, at the limit and one edge
+    # beyond. The channels that apply a set follow signals that are there.
+    seen = {39: glonass(1, 1.5, 700.0, offset=0.5), 8: gps(15, 1.5, -1200.0, offset=-0.8),
+            27: beidou(6, 1.5, 300.0, offset=1.3)}
+    for channel, satellite in seen.items():
+        configure(case, 0, channel, satellite, true_gain(satellite))
+    start = case.c0 - 400
+    plan = ((7, -1022), (39, -1021), (23, 32768 - 1022), (8, -1022), (56, -1023), (40, 32768 - 1022))
+    for number, (channel, stamp) in enumerate(plan):
+        case.send(start + 8 * number, channel, seen.get(channel, gps(channel % 32)), stamp)
+    # last beats at the edge before the one that samples the strobe, at the limit of slot 11 and one edge
+    # beyond that of slot 14
+    for number, channel in enumerate((55, 27, 14)):
+        case.send(case.c0 - 4 + 4 * number, channel, seen.get(channel, gps(channel % 32)), -1022)
+    for channel, _ in plan:
+        case.read(case.cycle(100), flags_address(channel))
+    for channel in (55, 27, 14):
+        case.read(case.cycle(100), flags_address(channel))
+    case.read(case.cycle(100), LATE_COUNT)
+    return list(seen.values())
 
 
 def pending():
@@ -287,7 +322,7 @@ def paused_sets(case):
         case.words(case.cycle(activation - 2) + 6, words[resume:], firsts=[0] * (4 - resume))
 
 
-RESETS_PERIODS = 2560
+RESETS_PERIODS = 2720
 
 
 def resets():
@@ -319,6 +354,7 @@ def resets():
     case.samples(0, RESETS_PERIODS - (c1 - case.c0) // SLOTS - 2, c0=c1)
     case.scenario.scan_windows.append((rise + 250, rise + 2000))
     cut_by_reset(case, fall, c1, signals[0])
+    due_before_first_strobe(case, rise)
 
     # software reads the restart, re-bases its stamps and sets the channels up again
     case.read(rise + 300, STATUS)
@@ -352,6 +388,7 @@ def resets():
     counted_stamp(case, rise, signals[2])
     rise = short_resets(case, case.cycle(1340, 0, c0=c1))
     set_after_reset(case, rise)
+    interrupted_bursts(case, rise + 800)
     return case
 
 
@@ -361,6 +398,15 @@ def cut_by_reset(case, fall, start, satellite):
     case.words(fall - 2, words[:2], lasts=[0, 0])
     case.words(fall - 0, words[2:3], lasts=[0], firsts=[0])
     case.send(start + 2, 6, satellite, 3)
+
+
+def due_before_first_strobe(case, rise):
+    # Before the first strobe the lanes count as visiting sample -1023, so set A, stamped -1021, is due,
+    # and the rest of set B of the same channel waits for A's activation at the visit of sample -1022.
+    channel = 35
+    case.send(rise + 30, channel, gps(3), -1021)
+    case.send(rise + 80, channel, gps(3, phase=1.0), 900)
+    case.read(rise + 500, flags_address(channel))
 
 
 COUNTED = 40
@@ -393,6 +439,44 @@ def short_resets(case, start):
     case.scenario.core_resets.append((rise - 13, rise))
     case.at_edge(case.read(0, 0x000), request)
     return rise
+
+
+def interrupted_bursts(case, start):
+    # A burst of transfers back to back, which a core reset cuts. The reads around the fall may be served,
+    # refused or cut, and those in the reset are refused in the cycle after their request edge.
+    gain = gain_address(33)
+    edge = first_pclk_edge_at(clock_edge_fs(start))
+    first = case.at_edge(case.read(0, CONTROL), edge)
+    burst = case.burst(first, [(True, gain, gain_word(0x11, 0x22)), (False, gain, 0)] + [(False, 0x000, 0)] * 5)
+    fall = first_clock_edge_after(pclk_edge_fs(edge + 23))
+    case.scenario.core_resets.append((fall, fall + 1))
+    place(case)
+    rise = first_clock_edge_after(pclk_edge_fs(burst[-1].latest + 9))
+    case.scenario.core_resets[-1] = (fall, rise)
+
+    # the first access has its request edge first after the release, and the rest follow it at once
+    first = case.at_edge(case.read(0, 0x000), burst[-1].latest + 10)
+    burst = case.burst(first, [(False, gain, 0), (False, CONTROL, 0), (True, gain, gain_word(0x33, 0x44)),
+                               (False, gain, 0)])
+
+    # A burst that the APB reset cuts. The transfers that it may find in progress are abandoned, and
+    # the first access after the release comes in the first cycle that the APB interface samples.
+    config = config_address(33)
+    place(case)
+    edge = burst[-1].latest + 20
+    first = case.at_edge(case.read(0, 0x000), edge)
+    case.burst(first, [(True, config, config_word(0, SYSTEM_B1I, 0x123)), (False, config, 0)])
+    case.burst(case.scenario.ops[-1], [(False, 0x000, 0)] * 3, abandon=True)
+    case.scenario.apb_resets.append((edge + 23, edge + 26))
+    first = case.at_edge(case.read(0, config), edge + 29)
+    case.burst(first, [(True, config, config_word(0, SYSTEM_GLONASS, 0x321)), (False, config, 0),
+                       (False, gain, 0)])
+
+
+def place(case):
+    """Request edges of the transfers placed so far, which a burst's windows need."""
+    case.scenario.ops[:] = arrange(case.scenario.ops)
+    schedule(case.scenario)
 
 
 def set_after_reset(case, rise):
@@ -446,6 +530,7 @@ def gating():
         read_channel(case, case.cycle(1450), channel)
     reassign(case, moved, renamed)
     cancel_in_set(case, cancelled)
+    replaced_at_cancel(case)
     return case
 
 
@@ -480,6 +565,34 @@ def cancel_in_set(case, cancelled):
         case.read(case.cycle(1310), flags_address(channel))
         case.read(case.cycle(1500), flags_address(channel))
     case.read(case.cycle(1310), REPLACE_COUNT)
+
+
+# edges from the last beat of set B to the first landing edge of a write of enable 0 that lands after it,
+# and from the last landing edge of one that lands before it to that beat
+AFTER_LAST_BEAT = (1, 4, 8)
+BEFORE_LAST_BEAT = (1, 2)
+
+
+def replaced_at_cancel(case):
+    # Set A is pending when set B of the same channel ends, and a write of enable 0 lands after B's last
+    # beat, so B counts as a replacement, or before it, so B does not. Both sets' headers come before the
+    # write, so neither is left pending. Each case is read back alone.
+    plan = list(zip((20, 36, 52), AFTER_LAST_BEAT, (None,) * 3)) + list(zip((4, 23), (None,) * 2, BEFORE_LAST_BEAT))
+    for number, (channel, gap, lead) in enumerate(plan):
+        period = 500 + 30 * number
+        case.send(case.cycle(period), channel, gps(channel % 32), 30000)
+        edge = case.edge_clear_of(case.cycle(period + 10), channel % SLOTS)
+        case.at_edge(case.write(0, config_address(channel), config_word(0)), edge)
+        low, high = landing(edge)
+        words = gps(channel % 32, phase=1.0).beats(channel, 30000 + number)
+        if gap is not None:
+            case.words(low - gap - 4, words)
+        else:
+            case.words(low - 5, words[:3], lasts=[0, 0, 0])
+            case.words(high + lead - 1, words[3:], firsts=[0])
+        case.read(case.cycle(period + 20), REPLACE_COUNT)
+        case.read(case.cycle(period + 20), flags_address(channel))
+    case.write(case.cycle(680), REPLACE_COUNT, 0)
 
 
 # B1I code selections by lane parity, so that every lane sees each G2 stage in some mask
@@ -753,6 +866,26 @@ def framing(case):
     case.words(case.cycle(375), sets[40])
 
 
+def back_to_back(case, cycle):
+    # each transfer starts in the cycle after the previous one completes: a write read back at once, two
+    # writes and two reads of one register, and reads and writes of others, unmapped ones included
+    config = config_address(20)
+    first = case.write(cycle, config, config_word(1, SYSTEM_GLONASS, 0x155))
+    case.burst(first, [(False, config, 0),
+                       (True, config, config_word(0, SYSTEM_B1I, 0x2AA)),
+                       (True, config, config_word(1, 3, 0x7FF)),
+                       (False, config, 0),
+                       (False, config, 0),
+                       (False, 0x000, 0),
+                       (True, gain_address(20), gain_word(0x66, 0x77)),
+                       (True, FORMAT_COUNT, 0),
+                       (False, gain_address(20), 0),
+                       (False, FORMAT_COUNT, 0),
+                       (False, 0x7FC, 0),
+                       (True, 0x024, 0x1234_5678),
+                       (False, config, 0)])
+
+
 def errors():
     case = Case("errors", 2470, seed=22)
     case.noise = 0.6
@@ -793,6 +926,7 @@ def errors():
     for address in (0x000, SAMPLE_COUNT, config_address(63), gain_address(63), flags_address(63)):
         case.read(case.cycle(560), address)
     case.write(case.cycle(600), config_address(63), 0)
+    back_to_back(case, case.cycle(610))
     case.read(case.cycle(1250), STROBE_ERROR_COUNT)
     case.read(case.cycle(1250), STATUS)
 

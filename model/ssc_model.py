@@ -9,6 +9,8 @@ PCLK_FS = 10_000_000
 # pclk edges sit 33 fs off the 200 fs grid of clk edges, so the two never meet
 PCLK_OFFSET_FS = 333
 APB_SPACING = 9
+# samples from a block start over which the residuals with the old and the new gains are given
+APPLY_WINDOW = 40
 LANES = CHANNELS // SLOTS
 ID_VALUE = 0x55C0_0001 | LANES << 8
 CONTROL_RESET = {"cancel": 1, "scale": 5, "gain_shift": 8}
@@ -67,6 +69,16 @@ class ApbOp:
     mask: int = 0
     slverr: int = 0
     timing: str = "normal"
+    # a chained transfer starts in the cycle after the one it follows completes
+    after: "ApbOp" = None
+    latest: int = None
+    timings: list = None
+    effects: list = None
+    problems: list = None
+
+    @property
+    def chained(self):
+        return self.after is not None
 
 
 @dataclass
@@ -87,6 +99,8 @@ class Scenario:
     beats: list = field(default_factory=list)
     ops: list = field(default_factory=list)
     scan_windows: list = field(default_factory=list)
+    # first sample of a block after whose start the bench measures when the new gains apply
+    gain_apply: int = None
 
     def epochs(self):
         """(release cycle, first sample cycle or None, cycle of the next reset) of each core epoch."""
@@ -157,6 +171,11 @@ class Block:
         self.in_reset = True
         self.sampling_from = None
         self.c0 = None
+        self.next_c0 = None
+        self.apply_visits = {}
+        self.apply_gains = {}
+        self.apply_inputs = {}
+        self.apply = []
         self._reset_core_state(0, 0)
 
     # field histories, for reads and clears
@@ -206,16 +225,24 @@ class Block:
         self.set(("count", name), self.counts[name], first, last)
 
     # time
+    def timebase(self):
+        """Cycle of the first strobe of this core epoch, known ahead from the scenario, or None."""
+        return self.c0 if self.c0 is not None else self.next_c0
+
     def visit_cycle(self, sample, slot):
-        return self.c0 + SLOTS * (sample + VISIT_LAG) + slot
+        return self.timebase() + SLOTS * (sample + VISIT_LAG) + slot
 
     def first_visit(self, edge, slot):
-        """First visit whose slot cycle ends at least 8 edges after edge."""
-        periods = -(-(edge + 7 - self.c0 - slot) // SLOTS)
+        """First visit whose slot cycle ends at least 8 edges after edge. A set that ends before the edge
+        that samples the first strobe is judged as if it ended at that edge."""
+        c0 = self.timebase()
+        edge = max(edge, c0 + 1)
+        periods = -(-(edge + 7 - c0 - slot) // SLOTS)
         return periods - VISIT_LAG
 
     def visit_sample(self, cycle):
-        return (cycle - self.c0) // SLOTS - VISIT_LAG
+        """Sample that the lanes visit in a cycle; before the first strobe they count as visiting -1023."""
+        return max(cycle - self.timebase(), 0) // SLOTS - VISIT_LAG
 
     # run
     def run(self):
@@ -227,9 +254,10 @@ class Block:
             if any(first - 4 <= edge <= last + 4 for edge in moves):
                 raise ValueError(f"{scenario.name}: a reset pin moves in the scan window {first}..{last}")
         falls = {fall: rise for fall, rise in scenario.core_resets}
-        rises = {rise for _, rise in scenario.core_resets}
+        rises = {rise: start for rise, start, _ in scenario.epochs()}
         self.writes_at = {}
         self.ops_by_channel = {}
+        self.chain_of = [head(scenario, index) for index in range(len(scenario.ops))]
         for index, op in enumerate(scenario.ops):
             self._classify(index, op)
         self.control_ops = [index for index, op in enumerate(scenario.ops) if op.write and op.effect and op.decoded == 4]
@@ -241,6 +269,7 @@ class Block:
             if cycle in falls:
                 self._core_fall(cycle, falls[cycle])
             if cycle in rises:
+                self.next_c0 = rises[cycle]
                 self.in_reset = False
                 self.sampling_from = cycle + 2
                 self.ready_windows.append((cycle + 2, cycle + 5, 2))
@@ -260,11 +289,14 @@ class Block:
                     self._subtract(period - DELAY + 1, cycle)
         self._check_clears()
         self._evaluate_reads()
+        if scenario.gain_apply is not None:
+            self._gain_apply(scenario.gain_apply)
         return self
 
     def _core_fall(self, cycle, rise):
         self.in_reset = True
         self.sampling_from = None
+        self.next_c0 = None
         self._reset_core_state(cycle, rise + 3)
         self.ready_windows.append((cycle, cycle + 1, 2))
         self.ready_windows.append((cycle + 2, rise + 1, 0))
@@ -305,7 +337,7 @@ class Block:
 
         An on-time set counts from the cycle after its last beat, ahead of its pending flag, because the
         hold must keep a following set out of the bank that the set's activation flips."""
-        if self.c0 is None or cycle < self.c0:
+        if self.timebase() is None:
             return None
         sample = self.visit_sample(cycle)
         stamps = [stamp for first, _, stamp in self.ending.get(number, []) if first <= cycle]
@@ -323,7 +355,7 @@ class Block:
         # the rest of a set waits in every cycle after one in which its channel has a due set
         stamp = None if self.set_channel is None else self._due_stamp(self.set_channel, cycle - 1)
         held = stamp is not None
-        if self.set_channel is not None and self.c0 is not None and cycle - 1 >= self.c0:
+        if self.set_channel is not None and self.timebase() is not None:
             sample = self.visit_sample(cycle - 1)
             for cancelled in self.cancelled_due.get(self.set_channel, []):
                 if (cancelled - 1 - sample) % COUNTER <= 2:
@@ -402,7 +434,8 @@ class Block:
         self.framing = "header"
         number = words[0] & 0x3F
         stamp = words[0] >> 16 & 0xFFFF
-        if self.c0 is not None and (stamp - 1 - self.first_visit(edge, number % SLOTS)) % COUNTER < COUNTER // 2:
+        started = self.timebase() is not None
+        if started and (stamp - 1 - self.first_visit(edge, number % SLOTS)) % COUNTER < COUNTER // 2:
             if self._cancelled(number, self.header_edge, self.header_lag, edge, lag):
                 self.cancelled_due.setdefault(number, []).append(stamp)
             else:
@@ -418,8 +451,6 @@ class Block:
                 continue
             if header_edge + header_lag < low:
                 cancelled = True
-                if cleared and edge - 1 <= high and edge + slack + 8 >= low:
-                    self.conflicts.append((index, f"write of enable 0 meets the judgement of a set for channel {number}"))
                 continue
             self.conflicts.append((index, f"header of a set for channel {number} meets a write of enable 0"))
         return cancelled
@@ -431,8 +462,8 @@ class Block:
         stamp = words[0] >> 16 & 0xFFFF
         slot = number % SLOTS
         channel = self.channels[number]
-        if self.c0 is None:
-            raise ValueError(f"set for channel {number} before the first sample")
+        if self.timebase() is None:
+            raise ValueError(f"set for channel {number} with no strobe after it")
         first = self.first_visit(edge, slot)
         on_time = (stamp - 1 - first) % COUNTER < COUNTER // 2
         if on_time != ((stamp - 1 - self.first_visit(edge + slack, slot)) % COUNTER < COUNTER // 2):
@@ -453,13 +484,24 @@ class Block:
         last = self.last_activation.get(number)
         if last is not None and edge - 10 <= last <= edge + slack + 9 and not held:
             self.conflicts.append(f"set for channel {number} meets an activation")
-        channel.judged = (edge - 1, edge + slack + 8, channel.pending is not None)
+        # a write of enable 0 that lands after the last beat leaves the set counted as a replacement of the
+        # pending set that it clears, one that lands before it does not, and the edge of the last beat is open
+        replaced = channel.pending is not None
+        for low, high, index, cleared in self.cancels.get(number, []):
+            if not cleared or high < edge:
+                continue
+            if low > edge + slack:
+                replaced = True
+            else:
+                self.conflicts.append((index, f"write of enable 0 meets the judgement of a set for channel {number}"))
+        channel.judged = (edge, edge + slack, replaced)
         if channel.pending is not None:
             sample = self.visit_sample(edge)
             ahead = (channel.pending.stamp - 1 - sample) % COUNTER
             activation = self.visit_cycle(sample + ahead, slot)
             if activation <= edge + slack + 9:
                 self.conflicts.append(f"set for channel {number} meets the activation of its pending set")
+        if replaced:
             self.count("replace", *window)
         if cancelled:
             return
@@ -475,14 +517,15 @@ class Block:
         channel = self.channels[number]
         self._check_visit(number, channel, sample, cycle)
         staged = channel.pending
-        # the visits of the first period after the slot counter starts activate nothing
-        activate = staged is not None and (staged.stamp - 1 - sample) % COUNTER == 0 and sample != -VISIT_LAG
+        activate = staged is not None and (staged.stamp - 1 - sample) % COUNTER == 0
         block_end = (sample - 3) % BLOCK == BLOCK - 1
 
         if channel.active:
             sigma = chip(channel.system, channel.g1, channel.g2, channel.code_select) ^ (channel.window & 1)
             index = channel.carrier_phase >> 18
             value = replica(index, sigma, channel.gain_i, channel.gain_q)
+            if self._in_apply_window(sample):
+                self.apply_visits.setdefault(sample, []).append((number, sigma, index, channel.gain_i, channel.gain_q))
             if sample >= 0:
                 total = self.sums.setdefault(sample, [0, 0])
                 total[0] += value[0]
@@ -504,8 +547,11 @@ class Block:
             self._check_control(cycle, 3, 5, (2,))
             if channel.active and not channel.first_block and not channel.gain_written:
                 shift = self.control["gain_shift"]
+                old = channel.gain_i, channel.gain_q
                 channel.gain_i = sat(channel.gain_i + rshift(channel.corr_i, shift), GAIN_BITS)
                 channel.gain_q = sat(channel.gain_q + rshift(channel.corr_q, shift), GAIN_BITS)
+                if self._in_apply_window(sample):
+                    self.apply_gains[number] = old, (channel.gain_i, channel.gain_q)
                 self.set(("gain_i", number), channel.gain_i & 0xFFFF, cycle - 4, cycle + 16)
                 self.set(("gain_q", number), channel.gain_q & 0xFFFF, cycle - 4, cycle + 16)
             channel.first_block = False
@@ -588,48 +634,62 @@ class Block:
         self.results[sample] = (res_i, res_q)
         self.results.pop(sample - 8, None)
         present = self.c0 + SLOTS * (sample + DELAY)
+        if self._in_apply_window(sample):
+            self.apply_inputs[sample] = (x_i, x_q, cancel, scale, present, res_i, res_q)
         if present <= self.scenario.end:
             self.residuals.append((present, res_i, res_q))
         if clip_i or clip_q:
             self.count("saturation", cycle - 1, cycle + 8)
 
+    # gain apply
+    def _in_apply_window(self, sample):
+        start = self.scenario.gain_apply
+        return start is not None and start <= sample < start + APPLY_WINDOW
+
+    def _gain_apply(self, start):
+        """Residuals from a block start as the gains before and after the update at its block-end visit
+        would give them, for every channel that the update changed."""
+        if start % BLOCK:
+            raise ValueError(f"{self.scenario.name}: sample {start} does not start a block")
+        if not self.apply_gains:
+            raise ValueError(f"{self.scenario.name}: no gain update at the block end before sample {start}")
+        for sample in range(start, start + APPLY_WINDOW):
+            if sample not in self.apply_inputs:
+                break
+            x_i, x_q, cancel, scale, present, res_i, res_q = self.apply_inputs[sample]
+            if present > self.scenario.end:
+                break
+            totals = {"old": [0, 0], "new": [0, 0]}
+            for number, sigma, index, gain_i, gain_q in self.apply_visits.get(sample, []):
+                gains = {"old": (gain_i, gain_q), "new": (gain_i, gain_q)}
+                if number in self.apply_gains:
+                    gains["old"], gains["new"] = self.apply_gains[number]
+                    used = gains["old"] if sample < start + 3 else gains["new"]
+                    if used != (gain_i, gain_q):
+                        raise ValueError(f"{self.scenario.name}: a gain write meets the gain apply window")
+                for name, (value_i, value_q) in gains.items():
+                    part = replica(index, sigma, value_i, value_q)
+                    totals[name][0] += part[0]
+                    totals[name][1] += part[1]
+            old = tuple(requantize(x, total, cancel, scale)[0] for x, total in zip((x_i, x_q), totals["old"]))
+            new = tuple(requantize(x, total, cancel, scale)[0] for x, total in zip((x_i, x_q), totals["new"]))
+            if (res_i, res_q) != (old if sample < start + 3 else new):
+                raise ValueError(f"{self.scenario.name}: gain apply residuals disagree with the model at {sample}")
+            if sample == start + 3 and old == new:
+                raise ValueError(f"{self.scenario.name}: the first residual with the new gains shows no change")
+            self.apply.append((present, old, new))
+
     # APB
     def _classify(self, index, op):
-        scenario = self.scenario
-        request = pclk_edge_fs(op.edge)
-        op.window_edges = landing(op.edge)
+        if op.problems:
+            raise Conflict(index, op.problems[0])
+        op.window_edges = (landing(op.edge)[0], landing(op.latest)[1])
         op.applied_old = None
         op.touched = []
-        op.timing = "normal"
-        op.effect = True
-        for fall, rise in scenario.core_resets:
-            fall_fs, rise_fs = core_reset_fs(fall), core_reset_fs(rise)
-            if fall == 0 and request < rise_fs:
-                op.timing, op.effect = "inreset", False
-            elif fall_fs - 7 * PCLK_FS < request < fall_fs:
-                # refused at the fall if the core cannot have carried it out before
-                if clock_edge_fs(op.window_edges[0]) > fall_fs:
-                    op.timing, op.effect = "aborted", False
-                else:
-                    raise Conflict(index, f"APB transfer at edge {op.edge} meets the core reset at cycle {fall}")
-            elif fall_fs <= request <= rise_fs:
-                if request < fall_fs + 3 * PCLK_FS:
-                    raise Conflict(index, f"APB transfer at edge {op.edge} before the APB side sees the core reset")
-                op.timing, op.effect = "inreset", False
-            elif rise_fs < request < served_after(rise_fs):
-                if op.write:
-                    raise Conflict(index, f"APB write at edge {op.edge} just after the core reset")
-                op.timing, op.effect = "either", False
-        for fall, rise in scenario.apb_resets:
-            fall_fs, rise_fs = apb_reset_fs(fall), apb_reset_fs(rise)
-            if rise_fs < request < pclk_edge_fs(rise + 3):
-                raise Conflict(index, f"APB transfer at edge {op.edge} before the APB interface samples")
-            if fall_fs - 7 * PCLK_FS < request <= rise_fs:
-                if not op.abandon:
-                    raise Conflict(index, f"APB transfer at edge {op.edge} meets the APB reset")
-                if clock_edge_fs(op.window_edges[1]) >= fall_fs:
-                    raise Conflict(index, f"abandoned transfer at edge {op.edge} is undecided")
-                op.timing = "abandoned"
+        op.timing = op.timings[0] if len(set(op.timings)) == 1 else "mixed"
+        if op.write and len(set(op.effects)) > 1:
+            raise Conflict(index, f"whether the APB write at edges {op.edge} to {op.latest} takes effect is undecided")
+        op.effect = op.effects[0]
         if op.write and op.effect:
             self.writes_at.setdefault(op.window_edges[1], []).append(index)
         address = op.address & 0xFFC
@@ -698,7 +758,7 @@ class Block:
     def _cancel(self, index, number, low, high):
         channel = self.channels[number]
         judged = channel.judged
-        if judged and judged[2] and judged[0] <= high and judged[1] >= low:
+        if judged and judged[2] and low <= judged[1]:
             self.conflicts.append((index, f"write of enable 0 meets the judgement of a set for channel {number}"))
         if self.set_channel == number and any(self._due_at(number, cycle) for cycle in range(low - 1, high + 2)):
             self.conflicts.append((index, f"write of enable 0 meets a hold of channel {number}"))
@@ -718,8 +778,9 @@ class Block:
                     if tag != index and first <= high and last >= low:
                         self.conflicts.append((index, f"write meets a change of {key}"))
 
-    def read_value(self, address, low, high):
-        """(value, mask of known bits) just before any edge low..high, or None if an edge matters."""
+    def read_value(self, address, low, high, reader=None):
+        """(value, mask of known bits) just before any edge low..high, or None if an edge matters. Writes of
+        the reader's own chain are ordered by the chain, whatever their windows."""
         parts = register_fields(address)
         if parts is None:
             return None
@@ -730,8 +791,11 @@ class Block:
                 mask |= 0xFFFF_FFFF
                 continue
             current = None
-            for first, last, entry, _ in self.fields.get(key, []):
-                if last < low:
+            for first, last, entry, tag in self.fields.get(key, []):
+                if reader is not None and tag is not None and self.chain_of[tag] == self.chain_of[reader]:
+                    if tag < reader:
+                        current = entry
+                elif last < low:
                     current = entry
                 elif first < high:
                     return None
@@ -745,19 +809,19 @@ class Block:
         for index, op in enumerate(self.scenario.ops):
             op.expect = op.mask = 0
             op.slverr = 0
-            if op.timing in ("inreset", "aborted"):
+            kinds = set(op.timings)
+            if kinds <= {"inreset", "aborted", "refused"}:
                 op.slverr = 1
-                continue
-            if op.timing == "abandoned":
                 continue
             if register_fields(op.decoded) is None:
                 op.slverr = 1
                 continue
             if op.write:
                 continue
-            found = self.read_value(op.decoded, *op.window_edges)
+            found = self.read_value(op.decoded, *op.window_edges, reader=index)
             if found is None:
-                self.conflicts.append((index, f"read of 0x{op.address:03x} at edge {op.edge} is undecided"))
+                if kinds != {"abandoned"}:
+                    self.conflicts.append((index, f"read of 0x{op.address:03x} at edge {op.edge} is undecided"))
                 continue
             op.expect, op.mask = found
 
@@ -785,6 +849,95 @@ def register_fields(address):
         return [(("gain_i", number), 0, 16), (("gain_q", number), 16, 16)]
     return [(("active", number), 0, 1), (("pending", number), 1, 1), (("late", number), 2, 1),
             (("underrun", number), 3, 1)]
+
+
+# pclk cycles from the request edge to the completing edge, by the class of the request edge
+TOOK = {"normal": (3, 6), "inreset": (1, 1), "aborted": (1, 8), "either": (1, 6), "abandoned": (3, 6),
+        "cut": (1, 8), "refused": (1, 5)}
+
+
+def request_class(scenario, op, edge):
+    """Class of a transfer requested at a pclk edge, whether a write takes effect, and what leaves the
+    outcome open, if anything."""
+    request = pclk_edge_fs(edge)
+    timing, effect = "normal", True
+    for fall, rise in scenario.core_resets:
+        fall_fs, rise_fs = core_reset_fs(fall), core_reset_fs(rise)
+        if fall == 0 and request < rise_fs:
+            timing, effect = "inreset", False
+        elif fall_fs - 7 * PCLK_FS < request < fall_fs:
+            # refused at the fall if the core cannot have carried it out before
+            if clock_edge_fs(landing(edge)[0]) > fall_fs:
+                timing, effect = "aborted", False
+            elif op.write:
+                return timing, effect, f"APB write at edge {edge} meets the core reset at cycle {fall}"
+            else:
+                timing, effect = "cut", False
+        elif fall_fs <= request <= rise_fs:
+            timing = "refused" if request < fall_fs + 3 * PCLK_FS else "inreset"
+            effect = False
+        elif rise_fs < request < served_after(rise_fs):
+            if op.write:
+                return timing, effect, f"APB write at edge {edge} just after the core reset"
+            timing, effect = "either", False
+    for fall, rise in scenario.apb_resets:
+        fall_fs, rise_fs = apb_reset_fs(fall), apb_reset_fs(rise)
+        if op.chained and op.abandon and request >= fall_fs:
+            # the APB reset ends the chain, and this transfer never starts
+            return "abandoned", False, None
+        if rise_fs < request < pclk_edge_fs(rise + 3):
+            return timing, effect, f"APB transfer at edge {edge} before the APB interface samples"
+        if fall_fs - 7 * PCLK_FS < request <= rise_fs:
+            if not op.abandon:
+                return timing, effect, f"APB transfer at edge {edge} meets the APB reset"
+            if op.write and clock_edge_fs(landing(edge)[1]) >= fall_fs:
+                return timing, effect, f"abandoned write at edge {edge} is undecided"
+            timing = "abandoned"
+    if op.abandon and timing == "normal":
+        timing = "abandoned"
+    return timing, effect, None
+
+
+def classify(scenario, op):
+    op.timings, op.effects, op.problems = [], [], []
+    for edge in range(op.edge, op.latest + 1):
+        timing, effect, problem = request_class(scenario, op, edge)
+        op.timings.append(timing)
+        op.effects.append(effect)
+        if problem:
+            op.problems.append(problem)
+
+
+def took_range(op):
+    return min(TOOK[timing][0] for timing in op.timings), max(TOOK[timing][1] for timing in op.timings)
+
+
+def free_edge(scenario, op):
+    """The first request edge that a transfer placed after op may have."""
+    if op is None:
+        return 0
+    if op.abandon:
+        for fall, rise in scenario.apb_resets:
+            if op.edge - 7 < fall <= op.latest + 8:
+                return rise + 3
+    if op.abandon and not op.chained:
+        return op.latest + 3
+    if op.chained:
+        return op.latest + max(APB_SPACING, took_range(op)[1] + 2)
+    return op.latest + APB_SPACING
+
+
+def arrange(ops):
+    """Transfers by their earliest cycle, each chained transfer right after the one it follows."""
+    following = {id(op.after): op for op in ops if op.chained}
+    ordered = []
+    for op in sorted((op for op in ops if not op.chained), key=lambda op: op.earliest):
+        ordered.append(op)
+        while id(ordered[-1]) in following:
+            ordered.append(following[id(ordered[-1])])
+    if len(ordered) != len(ops):
+        raise ValueError("a chained transfer follows a transfer that is not in the scenario")
+    return ordered
 
 
 def _visit_window_hit(epochs, slot, low, high, before, after):
@@ -840,33 +993,49 @@ def acceptable(scenario, epochs, op, edge):
 
 def schedule(scenario):
     epochs = scenario.epochs()
-    previous = -APB_SPACING
-    abandoned = False
+    previous = None
     for op in scenario.ops:
-        if op.exact:
-            if op.min_edge < previous + (3 if abandoned else APB_SPACING):
+        if op.chained:
+            if previous is not op.after:
+                raise ValueError(f"{scenario.name}: a chained transfer is out of place")
+            if previous.abandon and not op.abandon:
+                raise ValueError(f"{scenario.name}: a transfer chained to one that the APB reset may abandon")
+            low, high = took_range(previous)
+            op.edge = previous.edge + low + 2
+            op.latest = previous.latest + high + 2
+        elif op.exact:
+            if op.min_edge < free_edge(scenario, previous):
                 raise ValueError(f"{scenario.name}: transfer at edge {op.min_edge} follows another too closely")
-            op.edge = previous = op.min_edge
-            abandoned = op.abandon
-            continue
-        edge = max(op.min_edge, first_pclk_edge_at(clock_edge_fs(op.earliest)), previous + APB_SPACING)
-        while not acceptable(scenario, epochs, op, edge):
-            edge += 1
-        op.edge = edge
-        previous = edge
-        abandoned = op.abandon
+            op.edge = op.latest = op.min_edge
+        else:
+            edge = max(op.min_edge, first_pclk_edge_at(clock_edge_fs(op.earliest)), free_edge(scenario, previous),
+                       previous.latest + APB_SPACING if previous else -APB_SPACING)
+            while not acceptable(scenario, epochs, op, edge):
+                edge += 1
+            op.edge = op.latest = edge
+        classify(scenario, op)
+        previous = op
+
+
+def head(scenario, index):
+    """Index of the first transfer of the chain that holds the transfer at index."""
+    while scenario.ops[index].chained:
+        index -= 1
+    return index
 
 
 def solve(scenario, attempts=400):
     """Place the APB transfers so that no outcome depends on what the rules leave open, and run the model."""
+    scenario.ops[:] = arrange(scenario.ops)
     for _ in range(attempts):
         schedule(scenario)
         try:
             block = Block(scenario).run()
         except Conflict as conflict:
-            if scenario.ops[conflict.op].exact:
-                raise
-            scenario.ops[conflict.op].min_edge = scenario.ops[conflict.op].edge + 1
+            first = head(scenario, conflict.op)
+            if scenario.ops[first].exact:
+                raise ValueError(f"{scenario.name}: {conflict}") from None
+            scenario.ops[first].min_edge = scenario.ops[first].edge + 1
             continue
         tied = [item for item in block.conflicts if isinstance(item, tuple)]
         loose = [item for item in block.conflicts if not isinstance(item, tuple)]
@@ -874,7 +1043,7 @@ def solve(scenario, attempts=400):
             raise ValueError(f"{scenario.name}: " + "; ".join(loose[:5]))
         if not tied:
             return block
-        index = min(item[0] for item in tied)
+        index = head(scenario, min(item[0] for item in tied))
         if scenario.ops[index].exact:
             raise ValueError(f"{scenario.name}: {tied[0][1]}")
         scenario.ops[index].min_edge = scenario.ops[index].edge + 1

@@ -159,6 +159,85 @@ class Stream(unittest.TestCase):
         self.assertEqual(outcomes, [0, 1, None])
 
 
+    def test_replacement_around_a_cancel(self):
+        outcomes = []
+        for after in (1, 0, -2):
+            case = Case("replaced", 200)
+            case.samples(0, 200)
+            case.send(case.cycle(30), 6, satellite(), 20000)
+            edge = case.edge_clear_of(case.cycle(40), 6)
+            case.at_edge(case.write(0, config_address(6), config_word(0)), edge)
+            low, high = landing(edge)
+            last = low - after if after > 0 else high - after
+            case.words(low - 5, satellite().beats(6, 20001)[:3], lasts=[0, 0, 0])
+            case.words(last - 1, satellite().beats(6, 20001)[3:], firsts=[0])
+            count = case.read(case.cycle(80), REPLACE_COUNT)
+            try:
+                prepare(case)
+                outcomes.append(count.expect)
+            except ValueError:
+                outcomes.append(None)
+        self.assertEqual(outcomes, [1, None, 0])
+
+
+class FirstStrobe(unittest.TestCase):
+    def test_sets_before_the_first_strobe(self):
+        case = Case("early", 200, first_strobe=400)
+        case.samples(0, 200)
+        plan = ((7, -1022), (7 + 16, -1021), (8, -1022), (8 + 16, -1023), (9, 32768 - 1022), (3 + 32, 32768 - 1022))
+        for number, (channel, stamp) in enumerate(plan):
+            case.send(case.c0 - 200 + 8 * number, channel, satellite(), stamp)
+        flags = [case.read(case.cycle(20), flags_address(channel)) for channel, _ in plan]
+        prepare(case)
+        self.assertEqual([op.expect >> 1 & 3 for op in flags], [2, 0, 0, 2, 2, 1])
+
+    def test_due_before_the_first_strobe(self):
+        case = Case("early", 100, first_strobe=400)
+        case.samples(0, 100)
+        case.send(case.c0 - 200, 3, satellite(), -1021)
+        header = case.send(case.c0 - 100, 3, satellite(), 300) - 3
+        block = prepare(case)
+        self.assertIn((header + 1, case.visit(-1022, 3), 0), block.ready_windows)
+
+
+class Chained(unittest.TestCase):
+    def test_windows_and_order(self):
+        case = Case("chained", 200)
+        case.samples(0, 200)
+        first = case.at_edge(case.write(0, gain_address(9), gain_word(0x12, 0x34)), 40)
+        ops = case.burst(first, [(False, gain_address(9), 0), (True, gain_address(9), gain_word(0x56, 0x78)),
+                                 (False, gain_address(9), 0)])
+        prepare(case)
+        self.assertEqual([(op.edge, op.latest) for op in ops], [(40, 40), (45, 48), (50, 56), (55, 64)])
+        self.assertEqual([ops[1].expect, ops[3].expect], [gain_word(0x12, 0x34), gain_word(0x56, 0x78)])
+
+    def test_burst_cut_by_a_core_reset(self):
+        case = Case("chained", 200)
+        case.samples(0, 200)
+        first = case.at_edge(case.read(0, 0x000), 40)
+        ops = case.burst(first, [(False, 0x000, 0)] * 4)
+        fall = first_clock_edge_after(pclk_edge_fs(52))
+        case.scenario.core_resets.append((fall, fall + 800))
+        prepare(case)
+        self.assertEqual(ops[1].timings, ["normal", "cut", "cut", "cut"])
+        self.assertLessEqual(set(ops[4].timings), {"inreset", "refused"})
+
+
+class GainApply(unittest.TestCase):
+    def test_old_and_new_gains(self):
+        case = Case("apply", 1600)
+        signal = satellite()
+        case.satellites = [signal]
+        case.samples(0, 1600)
+        case.write(0, config_address(9), config_word(1, signal.system, signal.code_select))
+        case.send(case.cycle(100), 9, signal, 0)
+        case.scenario.gain_apply = 512
+        block = prepare(case)
+        _, old, new = block.apply[3]
+        self.assertNotEqual(old, new)
+        self.assertEqual(len(block.apply), 40)
+
+
 class ShortReset(unittest.TestCase):
     def test_write_against_a_short_reset(self):
         case = Case("short", 200)
