@@ -45,6 +45,15 @@ module ssc_delay_buffer (
     end
   end
 
+  // enabled only for a read that read_word takes next, or for the write of a full word
+  assert property (@(posedge clk) disable iff (rst)
+    memory_enable && !memory_write |=> slot == 4'd2 && word_position == 2'd0)
+    else $error("delay memory read that no register takes");
+
+  assert property (@(posedge clk) disable iff (rst)
+    memory_enable && memory_write |-> slot == 4'd3 && word_position == 2'd3)
+    else $error("delay memory written outside slot 3 of a word's last period");
+
   always_ff @(posedge clk) begin
     memory_address <= sample_count[9:2];
   end

@@ -202,6 +202,22 @@ module ssc_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // The gate enable is high exactly in the 80 cycles after any activity. Reset and the cycles before
+  // the slot counter starts count as activity, because the countdown waits for the counter. The
+  // window is written out term by term, since the bench simulator takes no sequence repetition.
+  let lane_busy = (|enable) || (|pending) || stage_write || reg_write || rst || !running_copy;
+  let busy_ago(cycles) = $past(lane_busy, cycles);
+  let busy_in_4(first) = busy_ago(first) || busy_ago(first + 1) || busy_ago(first + 2) || busy_ago(first + 3);
+  let busy_in_16(first) = busy_in_4(first) || busy_in_4(first + 4) || busy_in_4(first + 8)
+                          || busy_in_4(first + 12);
+  let busy_in_80 = busy_in_16(1) || busy_in_16(17) || busy_in_16(33) || busy_in_16(49) || busy_in_16(65);
+
+  assert property (@(posedge clk) disable iff (rst) busy_in_80 |-> lane_active)
+    else $error("lane %0d clock gate closed within 80 cycles of activity", LANE);
+
+  assert property (@(posedge clk) disable iff (rst) lane_active |-> busy_in_80)
+    else $error("lane %0d clock gate still open after 80 idle cycles", LANE);
+
   // per-channel state, free-running
   ssc_stage_input u_stage_input (
     .clk           (clk),
