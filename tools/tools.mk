@@ -67,3 +67,5 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep Verdict $(EQUIV_DIR)/run.log; exit $$status
+
+include tools/mutant_proof.mk
