@@ -362,6 +362,12 @@ opens for any enabled channel, pending set, staging write or register write to t
 cycles, five sample periods, with none of these, so that the last sums drain. A registered lane-active bit zeroes the
 lane's input to the chain adder. In scan mode every gate is held open through its test enable.
 
+The gate enable is registered, so the gate opens in the cycle after the first activity. After a core reset it stays
+open until the slot counter has started, because the countdown waits for the counter. Assertions in ``ssc_lane``
+hold the enable high in every cycle within 80 cycles after activity (or reset) and low in every other, and assertions
+in ``ssc_delay_buffer`` allow the delay memory's enable only for the read that the next register takes and for the
+write of a full word. The testbench's simulator evaluates them in every run.
+
 Pipeline
 --------
 
@@ -479,34 +485,42 @@ however short the pulse was.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long side east-west, 238.14 by 119.07 um (28,355 um2) with a core ring of 1.08 um. The
+The die is a 2:1 rectangle, long side east-west, 234.90 by 117.45 um (27,589 um2) with a core ring of 1.08 um. The
 floorplan generator (``flow/floorplan.py``) derives it from the synthesized netlist: 8,696 um2 of cells with scan
-flops, grown by 1.35 for the repair buffers, taps and clock tree that placement adds (measured on the earlier
-layouts), placed at 54% of the area that the macros and their halos (1 um, 3 um on the pin edge) leave free in each
-lane column. The die as a whole is at 51.9% of its free area, because the west strip beside the delay memory is
-sparse.
+flops, grown by 1.37 for the repair buffers, taps and tie cells that placement adds (measured on the placement of
+route-4b), placed at 54% of the area that the macros and their halos (1 um, 3 um on the pin edge) leave free in the
+block as a whole. The placed design of route-4 fills 54.0% of it (``make check-floorplan``, which holds the die to
+one point either side and each lane column to five).
+
+The delay memory sits at mid-height in a west strip as wide as the memory with its pin halo. The strip north of the
+memory is part of the staging region: the staging unit receives the stream at the north-west pins and is the largest
+unit outside the lanes, so it can spread along the north edge into the strip without a wire crossing a memory stack.
+The strip south of the memory holds the sample input registers beside the sample pins, the delay memory's control and
+the glue between units, and is left sparse. The south part was first given to lane 0, whose logic the placer then put
+west of the lane's own memory stack, so that RAM1's pins no longer faced the logic they connect to.
 
 .. list-table::
    :header-rows: 1
 
    * - Area
-     - Place (x in um)
+     - Place (um)
      - Contents
    * - West strip
-     - 1.08 to 16.09
-     - Delay memory at mid-height, pins east, with the sample input registers above and below it.
+     - x 1.08 to 16.09
+     - Delay memory at mid-height (y 37.73 to 79.73), pins east. Staging logic north of it, the sample input registers,
+       the delay memory's control and the glue between units south of it.
    * - Lane columns 0 to 3
-     - 16.09, 69.93, 124.85, 179.55, 237.06
+     - x 16.09, 69.17, 123.23, 177.12, 233.82
      - The lane's three memories in a stack at the column's west side (RAM2 north, RAM0, RAM1), mirrored so that their
-       pins face east, 0.08 um apart, and the lane's logic in a fence east of them. Columns are sized so that each
-       holds its lane at 54%.
+       pins face east, 0.08 um apart, and the lane's logic in a fence east of them. Columns are sized so that the four
+       lanes fill them equally.
    * - East region
-     - 225.07 to 237.06, y 42.93 to 66.96
+     - x 221.72 to 233.82, y 43.20 to 67.23
      - The output unit, at the east edge of lane 3's column beside the residual pins.
    * - North band
-     - y 108.54 to 117.99
-     - Staging unit (x 16.09 to 190.57) under the stream pins, APB interface and registers (x 190.57 to 237.06) under
-       the APB pins.
+     - y 109.35 to 116.37
+     - Staging unit (x 16.09 to 171.56, with the strip north of the delay memory) under the stream pins, APB
+       interface and registers (x 171.56 to 233.82) under the APB pins.
 
 Pins are placed by edge: samples on the west edge, residuals on the east edge, the stream, APB, clocks and resets on
 the north edge, with each interface's pins together over its unit, and the scan pins spread along the south edge.
@@ -543,7 +557,12 @@ Scan
 
 Every register but the reset and clock-domain synchronizers and the APB side's request and core reset mark (whose
 asynchronous clear and set no scan flop of the kit has) is a scan flop (SDFH, with an inverted output), stitched
-by location into 16 chains of 734 or 735 flops from ``scan_in`` to ``scan_out`` on the south edge. Where a chain passes
+by location into 16 chains of 734 or 735 flops from ``scan_in`` to ``scan_out`` on the south edge. Each chain holds a
+strip of the die, running north along its west half and back south. Once the clock tree stands, each chain keeps its
+flops but is stitched again so that the flops of one leaf net of the tree follow one another, the leaf nets in the
+order of their mean position in the first stitching. A link between two leaf nets can see the capture clock arrive late and needs
+hold buffers, so this cut such links from 5,848 to 1,033 and the hold buffers of the whole block from 2,183 (route-3)
+to about 650. The placed design and the routed design each have their chain list. Where a chain passes
 from ``pclk`` registers to ``clk`` registers it does so through a lockup latch, no chain ends on a synchronizer, and
 each chain's end is gated by ``scan_en``, so that ``scan_out`` is low in functional operation. ``make scan-sim``
 shifts patterns through all 16 chains of the netlist and checks every bit.
@@ -552,5 +571,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit bf84d2b and reopened once, for the cases RV-4 to RV-6 of the second review
-(:doc:`design_review`). It is frozen again at commit 7d95540, the last change of ``rtl/``. A later change of the RTL
-needs a reason from a sign-off report, a review finding or a failing test, and its commit message gives that reason.
+(:doc:`design_review`). It is frozen again at commit 7d95540, the last change of its logic. Commit 0e2d5e4 added
+assertions on each lane's clock-gate enable and on the delay memory's enable, and nothing else: the synthesized netlist
+is the same byte for byte. A later change of the RTL needs a reason from a sign-off report, a review finding or a
+failing test, and its commit message gives that reason.
