@@ -24,15 +24,19 @@ NAME_CLASSES = (
     (re.compile(r"^(rebuffer|remap|gain|sizeup|clone)\d"), "setup repair"),
     (re.compile(r"^(input|output)\d"), "port buffers"),
 )
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ORDER = ("synthesized", "scan conversion", "lockup latches", "scan ports", "taps and row ends", "clock tree",
          "hold buffers", "slew, load and fanout repair", "setup repair", "port buffers", "tie cells", "memories",
          "fill and decap", "other")
 
 
-def classify(name, master):
+def classify(name, master, at_port):
     for pattern, label in MASTER_CLASSES:
         if pattern.match(master):
             return label
+    # repair may resize or replace a port's buffer, so it is found by its net
+    if at_port and master.startswith("BUF") and not name.startswith("scan_"):
+        return "port buffers"
     for pattern, label in NAME_CLASSES:
         if pattern.match(name):
             return label
@@ -54,24 +58,40 @@ def main():
 
     columns = []
     for path in args.defs:
-        counts = Counter()
-        others = []
-        inside = False
+        components = []
+        at_port = set()
+        section = None
+        net = ""
         with open(path) as handle:
             for line in handle:
-                if line.startswith("COMPONENTS"):
-                    inside = True
+                if line.startswith(("COMPONENTS", "NETS")):
+                    section = line.split()[0]
                     continue
-                if line.startswith("END COMPONENTS"):
-                    break
-                fields = line.split()
-                if inside and len(fields) >= 3 and fields[0] == "-":
-                    label = classify(fields[1], fields[2])
-                    counts[label] += 1
-                    if label == "other" and len(others) < 5:
-                        others.append(f"{fields[1]} ({fields[2]})")
-        if not inside:
-            sys.exit(f"cell_classes: {path} has no COMPONENTS section")
+                if line.startswith("END "):
+                    section = None
+                    continue
+                if section == "COMPONENTS":
+                    fields = line.split()
+                    if len(fields) >= 3 and fields[0] == "-":
+                        components.append((fields[1], fields[2]))
+                elif section == "NETS":
+                    # the connections of a net come before its first '+'
+                    net = line if line.lstrip().startswith("- ") else net + line
+                    if "+" in line or line.rstrip().endswith(";"):
+                        head = net.split("+")[0]
+                        pins = PIN.findall(head)
+                        if any(inst == "PIN" for inst, _ in pins):
+                            at_port.update(inst for inst, _ in pins if inst != "PIN")
+                        net = ""
+        if not components:
+            sys.exit(f"cell_classes: {path} has no components")
+        counts = Counter()
+        others = []
+        for name, master in components:
+            label = classify(name, master, name in at_port)
+            counts[label] += 1
+            if label == "other" and len(others) < 5:
+                others.append(f"{name} ({master})")
         columns.append(counts)
         if args.examples and others:
             print(f"# {path}: other cells such as {', '.join(others)}")

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+"""Where the repair buffers of a placed or routed DEF stand: hold buffers by what they feed, and the
+slew repair trees by the span of the net that they buffer."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+OUTPUTS = {"Y", "Q", "QN", "GCLK"}
+REPAIR = re.compile(r"^(hold|load_slew|rebuffer|remap)\d")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+class Design:
+    def __init__(self, path):
+        self.units = 1000
+        self.masters = {}
+        self.places = {}
+        self.pins = {}
+        self.nets = {}
+        section = None
+        text = ""
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    self.units = int(line.split()[3])
+                if line.startswith(("COMPONENTS", "PINS", "NETS")):
+                    section = line.split()[0]
+                    continue
+                if line.startswith("END "):
+                    section = None
+                    continue
+                if section is None:
+                    continue
+                text = line if line.lstrip().startswith("- ") else text + line
+                if not text.rstrip().endswith(";"):
+                    continue
+                fields = text.split()
+                if section == "COMPONENTS":
+                    self.masters[fields[1]] = fields[2]
+                    place = PLACED.search(text)
+                    if place:
+                        self.places[fields[1]] = (int(place.group(1)) / self.units, int(place.group(2)) / self.units)
+                elif section == "PINS":
+                    place = PLACED.search(text)
+                    if place:
+                        self.pins[fields[1]] = (int(place.group(1)) / self.units, int(place.group(2)) / self.units)
+                elif section == "NETS":
+                    self.nets[fields[1]] = CONNECTION.findall(text.split("+")[0])
+                text = ""
+        if not self.masters or not self.nets:
+            sys.exit(f"repair_causes: {path} has no components or nets")
+        self.driver = {}
+        self.output = {}
+        self.input_a = {}
+        self.clock = {}
+        for net, connections in self.nets.items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    continue
+                if pin in OUTPUTS:
+                    self.driver[net] = inst
+                    self.output[inst] = net
+                elif pin == "A":
+                    self.input_a[inst] = net
+                elif pin == "CLK":
+                    self.clock[inst] = net
+
+    def sinks(self, inst):
+        """Cells and ports that a buffer's output reaches through other repair buffers."""
+        found = []
+        pending = [self.output.get(inst)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for other, pin in self.nets.get(net, []):
+                if other == inst or pin in OUTPUTS:
+                    continue
+                if other == "PIN":
+                    found.append(("PORT", pin))
+                elif REPAIR.match(other):
+                    pending.append(self.output.get(other))
+                else:
+                    found.append((other, pin))
+        return found
+
+    def source(self, net):
+        """The cell that drives a net, behind the repair buffers in front of it."""
+        for _ in range(256):
+            inst = self.driver.get(net)
+            if inst is None or not REPAIR.match(inst):
+                return inst
+            net = self.input_a.get(inst)
+        return None
+
+
+def hold_sinks(design):
+    kinds = Counter()
+    links = Counter()
+    for inst in design.masters:
+        if not inst.startswith("hold"):
+            continue
+        found = set()
+        for other, pin in design.sinks(inst):
+            master = design.masters.get(other, "")
+            if other == "PORT":
+                found.add("output port")
+            elif master.startswith("fake"):
+                found.add("memory input")
+            elif pin == "SI":
+                found.add("scan link")
+            elif pin == "D":
+                found.add("register data input")
+            else:
+                found.add("logic before a register")
+        kinds[" and ".join(sorted(found)) or "nothing"] += 1
+    print("hold buffers by what they feed")
+    for kind, count in kinds.most_common():
+        print(f"  {count:6d}  {kind}")
+
+
+def scan_links(design):
+    """Links into a scan input, by whether both ends hang on one leaf net of the tree."""
+    into = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if pin == "SI":
+                into[inst] = net
+    counts = Counter()
+    for flop, net in into.items():
+        holds = 0
+        current = net
+        for _ in range(256):
+            inst = design.driver.get(current)
+            if inst is None or not REPAIR.match(inst):
+                break
+            holds += inst.startswith("hold")
+            current = design.input_a.get(inst)
+        source = design.driver.get(current)
+        if source not in design.clock:
+            kind = "from a port or gate"
+        elif design.clock[source] == design.clock.get(flop):
+            kind = "within one leaf net"
+        else:
+            kind = "between leaf nets"
+        counts[(kind, "links")] += 1
+        counts[(kind, "with hold buffers")] += bool(holds)
+        counts[(kind, "hold buffers")] += holds
+    print("scan links")
+    for kind in ("within one leaf net", "between leaf nets", "from a port or gate"):
+        print(f"  {kind:22s} {counts[(kind, 'links')]:6d} links, {counts[(kind, 'with hold buffers')]:5d} with "
+              f"{counts[(kind, 'hold buffers')]:5d} hold buffers")
+
+
+def slew_trees(design):
+    """Each net that slew repair buffered, with its buffers, loads and the span of its ends."""
+    spans = ((0, 20), (20, 50), (50, 100), (100, 10000))
+    by_span = Counter()
+    by_driver = Counter()
+    for net, connections in design.nets.items():
+        driver = design.driver.get(net)
+        port_driven = any(inst == "PIN" for inst, _ in connections) and driver is None
+        if driver is not None and driver.startswith("load_slew"):
+            continue
+        if not any(inst.startswith("load_slew") for inst, _ in connections if inst != "PIN"):
+            continue
+        buffers = 0
+        ends = []
+        if driver in design.places:
+            ends.append(design.places[driver])
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design.nets.get(current, []):
+                if inst == "PIN":
+                    if pin in design.pins:
+                        ends.append(design.pins[pin])
+                elif inst.startswith("load_slew") and pin not in OUTPUTS:
+                    buffers += 1
+                    pending.append(design.output.get(inst))
+                elif pin not in OUTPUTS and inst in design.places:
+                    ends.append(design.places[inst])
+        if not ends:
+            continue
+        span = max(x for x, _ in ends) - min(x for x, _ in ends) + max(y for _, y in ends) - min(y for _, y in ends)
+        for low, high in spans:
+            if low <= span < high:
+                by_span[(low, high, "nets")] += 1
+                by_span[(low, high, "buffers")] += buffers
+        if span >= 50:
+            if port_driven:
+                unit = "port " + re.sub(r"\[\d+\]$", "", net)
+            elif "." in driver:
+                unit = re.sub(r"\\?\[\d+\\?\]", "", driver.split(".")[0])
+            else:
+                unit = "top-level " + re.sub(r"x\w*$", "", design.masters.get(driver, "?"))
+            by_driver[unit] += buffers
+    print("slew repair trees by the span of the net (um, half perimeter of its ends)")
+    for low, high in spans:
+        print(f"  {low:4d} to {high:5d}: {by_span[(low, high, 'nets')]:6d} nets, {by_span[(low, high, 'buffers')]:6d} buffers")
+    print("buffers of nets spanning 50 um or more, by driver")
+    for unit, count in by_driver.most_common(12):
+        print(f"  {count:6d}  {unit}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--hold", action="store_true", help="hold buffers by what they feed, and scan links")
+    parser.add_argument("--slew", action="store_true", help="slew repair trees by span")
+    args = parser.parse_args()
+    design = Design(args.def_file)
+    if args.hold:
+        hold_sinks(design)
+        scan_links(design)
+    if args.slew:
+        slew_trees(design)
+    if not (args.hold or args.slew):
+        sys.exit("repair_causes: give --hold, --slew or both")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
