@@ -534,7 +534,7 @@ The grid has follow-pins on M1 and M2, straps on M5 (0.12 um), M6 and M7 (0.16 u
 10.8 um each via between M6 and M7 carried up to 2 mA and the drop reached 42 mV against the 2% limit of 12.6 mV, so
 the pitch was halved twice. The memories join the grid through M5 straps at 2.16 um across their M4 supply bars, and
 every bar has its vias. Vias between M6 and M7 and between M8 and M9 use wider cut pitches (0.078 and 0.114 um) that
-keep the via spacing rules. Sign-off measured 1.23% on the worst rail (runs signoff-2 and signoff-3).
+keep the via spacing rules. Sign-off measured 1.23% on the worst rail (runs signoff-2 to signoff-4).
 
 Clock tree
 ----------
@@ -546,26 +546,26 @@ from pin access. Double width, which the plan asked for, is not a legal width on
 width is 0.16 um, and at that width four trunk nets dipped to M5 near their taps), so the trunks keep the minimum
 width. Leaf nets are routed on M2 to M5.
 
-The memory clock pins are clocked early by their own branches, driven by a BUFx24 lead at each memory stack: 84 to
-111 ps at SS and 52 to 64 ps at FF ahead of the registers (route-3), which meets the memories' 50 ps input hold without chains
-of hold buffers. Each lane's clock gate (an ICGx4) stops only the lane's datapath and memory read clocks, and is held
-open in scan shift through its test enable. ``make check-clock-layers`` lists every clock net from the roots to the
-last cluster drivers and shows each segment on M6 or M7 apart from pin access.
+The memory clock pins are clocked early by their own branches, driven by a BUFx24 lead at each memory stack: 83 to 109
+ps at SS and 52 to 64 ps at FF ahead of the registers (route-4), which meets the memories' 50 ps input hold without
+chains of hold buffers. Each lane's clock gate (an ICGx4) stops only the lane's datapath and memory read clocks, and
+is held open in scan shift through its test enable. ``make check-clock-layers`` lists every clock net from the roots
+to the last cluster drivers and shows each segment on M6 or M7 apart from pin access.
 
 Scan
 ----
 
 Every register but the reset and clock-domain synchronizers and the APB side's request and core reset mark (whose
-asynchronous clear and set no scan flop of the kit has) is a scan flop (SDFH, with an inverted output), stitched
-by location into 16 chains of 734 or 735 flops from ``scan_in`` to ``scan_out`` on the south edge. Each chain holds a
+asynchronous clear and set no scan flop of the kit has) is a scan flop (SDFH, with an inverted output), stitched by
+location into 16 chains of 734 or 735 flops from ``scan_in`` to ``scan_out`` on the south edge. Each chain holds a
 strip of the die, running north along its west half and back south. Once the clock tree stands, each chain keeps its
 flops but is stitched again so that the flops of one leaf net of the tree follow one another, the leaf nets in the
-order of their mean position in the first stitching. A link between two leaf nets can see the capture clock arrive late and needs
-hold buffers, so this cut such links from 5,848 to 1,033 and the hold buffers of the whole block from 2,183 (route-3)
-to about 650. The placed design and the routed design each have their chain list. Where a chain passes
-from ``pclk`` registers to ``clk`` registers it does so through a lockup latch, no chain ends on a synchronizer, and
-each chain's end is gated by ``scan_en``, so that ``scan_out`` is low in functional operation. ``make scan-sim``
-shifts patterns through all 16 chains of the netlist and checks every bit.
+order of their mean position in the first stitching. A link between two leaf nets can see the capture clock arrive
+late and needs hold buffers, so this cut such links from 5,780 to 976 and the hold buffers of the whole block from
+2,175 (route-3) to 640 (route-4). The placed design and the routed design each have their chain list. Where a chain
+passes from ``pclk`` registers to ``clk`` registers it does so through a lockup latch, no chain ends on a
+synchronizer, and each chain's end is gated by ``scan_en``, so that ``scan_out`` is low in functional operation.
+``make scan-sim`` shifts patterns through all 16 chains of the netlist and checks every bit.
 
 RTL freeze
 ----------

@@ -88,3 +88,33 @@ record beside this table.
      - 0
      - 78,119 placed cells, route-3 rebuilt bit for bit
      - 238.14 x 119.07
+   * - route-4a, :doc:`signoff-4`
+     - a trial generator before 6dcb6b0, with lane 0 in the west strip (not committed)
+     - GDS; placement failed the pin-facing check on lane 0's RAM1
+     - +47.1 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0 after the extra iterations
+     - 0
+     - 78,697 placed cells
+     - 233.82 x 116.91
+   * - route-4b, :doc:`signoff-4`
+     - 6dcb6b0 with a growth of 1.35, before the scan reorder was committed
+     - GDS; die 54.9% placed, at the edge of its band
+     - +40.2 (flow)
+     - 0
+     - +4.6 (flow)
+     - 0 after the extra iterations
+     - 0
+     - 79,004 placed cells
+     - 233.82 x 116.91
+   * - route-4, :doc:`signoff-4`
+     - 1b6e6a8 (RTL 7d95540 with the assertions of 0e2d5e4)
+     - GDS, whole sign-off with the die-area and gain-apply goals: SIGNOFF PASS
+     - +28.5
+     - 0
+     - +9.5 (FF), +26.6 (SS)
+     - 0 after three extra iterations (1,539 tracks over on 1,225 edges at first)
+     - 0
+     - 79,387 placed cells, 86,416 routed
+     - 234.90 x 117.45 (27,589 um2)

@@ -9,49 +9,60 @@ block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macr
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run route-3: the delay memory in the west strip, one column per lane with its
-three memories stacked at the column's west side, pins facing east toward the lane's logic.
+The picture is the routed block of run route-4: the delay memory in the west strip with staging logic north of it,
+one column per lane with its three memories stacked at the column's west side, pins facing east toward the lane's
+logic.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-3 ran on the layout of
-route-3, built with the RTL frozen at 7d95540 and the flow of the same commit, and the bench and vectors of b87990d.
-The release run release-2 repeated the whole of `make signoff` on commit 0231fc8 from a clean clone with the same
-layout and figures.
-That run gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and the project's own checks passed on the same layout.
+Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-4 ran on the layout of
+route-4, built with the RTL frozen at 7d95540 (with the assertions of 0e2d5e4, which leave the netlist unchanged), the
+flow of commit 1b6e6a8, and the bench and vectors of 7d9ba78. That run gave **SIGNOFF PASS** (28 checks passed, the
+goals among them; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks
+passed on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +45.6 ps (func, SS) | signoff-3 |
-| Hold at SS and FF, both modes | slack >= 0 | +8.7 ps (FF), +23.0 ps (SS) | signoff-3 |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 16.3 ps | signoff-3 (sdc, clocks) |
-| Max transition | 60 ps data, 40 ps clock | no pin over; clock pins 20.7 ps at TT | signoff-3 |
-| Throughput | one residual every 16 cycles | 16 cycles | bench `workload` |
-| Latency | 1,025 sample periods | 1,025 | bench `impulse` |
-| SLVT share | at most 25% of cells | 5.2% of the routed netlist | route-3, `make check-slvt` |
-| Utilization of free area | 54% | lane columns 52.5 to 55.2% placed | route-3, `make check-floorplan` |
-| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.5 mW | signoff-3 |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 183 nets, all on M6/M7 apart from pin access | route-3, `make check-clock-layers` |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-3 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | signoff-3 |
-| Instances | about 48,000 planned | 53,722 synthesized, 78,119 placed cells | signoff-3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +28.5 ps (func, SS) | signoff-4 |
+| Hold at SS and FF, both modes | slack >= 0 | +9.5 ps (FF), +26.6 ps (SS) | signoff-4 |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 15.8 ps | signoff-4 (sdc, clocks) |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.2 ps worst); clock pins 22.4 ps at TT | signoff-4 |
+| Throughput | one residual every 16 cycles | 16 cycles | signoff-4, bench `workload` |
+| Latency | 1,025 sample periods | 1,025 | signoff-4, bench `impulse` |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | signoff-4, bench `workload` |
+| Die area | 27,050 to 27,880 um2, 2:1 | 27,589 um2 (234.90 x 117.45 um) | signoff-4 |
+| Utilization of free area | 54%, one point either side | die 54.0%; lane columns 52.7 to 55.8% placed | route-4, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 3.8% of the routed netlist | route-4, `make check-slvt` |
+| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.2 mW | signoff-4 |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 188 nets, all on M6/M7 apart from pin access | route-4, `make check-clock-layers` |
+| DRC, LVS, routing | clean | clean, 0 router violations | signoff-4 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | signoff-4 |
+| Instances | about 48,000 planned | 53,722 synthesized, 79,387 placed, 86,416 routed cells | signoff-4 |
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL at full size (frozen at 7d95540 after
-the second review's cases RV-4 to RV-6), the self-checking testbench (12 runs, with the directed cases of both
-reviews), constraints for both modes, synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS,
-the whole sign-off (signoff-3) with the project's own checks, and the hand-off views (handoff-3).
+Closed: the specification (doc/), the reference model and its vectors, the RTL at full size (its logic frozen at
+7d95540 after the second review's cases RV-4 to RV-6), the self-checking testbench (12 runs, with the directed cases
+of both reviews and the outcomes RV-7 to RV-9), constraints for both modes, synthesis, the floorplan at the locked
+outline, power grid, scan, placement, clock tree, routing, GDS, and the whole sign-off (signoff-4) with the project's
+own checks. The hand-off views of route-3 (handoff-3) and the release run release-2 came before the outline changed.
 
-`make signoff` from a clean clone (run release-2, commit 0231fc8) rebuilt route-3 bit for bit and passed every step:
-SIGNOFF PASS, the own checks and the hand-off.
+Open:
 
-Open: hold margin is thin (8.7 ps at FF on a scan link inside a lane's unit-replica delay line). Six mutants survive
-and are argued equivalent, not proved (runs/signoff-3.rst), and the bench never starts an APB transfer within two
-`pclk` cycles of the previous one's end. The lane and the output unit still hold an identical slot counter. The
-memories' figures rest on typical-only timing views and are estimates. The instance count is above the plan because
-placement adds taps, scan conversion and repair buffers to the 53,722 synthesized cells.
+- Mutant 107 (`access_done` inverted at the response load) is neither caught nor proved equal. The equivalence tool
+  lets the two clocks tick in any order and finds a difference after an APB reset in mid-access, which simulation
+  shows only with `pclk` at 2 ns or less (`make mutant-proof` fails). Mutants 14, 15, 100 and 102 are caught by the
+  RTL assertions in bench runs of their copies, but the mutant check simulates without assertions and still counts
+  them as survivors. Mutant 27 is proved equal.
+- Lines 73 and 74 of `ssc_apb_interface.sv` (the wait for the previous acknowledge) cannot be reached at the
+  specified clocks and stay uncovered.
+- Setup margin fell from 45.6 ps (route-3) to 28.5 ps at the smaller outline. Hold is +9.5 ps at FF, on the sample
+  input port.
+- Slew repair buffers the broadcasts that cross all four lane columns (about 7,900 repeaters on nets of 50 um or more
+  at placement); repair counting those nets on the upper layers was not tried.
+- The lane and the output unit still hold an identical slot counter. The memories' figures rest on typical-only timing
+  views and are estimates. The instance count is above the plan because placement adds taps, scan conversion and
+  repair buffers to the 53,722 synthesized cells (runs/signoff-4.rst gives the account).
 
 ## Using the repository
 
@@ -74,6 +85,7 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make cts route final` | Clock tree, routing and the final stage to `build/layout/6_final.{def,v,gds}`. |
 | `make check-clock-layers` | Every clock net from the root to the last cluster driver on M6 or M7. |
 | `make scan-sim`, `make check-derate`, `make check-slvt` | Scan shift through every chain, derates and limits as the SDC is read, SLVT share. |
+| `make mutant-proof` | A mutant of the RTL made by a sed, proved against the RTL with the equivalence tool (tools/README.rst). |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order. |
 | `make signoff` | Rebuild to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off. |
 
