@@ -162,8 +162,9 @@ Outcomes settled from the RTL
 -----------------------------
 
 Three outcomes at the ports, which the interface left open or stated wrongly, were settled by directed simulation of
-the RTL frozen at commit 7d95540 over every edge of the window in question. The RTL did not change, and the interface
-and the model now give what it does.
+the RTL frozen at commit 7d95540 over every edge of the window in question, and the lane clock gate's timing by
+assertions in the RTL. The RTL's logic did not change, and the interface, the specification and the model now give
+what it does.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,15 @@ and the model now give what it does.
      - Bench run ``errors``: 14 transfers back to back, to one register and to others. Bench run ``resets``: a burst
        that a core reset cuts, and one that an APB reset cuts, each with an access in the first cycle after the
        reset ends.
+   * - RV-10
+     - minor
+     - No check saw a lane's clock gate open or close, and the specification did not say in which cycle the gate
+       opens or what it does after a core reset.
+     - The specification's Lane clock gating section now gives both: the registered enable opens the gate in the
+       cycle after the first activity, and after a core reset the gate stays open until the slot counter starts.
+     - Assertions in ``ssc_lane`` and ``ssc_delay_buffer``, evaluated in every bench run: the gate's enable is high
+       in every cycle within 80 cycles after activity and low in every other, and the delay memory is enabled only
+       for the read that the next register takes and the write of a full word.
 
 Raised without a failing case
 -----------------------------
