@@ -128,6 +128,37 @@ $(HANDOFF_WORK)/check.%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_S
 		|| { grep -E '^\[ERROR|^Error' $(HANDOFF_WORK)/check.$*.log || tail -20 $(HANDOFF_WORK)/check.$*.log; rm -f $@; exit 1; }
 	cat $@
 
+# Port timing of each Liberty view in a top of its own, against the flat netlist with its parasitics,
+# one corner at a time; the constraints count from the clock port, later by the mean clock arrival.
+HANDOFF_PORTS := $(HANDOFF_WORK)/ports
+HANDOFF_PORT_TABLES := $(foreach corner,SS FF,$(HANDOFF_PORTS)/compare.$(corner).txt)
+HANDOFF_VIEW_LIB_SS := $(HANDOFF_SS_LIB)
+HANDOFF_VIEW_LIB_FF := $(HANDOFF_FF_LIB)
+PORT_TIMING = sta -no_init -no_splash -exit flow/port_timing.tcl
+
+$(HANDOFF_PORTS)/view_top.v: $(HANDOFF_DIR)/pin_order.csv flow/port_views.py
+	mkdir -p $(@D)
+	python3 flow/port_views.py wrapper --pins $< --block $(TOP) --out $@
+
+define PORT_COMPARE
+$(HANDOFF_PORTS)/compare.$(1).txt: $(HANDOFF_PORTS)/view_top.v $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).func.sdc \
+		$(HANDOFF_SPEF) $(HANDOFF_VIEW_LIB_$(1)) flow/port_timing.tcl flow/port_views.py $(call HANDOFF_CORNER_LIBS,$(1))
+	@echo "handoff: port timing at $(1), logs $(HANDOFF_PORTS)/flat.$(1).log and view.$(1).log"
+	python3 flow/port_views.py sdc --sdc $(HANDOFF_DIR)/$(TOP).func.sdc --log $(HANDOFF_WORK)/reference.func.log \
+		--corner $(1) --out $(HANDOFF_PORTS)/view.func.$(1).sdc
+	@env PORTS_LIBERTY="$(abspath $(call HANDOFF_CORNER_LIBS,$(1)))" PORTS_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
+		PORTS_TOP=$(TOP) PORTS_SDC=$(abspath $(HANDOFF_DIR)/$(TOP).func.sdc) PORTS_SPEF=$(abspath $(HANDOFF_SPEF)) \
+		PORTS_REPORT=$(abspath $(HANDOFF_PORTS))/flat.func.$(1).txt $(PORT_TIMING) > $(HANDOFF_PORTS)/flat.$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_PORTS)/flat.$(1).log; exit 1; }
+	@env PORTS_LIBERTY="$(abspath $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(HANDOFF_VIEW_LIB_$(1)))" \
+		PORTS_NETLIST=$(abspath $(HANDOFF_PORTS))/view_top.v PORTS_TOP=view_top PORTS_SDC=$(abspath $(HANDOFF_PORTS))/view.func.$(1).sdc \
+		PORTS_SPEF= PORTS_REPORT=$(abspath $(HANDOFF_PORTS))/view.func.$(1).txt $(PORT_TIMING) > $(HANDOFF_PORTS)/view.$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_PORTS)/view.$(1).log; exit 1; }
+	python3 flow/port_views.py compare --flat $(HANDOFF_PORTS)/flat.func.$(1).txt --view $(HANDOFF_PORTS)/view.func.$(1).txt \
+		--corner $(1) --out $$@
+endef
+$(foreach corner,SS FF,$(eval $(call PORT_COMPARE,$(corner))))
+
 # The SoC team's first step: place the abstract as a macro in a top of its own, with a buffer on
 # each pin, then route to its pins. A second run with a buffer fixed over the block must fail. The
 # block is asked for off the track grid, so that the snap to it is seen.
@@ -154,11 +185,12 @@ $(HANDOFF_PLACETEST)/placetest.log: $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_F
 
 # the pin order against the abstract, once more with two pins exchanged, then the figures of every view
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
-		$(HANDOFF_CHECKS) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py tests/handoff/swapped_pins.py flow/handoff_manifest.py
+		$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py \
+		tests/handoff/swapped_pins.py flow/handoff_manifest.py
 	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv > $(HANDOFF_WORK)/pin_order.txt \
 		|| { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
 	python3 tests/handoff/swapped_pins.py --pins $(HANDOFF_DIR)/pin_order.csv --out $(HANDOFF_WORK)/swapped_pins.csv \
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
-		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS),--report $(check)) --out $@
+		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@
