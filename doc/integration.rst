@@ -9,8 +9,9 @@ registers are given in :doc:`interface`.
 ``make handoff`` writes the views into ``build/handoff`` from the routed layout (``HANDOFF_DEF``, by default
 ``build/layout/6_final.def``, with its netlist and GDS beside it). ``make signoff`` runs it after the sign-off run and
 the project's own checks. The folder's ``manifest.txt`` lists every view with the way it was made and its figures,
-and it is the reference for the layout at hand. The figures below are those of the signed-off layout, route-3
-(238.14 x 119.07 um, run signoff-3), from ``make handoff`` on it (record handoff-3 in ``runs/``).
+and it is the reference for the layout at hand. The figures below are those of the signed-off layout, route-4
+(234.90 x 117.45 um, run signoff-4), from ``make handoff`` on it (record handoff-4 in ``runs/``). Figures that rest on
+the memories' typical-only timing views are estimates, as noted where they appear.
 
 Views
 -----
@@ -57,7 +58,7 @@ into a placement test, where their pins must agree bit by bit.
 Placement
 ---------
 
-The outline of route-3 is 238.14 x 119.07 um, a whole number of the block's rows (0.27 um) and sites (0.054 um). The
+The outline of route-4 is 234.90 x 117.45 um (27,589 um2), a whole number of the block's rows (0.27 um) and sites (0.054 um). The
 block has no site of its own, so the top's rows are cut around it. Its pins lie on the platform's M4 and M5 tracks
 (both 0.048 um apart, offset 0.012 um) with the block at the origin. Placed at a multiple of 0.048 um in x and in y,
 they stay on the top's tracks. ``place_macro`` snaps to that grid: the placement test asked for (21, 21) and placed
@@ -86,27 +87,27 @@ west edges. ``flow/floorplan.py`` writes the order, and ``make handoff`` holds t
    * - Edge
      - Pins
      - Order
-     - Place on the edge in route-3 (um)
+     - Place on the edge in route-4 (um)
    * - north
      - 153
      - ``prm_data[63:32]``, ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_ready``, ``prm_data[31:0]``, ``clk``,
        ``rst_n``, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
-     - x from 35.96 to 236.80. ``prm_valid`` is at 67.98, the stream ends at 102.97, ``clk`` is at 124.33 and
-       ``pclk`` at 190.86, and the APB group starts at 191.96.
+     - x from 27.66 to 233.44. ``prm_valid`` is at 59.68, the stream ends at 94.67, ``clk`` is at 122.75 and
+       ``pclk`` at 171.95, and the APB group starts at 172.67.
    * - south
      - 34
      - ``scan_in[i]`` and ``scan_out[i]`` of each chain side by side, chain 0 in the west, with ``scan_en`` and
        ``scan_mode`` in the middle
-     - x from 5.48 to 232.62, ``scan_en`` at 118.57
+     - x from 5.44 to 229.45, ``scan_en`` at 116.94
    * - east
      - 17
      - ``res_valid``, ``res_i[7:0]``, ``res_q[7:0]``
-     - y from 46.96 to 62.94
+     - y from 47.20 to 63.23
    * - west
      - 9
      - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
-     - y from 83.05 to 91.02
+     - y from 27.23 to 35.24, below the delay memory
 
 Buses run from their top bit to bit 0 in the direction of the order.
 
@@ -125,26 +126,31 @@ the top balances against them. The top's clock must reach the pins within the 40
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-3)
+   * - Figure (route-4)
      - SS
      - FF
-   * - ``clk`` insertion delay, registers and memories, least to most
-     - 208 to 343 ps
-     - 125 to 204 ps
+   * - ``clk`` insertion delay, memories and registers, least to most
+     - 192 to 324 ps
+     - 123 to 197 ps
    * - ``clk`` mean arrival at the registers, with the input driver of sign-off
-     - 316.5 ps
-     - 193.3 ps
+     - 316.3 ps
+     - 193.2 ps
    * - ``pclk`` insertion delay, least to most
-     - 104 to 117 ps
-     - 56 to 75 ps
+     - 98 to 111 ps
+     - 59 to 67 ps
+   * - ``pclk`` mean arrival at the registers
+     - 127.2 ps
+     - 72.8 ps
    * - Capacitance of the ``clk`` and ``pclk`` pins
-     - 2.94 fF, 2.92 fF
-     - 3.40 fF, 3.38 fF
-   * - Least period in the views, ``clk``
-     - 903.1 ps
-     - 503.7 ps
+     - 3.07 fF, 5.00 fF
+     - 3.53 fF, 5.46 fF
+   * - Least period in the views, ``clk`` and ``pclk``
+     - 926.1 ps, 1,215.8 ps
+     - 512.6 ps, 739.7 ps
 
-The insertion delays are those of the views at zero input slew. Both resets are asserted asynchronously and released
+The insertion delays are those of the views' clock tree path arcs at zero input slew. The least ``clk`` figure is
+that of the memories, whose clock pins are led early by their own branches. The least periods hold the memories'
+typical-only views and are estimates. Both resets are asserted asynchronously and released
 through two-flop synchronizers, ``presetn`` in the ``pclk`` domain and ``rst_n`` in both domains, so the top needs no
 timing relation between a reset pin and either clock. ``rst_n`` may be a pulse of any width. The constraints bound each reset pin's path to one period of the mode's clock, with no hold check, and
 the views turn that bound into a setup arc at ``rst_n`` and ``presetn``. In scan mode the synchronizers are bypassed
@@ -154,14 +160,15 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, in vertical stripes 0.8 um wide at a pitch of 4.32 um that
-alternate between the nets. In route-3 there are 55 of ``VSS`` at x = 1.76 + 4.32 k um and 54 of ``VDD`` at
-x = 3.92 + 4.32 k um, each from y = 1.071 to 117.999 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
+alternate between the nets. In route-4 there are 54 of ``VSS`` at x = 1.76 + 4.32 k um and 54 of ``VDD`` at
+x = 3.92 + 4.32 k um (left edges), each from y = 1.071 to 116.379 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
 straps and the M1 and M2 follow-pins, and the memories join it through M5 straps over each stack. The top's grid
 connects to the stripes from above.
 
 The static drop of the block adds to that of the top's grid, so the 2% limit per rail is shared between the two. The
-block's own drop, measured by sign-off on the layout of route-3 (run signoff-3) at the workload's 119.5 mW, is 1.23%
-(8.6 mV) on the worst rail.
+block's own drop, measured by sign-off on the layout of route-4 (run signoff-4) at the workload's 119.2 mW, is 1.23%
+(8.6 mV) on ``VDD`` and 1.01% (7.1 mV) on ``VSS``. Both figures are estimates: the memories, which draw 84.1 mW of the
+total, have typical-only views, and their power is what those views state.
 
 Routing layers
 --------------
@@ -220,7 +227,7 @@ and 300 ps on ``pclk``, hold uncertainty 8 ps on both, and the transition limits
 clocks. ``scan_en`` and ``scan_mode`` are held at 0 in function and at 1 in scan shift.
 
 At the top the Liberty views replace these budgets. Their checks and delays refer to the clock pin, and they already
-hold the block's insertion delay. This is why a sample input must be held until about 175 to 229 ps after the
+hold the block's insertion delay. This is why a sample input must be held until about 181 to 241 ps after the
 ``clk`` edge at the pin at SS, and why the setup time there is negative. With the block clocked early by its
 insertion delay, the hold requirement falls before the clock edge at the top's registers, and most of the period is
 left for the path to the pin.
@@ -229,40 +236,107 @@ left for the path to the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arcs of the views (route-3), least to most
+   * - Arcs of the views (route-4), least to most
      - SS
      - FF
    * - Setup at ``smp_*``
-     - -148 to -31 ps
-     - -106 to -52 ps
+     - -146 to -51 ps
+     - -105 to -61 ps
    * - Hold at ``smp_*``
-     - 173 to 242 ps
-     - 122 to 165 ps
+     - 181 to 241 ps
+     - 128 to 164 ps
    * - Setup at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - -162 to 72 ps
-     - -112 to 22 ps
+     - -155 to 96 ps
+     - -109 to 23 ps
    * - Hold at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - 85 to 259 ps
-     - 75 to 170 ps
+     - 155 to 252 ps
+     - 109 to 166 ps
    * - Clock to output, ``res_*`` (least load)
-     - 411 to 651 ps
-     - 241 to 399 ps
+     - 394 to 511 ps
+     - 238 to 293 ps
    * - Clock to output, ``prm_ready``
-     - 512 to 556 ps
-     - 309 to 334 ps
+     - 452 to 493 ps
+     - 271 to 293 ps
    * - Setup at the APB inputs
-     - 301 to 990 ps
-     - 160 to 493 ps
+     - -12 to 466 ps
+     - -18 to 222 ps
    * - Clock to output, APB outputs
-     - 234 to 872 ps
-     - 126 to 459 ps
+     - 232 to 384 ps
+     - 126 to 201 ps
 
-The APB arcs are long because the 4.5 ns budgets on a 10 ns clock leave those paths to plain wires and small
-drivers. They still leave more than 3 ns of the ``pclk`` period to the top.
+The APB arcs take less than half a nanosecond of the 10 ns ``pclk`` period, so the top has more than 9 ns for its
+APB paths.
 
-Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-3 has a worst
-setup slack of +45.8 ps at SS and a worst hold slack of +8.7 ps at FF, against +45.6 ps and +8.7 ps in sign-off. Paths
+``make handoff`` also times each view in a top of its own against the flat netlist with its parasitics
+(``flow/port_timing.tcl``). The view's top takes the delivered budgets from the clock port, later by the mean arrival
+of the table above, and sets no derate, since the arcs hold it. The worst slack of each port group then differs from
+flat timing by the amounts below (view minus flat, route-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``smp_*``
+     - +29.3 to +29.4 ps
+     - +29.5 to +29.6 ps
+     - +17.5 to +17.6 ps
+     - +16.6 ps
+   * - ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
+     - +28.2 to +29.3 ps
+     - +25.1 to +31.3 ps
+     - +16.9 to +17.4 ps
+     - +14.7 to +17.3 ps
+   * - ``res_*``, ``prm_ready``
+     - +12.1 to +16.3 ps
+     - -5.6 to -8.5 ps
+     - +5.5 to +8.1 ps
+     - -2.6 to -4.2 ps
+   * - APB inputs
+     - +9.4 to +11.5 ps
+     - -0.9 to +12.8 ps
+     - +3.4 to +6.2 ps
+     - +0.2 to +6.8 ps
+   * - APB outputs
+     - +18.4 to +24.1 ps
+     - +2.1 to +5.9 ps
+     - +8.6 to +11.5 ps
+     - +1.3 to +3.2 ps
+
+The views are optimistic by up to 31 ps at SS and 17 ps at FF at the stream and sample inputs, where flat timing
+counts the budgets from the reference register's clock arrival with the derates of sign-off. A top that times the
+block through the views should keep that much margin on those inputs. On output hold the views are pessimistic by up
+to 9 ps. The reset pins differ by 67 to 159 ps, because their bounds are set with ``-ignore_clock_latency`` and the
+views turn them into arcs from the clock pin, and ``scan_in``, which function times against both clocks, by 80 to
+137 ps on setup and 12 to 15 ps on hold.
+
+Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-4 has a worst
+setup slack of +28.5 ps at SS and a worst hold slack of +9.5 ps at FF, the figures of sign-off (run signoff-4). Paths
 that touch the memories rest on their typical-only views and are estimates.
+
+What the top must do
+--------------------
+
+- Clock the block early by its insertion delay: the views carry it as clock tree path arcs, and the top's clock tree
+  builder balances against them, so that the block's registers see the clock near the top's.
+- Cut its rows 1.08 um around the outline, as the placement test does, and place the block at a multiple of 0.048 um
+  in x and y, so that its M4 and M5 pins stay on the top's tracks.
+- Route no signal over the block, reach each pin from outside the outline on its own layer, and connect the M9 supply
+  stripes from above.
+- Keep the margins above at the stream and sample inputs when timing through the views, and add the block's 1.23% to
+  the drop of the top's grid.
+- Hold ``scan_en`` and ``scan_mode`` at 0 in function, and time scan shift flat with ``mica_ssc.shift.sdc``.
+
+Not run
+-------
+
+The block has not been timed flat inside a real top, and no top's grid has been analysed with it. No Liberty view of
+scan shift is written. The memories have no layout and typical-only timing and power views, so every figure that
+passes through them (the least periods, the memory paths and the power and drop) is an estimate.
 
 What the abstract does not carry
 --------------------------------
