@@ -118,3 +118,14 @@ record beside this table.
      - 0
      - 79,387 placed cells, 86,416 routed
      - 234.90 x 117.45 (27,589 um2)
+   * - :doc:`release-3`
+     - 535d30b
+     - release 1.0: make signoff from a clean clone with the release bars: SIGNOFF PASS, every own check and the
+       hand-off
+     - +28.5
+     - 0
+     - +9.5 (FF), +26.6 (SS)
+     - as route-4
+     - 0
+     - route-4 rebuilt bit for bit
+     - 234.90 x 117.45 (27,589 um2)

@@ -9,43 +9,52 @@ block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macr
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of run route-4: the delay memory in the west strip with staging logic north of it,
-one column per lane with its three memories stacked at the column's west side, pins facing east toward the lane's
-logic.
+The picture is the released layout, route-4: the delay memory in the west strip with staging logic north of it, one
+column per lane with its three memories stacked at the column's west side, pins facing east toward the lane's logic.
+
+## Release 1.0
+
+Release 1.0 is commit 535d30b. `make signoff` ran on a clean clone of it with an empty build folder and no home
+folder, its sign-off step being `signoff run signoff/mica_ssc.toml --release` (run release-3,
+[runs/release-3.rst](runs/release-3.rst)). It rebuilt route-4 bit for bit and passed every step: **SIGNOFF PASS** at
+the release bars, the project's own checks and the hand-off. The figures below come from that run and equal those of
+signoff-4, the whole sign-off of the same layout. The later commits change only documents and records.
+
+The requirements' exit criteria and the runs that show them:
+
+| Exit criterion | Shown by |
+|---|---|
+| All targets met in one run of the routed block with the aging derate | release-3: `signoff run signoff/mica_ssc.toml --release`, SIGNOFF PASS (and signoff-4, the same figures) |
+| A script on the routed database shows every clock trunk segment on M6 or M7 apart from pin access | release-3: `make check-clock-layers`, 188 nets from the roots to the last cluster drivers, and its bad copy with a trunk segment on M4 failing |
+| GDS, abstract LEF, Liberty at aged SS and at FF, constraints, grade-change script and pin order handed over, placeable without edits | release-3: `make handoff`, every view read back and the abstract placed and routed to its 213 pins in a test top (record handoff-4, [doc/integration.rst](doc/integration.rst)) |
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in [runs/](runs/)). signoff-4 ran on the layout of
-route-4, built with the RTL frozen at 7d95540 (with the assertions of 0e2d5e4, which leave the netlist unchanged), the
-flow of commit 1b6e6a8, and the bench and vectors of 7d9ba78. That run gave **SIGNOFF PASS** (28 checks passed, the
-goals among them; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks
-passed on the same layout.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +28.5 ps (func, SS) | signoff-4 |
-| Hold at SS and FF, both modes | slack >= 0 | +9.5 ps (FF), +26.6 ps (SS) | signoff-4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +28.5 ps (func, SS) | release-3, signoff-4 |
+| Hold at SS and FF, both modes | slack >= 0 | +9.5 ps (FF), +26.6 ps (SS) | release-3, signoff-4 |
 | Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 15.8 ps | signoff-4 (sdc, clocks) |
 | Max transition | 60 ps data, 40 ps clock | no pin over (53.2 ps worst); clock pins 22.4 ps at TT | signoff-4 |
-| Throughput | one residual every 16 cycles | 16 cycles | signoff-4, bench `workload` |
-| Latency | 1,025 sample periods | 1,025 | signoff-4, bench `impulse` |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | signoff-4, bench `workload` |
-| Die area | 27,050 to 27,880 um2, 2:1 | 27,589 um2 (234.90 x 117.45 um) | signoff-4 |
-| Utilization of free area | 54%, one point either side | die 54.0%; lane columns 52.7 to 55.8% placed | route-4, `make check-floorplan` |
-| SLVT share | at most 25% of cells | 3.8% of the routed netlist | route-4, `make check-slvt` |
-| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.2 mW | signoff-4 |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 188 nets, all on M6/M7 apart from pin access | route-4, `make check-clock-layers` |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-4 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | signoff-4 |
+| Throughput | one residual every 16 cycles | 16 cycles | release-3, bench `workload` |
+| Latency | 1,025 sample periods | 1,025 | release-3, bench `impulse` |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | release-3, bench `workload` |
+| Die area | 27,050 to 27,880 um2, 2:1 | 27,589 um2 (234.90 x 117.45 um) | release-3 |
+| Utilization of free area | 54%, one point either side | die 54.0%; lane columns 52.7 to 55.8% placed | release-3, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 3.8% of the routed netlist | release-3, `make check-slvt` |
+| Static IR drop | at most 2% per rail | 1.23% (8.6 mV) at 119.2 mW | release-3, signoff-4 |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 188 nets, all on M6/M7 apart from pin access | release-3, `make check-clock-layers` |
+| DRC, LVS, routing | clean | clean, 0 router violations | release-3, signoff-4 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | release-3, signoff-4 |
 | Instances | about 48,000 planned | 53,722 synthesized, 79,387 placed, 86,416 routed cells | signoff-4 |
 
 ## Status
 
 Closed: the specification (doc/), the reference model and its vectors, the RTL at full size (its logic frozen at
-7d95540 after the second review's cases RV-4 to RV-6), the self-checking testbench (12 runs, with the directed cases
-of both reviews and the outcomes RV-7 to RV-9), constraints for both modes, synthesis, the floorplan at the locked
-outline, power grid, scan, placement, clock tree, routing, GDS, and the whole sign-off (signoff-4) with the project's
-own checks. The hand-off views of route-3 (handoff-3) and the release run release-2 came before the outline changed.
+7d95540 after the second review's cases RV-4 to RV-6, with assertions added in 0e2d5e4), the self-checking testbench
+(12 runs, with the directed cases of both reviews and the outcomes RV-7 to RV-10), constraints for both modes,
+synthesis, the floorplan at the locked outline, power grid, scan, placement, clock tree, routing, GDS, the whole
+sign-off with the project's own checks (signoff-4), the hand-off views (handoff-4) and the release run (release-3).
 
 Open:
 
@@ -58,11 +67,13 @@ Open:
   specified clocks and stay uncovered.
 - Setup margin fell from 45.6 ps (route-3) to 28.5 ps at the smaller outline. Hold is +9.5 ps at FF, on the sample
   input port.
+- The Liberty views are up to 31 ps optimistic at SS against flat timing at the stream and sample inputs; a top that
+  times the block through them should keep that margin ([doc/integration.rst](doc/integration.rst)).
 - Slew repair buffers the broadcasts that cross all four lane columns (about 7,900 repeaters on nets of 50 um or more
   at placement); repair counting those nets on the upper layers was not tried.
 - The lane and the output unit still hold an identical slot counter. The memories' figures rest on typical-only timing
-  views and are estimates. The instance count is above the plan because placement adds taps, scan conversion and
-  repair buffers to the 53,722 synthesized cells (runs/signoff-4.rst gives the account).
+  and power views and are estimates. The instance count is above the plan because placement adds taps, scan
+  conversion and repair buffers to the 53,722 synthesized cells (runs/signoff-4.rst gives the account).
 
 ## Using the repository
 
@@ -88,6 +99,7 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make mutant-proof` | A mutant of the RTL made by a sed, proved against the RTL with the equivalence tool (tools/README.rst). |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order. |
 | `make signoff` | Rebuild to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off. |
+| `make signoff SIGNOFF_RUN="signoff run signoff/mica_ssc.toml --release"` | The same with the release bars, as run release-3 ran it. |
 
 Only `signoff run signoff/mica_ssc.toml` ending in SIGNOFF PASS signs the block off.
 
