@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter
 
+from netlist import Def
+
 # by master first, then by the names that each step gives its cells
 MASTER_CLASSES = (
     (re.compile(r"^(FILLER|DECAP)"), "fill and decap"),
@@ -24,7 +26,6 @@ NAME_CLASSES = (
     (re.compile(r"^(rebuffer|remap|gain|sizeup|clone)\d"), "setup repair"),
     (re.compile(r"^(input|output)\d"), "port buffers"),
 )
-PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ORDER = ("synthesized", "scan conversion", "lockup latches", "scan ports", "taps and row ends", "clock tree",
          "hold buffers", "slew, load and fanout repair", "setup repair", "port buffers", "tie cells", "memories",
          "fill and decap", "other")
@@ -58,31 +59,10 @@ def main():
 
     columns = []
     for path in args.defs:
-        components = []
-        at_port = set()
-        section = None
-        net = ""
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith(("COMPONENTS", "NETS")):
-                    section = line.split()[0]
-                    continue
-                if line.startswith("END "):
-                    section = None
-                    continue
-                if section == "COMPONENTS":
-                    fields = line.split()
-                    if len(fields) >= 3 and fields[0] == "-":
-                        components.append((fields[1], fields[2]))
-                elif section == "NETS":
-                    # the connections of a net come before its first '+'
-                    net = line if line.lstrip().startswith("- ") else net + line
-                    if "+" in line or line.rstrip().endswith(";"):
-                        head = net.split("+")[0]
-                        pins = PIN.findall(head)
-                        if any(inst == "PIN" for inst, _ in pins):
-                            at_port.update(inst for inst, _ in pins if inst != "PIN")
-                        net = ""
+        layout = Def(path)
+        components = [(name, component["master"]) for name, component in layout.components.items()]
+        at_port = {inst for connections in layout.nets.values() if any(inst == "PIN" for inst, _ in connections)
+                   for inst, _ in connections if inst != "PIN"}
         if not components:
             sys.exit(f"cell_classes: {path} has no components")
         counts = Counter()

@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-from netlist import Netlist, read_lef
+from netlist import Netlist, read_lef, union_area
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -42,20 +42,7 @@ def snap_near(value, step, offset=0.0):
 def free_box(x0, y0, x1, y1, halos):
     """Area of the box outside every halo; stacked memories' halos overlap."""
     clipped = [(max(x0, hx0), max(y0, hy0), min(x1, hx1), min(y1, hy1)) for hx0, hy0, hx1, hy1 in halos]
-    clipped = [box for box in clipped if box[2] > box[0] and box[3] > box[1]]
-    xs = sorted({value for box in clipped for value in (box[0], box[2])})
-    covered = 0.0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
-        top = None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += (high - low) * (right - left)
-                top = high
-            elif high > top:
-                covered += (high - top) * (right - left)
-                top = high
-    return (x1 - x0) * (y1 - y0) - covered
+    return (x1 - x0) * (y1 - y0) - union_area([box for box in clipped if box[2] > box[0] and box[3] > box[1]])
 
 
 def read_scan_twins(path):

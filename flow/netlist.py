@@ -1,4 +1,5 @@
-"""Gate netlist reading for the floorplan scripts: flattened instances, their nets, and LEF cell data."""
+"""Gate netlist, LEF and DEF reading for the floorplan and layout scripts: flattened instances, their nets, LEF cell
+data, and a placed or routed DEF."""
 
 import re
 import sys
@@ -206,3 +207,100 @@ class Netlist:
                 for bit_name, net in zip(self._pin_bits(cell, pin, len(nets)), nets):
                     connections[bit_name] = net_of(net)
             self.instances.append((full, cell, connections))
+
+
+class Def:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+        die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+        self.die = tuple(v / self.units for v in die)
+        self.rows = []
+        self.sites = set()
+        for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                                 text, re.M):
+            site, x, y, count_x, count_y, step_x, step_y = match.groups()
+            self.rows.append((int(x), int(y), int(count_x), int(count_y), int(step_x), int(step_y)))
+            self.sites.add(site)
+        self.components = {}
+        for statement in self.section(text, "COMPONENTS"):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            self.components[name] = {
+                "master": master,
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+                "orient": place.group(4) if place else "N",
+            }
+        self.pins = {}
+        for statement in self.section(text, "PINS"):
+            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, net, rest = match.groups()
+            layers = re.findall(r"\+\s+LAYER\s+(\S+)", rest)
+            shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            use = re.search(r"\+\s+USE\s+(\S+)", rest)
+            box = None
+            if place and shape:
+                x, y = int(place.group(2)), int(place.group(3))
+                x0, y0, x1, y1 = (int(v) for v in shape.groups())
+                if place.group(4) in ("S", "FS", "N", "FN"):
+                    corners = [(x + x0, y + y0), (x + x1, y + y1)] if place.group(4) in ("N", "FN") else [(x - x0, y - y0), (x - x1, y - y1)]
+                else:
+                    corners = [(x + y0, y + x0), (x + y1, y + x1)]
+                box = tuple(v / self.units for v in (min(c[0] for c in corners), min(c[1] for c in corners),
+                                                   max(c[0] for c in corners), max(c[1] for c in corners)))
+            self.pins[name] = {
+                "net": net,
+                "layers": layers,
+                "box": box,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.nets = {}
+        self.net_layers = {}
+        for statement in self.section(text, "NETS"):
+            match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            head = rest.split("+", 1)[0]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+|Pad)\b", rest))
+        self.special_layers = {}
+        self.special_use = {}
+        for statement in self.section(text, "SPECIALNETS"):
+            match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            self.special_layers[name] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+|Pad)\b", rest))
+            use = re.search(r"\+\s+USE\s+(\S+)", rest)
+            self.special_use[name] = use.group(1) if use else ""
+        self.pin_nets = {}
+        for net, connections in self.nets.items():
+            for inst, pin in connections:
+                self.pin_nets[(inst, pin)] = net
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.S | re.M)
+        if not match:
+            return []
+        return [s.strip() for s in match.group(1).split(";") if s.strip()]
+
+
+def union_area(boxes):
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    ys = sorted({b[1] for b in boxes} | {b[3] for b in boxes})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area

@@ -7,49 +7,21 @@ import re
 import sys
 from collections import Counter
 
+from netlist import Def
+
 OUTPUTS = {"Y", "Q", "QN", "GCLK"}
 REPAIR = re.compile(r"^(hold|load_slew|rebuffer|remap)\d")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 class Design:
     def __init__(self, path):
-        self.units = 1000
-        self.masters = {}
-        self.places = {}
-        self.pins = {}
-        self.nets = {}
-        section = None
-        text = ""
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith("UNITS DISTANCE MICRONS"):
-                    self.units = int(line.split()[3])
-                if line.startswith(("COMPONENTS", "PINS", "NETS")):
-                    section = line.split()[0]
-                    continue
-                if line.startswith("END "):
-                    section = None
-                    continue
-                if section is None:
-                    continue
-                text = line if line.lstrip().startswith("- ") else text + line
-                if not text.rstrip().endswith(";"):
-                    continue
-                fields = text.split()
-                if section == "COMPONENTS":
-                    self.masters[fields[1]] = fields[2]
-                    place = PLACED.search(text)
-                    if place:
-                        self.places[fields[1]] = (int(place.group(1)) / self.units, int(place.group(2)) / self.units)
-                elif section == "PINS":
-                    place = PLACED.search(text)
-                    if place:
-                        self.pins[fields[1]] = (int(place.group(1)) / self.units, int(place.group(2)) / self.units)
-                elif section == "NETS":
-                    self.nets[fields[1]] = CONNECTION.findall(text.split("+")[0])
-                text = ""
+        layout = Def(path)
+        self.masters = {name: component["master"] for name, component in layout.components.items()}
+        self.places = {name: (component["x"], component["y"]) for name, component in layout.components.items()
+                       if component["x"] is not None}
+        self.pins = {name: ((pin["box"][0] + pin["box"][2]) / 2, (pin["box"][1] + pin["box"][3]) / 2)
+                     for name, pin in layout.pins.items() if pin["box"]}
+        self.nets = layout.nets
         if not self.masters or not self.nets:
             sys.exit(f"repair_causes: {path} has no components or nets")
         self.driver = {}

@@ -131,7 +131,6 @@ while {$found} {
     if {![string match load_slew* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
-    set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     if {$output ne "NULL"} {
       odb::dbNet_destroy $output
