@@ -87,6 +87,13 @@ generator now sizes the die on the block's free area as a whole. Three floorplan
   the one-point band, because the cells grew by 1.377 over the synthesized area, not the 1.35 that the generator took.
 - route-4 is route-4b with the growth set to 1.37: 54.0% placed, die 27,589 um2.
 
+.. image:: placed.png
+   :width: 800
+
+The placed design of route-4 (``runs/placed.png``, from ``make placed-picture``): the strip north of the delay memory
+filled with staging logic, the strip south of it sparse, and each lane's fence east of its memory stack. The routed
+layout is ``runs/routed.png``.
+
 The check now counts the west strip with lane 0's column and holds the die to one point either side. On route-3's
 placement it fails (52.0%, and 46.9% for lane 0 with the strip).
 
