@@ -82,7 +82,6 @@ foreach chain $chains {
   set lines {}
   set segment {}
   set domain [lindex $elements 0 2]
-  lappend elements [list end "" ""]
   foreach element $elements {
     lassign $element kind inst clock
     if {$kind eq "flop"} {
@@ -91,14 +90,13 @@ foreach chain $chains {
     }
 
     # a lockup latch or the end gate closes the registers before it
-    if {![llength $segment]} continue
     for {set i 1} {$i < [llength $segment]} {incr i} {
       if {[leaf_net [lindex $segment $i]] ne [leaf_net [lindex $segment [expr {$i - 1}]]]} {
         incr links_before
       }
     }
     lassign [grouped $segment] order groups
-    incr links_after [expr {$groups - 1}]
+    incr links_after [expr {max(0, $groups - 1)}]
     foreach flop $order {
       connect_input $flop SI $link
       set link [output_net $flop]
