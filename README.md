@@ -18,7 +18,9 @@ Release 1.0 is commit 535d30b. `make signoff` ran on a clean clone of it with an
 folder, its sign-off step being `signoff run signoff/mica_ssc.toml --release` (run release-3,
 [runs/release-3.rst](runs/release-3.rst)). It rebuilt route-4 bit for bit and passed every step: **SIGNOFF PASS** at
 the release bars, the project's own checks and the hand-off. The figures below come from that run and equal those of
-signoff-4, the whole sign-off of the same layout. The later commits change only documents and records.
+signoff-4, the whole sign-off of the same layout. The later commits change documents and records, and tidy the
+layout scripts (a41c03e, 4c9ecda) without changing their output: a rebuild after them gave route-4's placed and
+final DEF with the same checksums.
 
 The requirements' exit criteria and the runs that show them:
 
