@@ -84,15 +84,22 @@ $(HANDOFF_WORK)/func.view.sdc: constraints/$(TOP).func.sdc $(HANDOFF_WORK)/func.
 	python3 flow/handoff_sdc.py --sdc $< --grade $(PLATFORM)/grade.tcl --references $(HANDOFF_WORK)/func.references \
 		--without-driving-cell --out $@
 
-# one corner a session, so that neither view takes the other's clock to output
-$(HANDOFF_SS_LIB) $(HANDOFF_LEF) &: $(HANDOFF_SPEF) $(HANDOFF_WORK)/func.view.sdc flow/handoff.tcl $(call HANDOFF_CORNER_LIBS,SS)
+# The timing-model writer's views, one corner a session, so that neither view takes the other's clock
+# to output. The delivered views are these with the terms that the writer leaves out (flow/view_arcs.py).
+HANDOFF_WRITER_DIR := $(HANDOFF_WORK)/writer
+HANDOFF_WRITER_LIB_SS := $(HANDOFF_WRITER_DIR)/$(notdir $(HANDOFF_SS_LIB))
+HANDOFF_WRITER_LIB_FF := $(HANDOFF_WRITER_DIR)/$(notdir $(HANDOFF_FF_LIB))
+
+$(HANDOFF_WRITER_LIB_SS) $(HANDOFF_LEF) &: $(HANDOFF_SPEF) $(HANDOFF_WORK)/func.view.sdc flow/handoff.tcl $(call HANDOFF_CORNER_LIBS,SS)
+	mkdir -p $(HANDOFF_WRITER_DIR)
 	$(call HANDOFF_SESSION,view,$(HANDOFF_VIEW_TOOL),$(HANDOFF_WORK)/view.SS.log,HANDOFF_CORNERS=SS \
-		HANDOFF_SDC=$(HANDOFF_WORK)/func.view.sdc HANDOFF_LIBRARY=$(TOP)_ss_aged HANDOFF_LIBERTY_OUT=$(HANDOFF_SS_LIB) \
+		HANDOFF_SDC=$(HANDOFF_WORK)/func.view.sdc HANDOFF_LIBRARY=$(TOP)_ss_aged HANDOFF_LIBERTY_OUT=$(HANDOFF_WRITER_LIB_SS) \
 		HANDOFF_LEF_OUT=$(HANDOFF_LEF))
 
-$(HANDOFF_FF_LIB): $(HANDOFF_SPEF) $(HANDOFF_WORK)/func.view.sdc flow/handoff.tcl $(call HANDOFF_CORNER_LIBS,FF)
+$(HANDOFF_WRITER_LIB_FF): $(HANDOFF_SPEF) $(HANDOFF_WORK)/func.view.sdc flow/handoff.tcl $(call HANDOFF_CORNER_LIBS,FF)
+	mkdir -p $(HANDOFF_WRITER_DIR)
 	$(call HANDOFF_SESSION,view,$(HANDOFF_VIEW_TOOL),$(HANDOFF_WORK)/view.FF.log,HANDOFF_CORNERS=FF \
-		HANDOFF_SDC=$(HANDOFF_WORK)/func.view.sdc HANDOFF_LIBRARY=$(TOP)_ff HANDOFF_LIBERTY_OUT=$(HANDOFF_FF_LIB))
+		HANDOFF_SDC=$(HANDOFF_WORK)/func.view.sdc HANDOFF_LIBRARY=$(TOP)_ff HANDOFF_LIBERTY_OUT=$(HANDOFF_WRITER_LIB_FF))
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)
@@ -130,32 +137,83 @@ $(HANDOFF_WORK)/check.%.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_S
 
 # Port timing of each Liberty view in a top of its own, against the flat netlist with its parasitics,
 # one corner at a time; the constraints count from the clock port, later by the mean clock arrival.
+# The flat session also measures the terms that the writer leaves out (flow/port_timing.tcl): outputs
+# at the delivered load (set_load of the constraints) and at a second one, for the load axis.
 HANDOFF_PORTS := $(HANDOFF_WORK)/ports
-HANDOFF_PORT_TABLES := $(foreach corner,SS FF,$(HANDOFF_PORTS)/compare.$(corner).txt)
+HANDOFF_PORT_TABLES := $(foreach corner,SS FF,$(HANDOFF_PORTS)/compare.$(corner).txt $(HANDOFF_PORTS)/compare_writer.$(corner).txt \
+	$(HANDOFF_PORTS)/terms.$(corner).summary.txt)
 HANDOFF_VIEW_LIB_SS := $(HANDOFF_SS_LIB)
 HANDOFF_VIEW_LIB_FF := $(HANDOFF_FF_LIB)
+HANDOFF_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\].*/\1/p' constraints/$(TOP).func.sdc)
+HANDOFF_SECOND_LOAD := 50
 PORT_TIMING = sta -no_init -no_splash -exit flow/port_timing.tcl
+# A view may be this many ps more optimistic than the flat timing at a port group, and no more.
+HANDOFF_OPTIMISTIC_PS := 2
+# The scan ports are timed flat in shift mode. Function mode holds scan_en and scan_mode at 0, so
+# scan_in reaches only scan inputs that no flop selects, and the function views carry no arc there:
+# one arc a clock can't hold both the same-clock check and the crossing bound that ignores latency.
+HANDOFF_UNJUDGED := scan_in scan_en scan_mode scan_out
+HANDOFF_LEFT_OUT := scan_in
+# ports whose worst paths are reported in full on both sides (*.paths), for the hand-off record
+HANDOFF_PATH_PORTS := smp_i[0] res_i[4] res_i[1] rst_n scan_in[11]
 
 $(HANDOFF_PORTS)/view_top.v: $(HANDOFF_DIR)/pin_order.csv flow/port_views.py
 	mkdir -p $(@D)
 	python3 flow/port_views.py wrapper --pins $< --block $(TOP) --out $@
 
+# port timing of the view $(2) at corner $(1), written to $(3)
+PORT_VIEW_SESSION = env PORTS_LIBERTY="$(abspath $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(2))" \
+	PORTS_NETLIST=$(abspath $(HANDOFF_PORTS))/view_top.v PORTS_TOP=view_top PORTS_SDC=$(abspath $(HANDOFF_PORTS))/view.func.$(1).sdc \
+	PORTS_SPEF= PORTS_REPORT=$(abspath $(3)) PORTS_PATHS="$(HANDOFF_PATH_PORTS)" PORTS_PATHS_REPORT=$(abspath $(3:.txt=.paths)) \
+	$(PORT_TIMING) > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+
 define PORT_COMPARE
-$(HANDOFF_PORTS)/compare.$(1).txt: $(HANDOFF_PORTS)/view_top.v $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).func.sdc \
-		$(HANDOFF_SPEF) $(HANDOFF_VIEW_LIB_$(1)) flow/port_timing.tcl flow/port_views.py $(call HANDOFF_CORNER_LIBS,$(1))
-	@echo "handoff: port timing at $(1), logs $(HANDOFF_PORTS)/flat.$(1).log and view.$(1).log"
-	python3 flow/port_views.py sdc --sdc $(HANDOFF_DIR)/$(TOP).func.sdc --log $(HANDOFF_WORK)/reference.func.log \
-		--corner $(1) --out $(HANDOFF_PORTS)/view.func.$(1).sdc
+$(HANDOFF_PORTS)/flat.func.$(1).txt $(HANDOFF_PORTS)/terms.$(1).txt &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).func.sdc \
+		$(HANDOFF_SPEF) $(HANDOFF_WORK)/func.references flow/port_timing.tcl $(call HANDOFF_CORNER_LIBS,$(1))
+	@test -n "$(HANDOFF_LOAD)" || { echo "handoff: no set_load on all outputs in constraints/$(TOP).func.sdc"; exit 1; }
+	@mkdir -p $(HANDOFF_PORTS)
+	@echo "handoff: flat port timing and terms at $(1), log $(HANDOFF_PORTS)/flat.$(1).log"
 	@env PORTS_LIBERTY="$(abspath $(call HANDOFF_CORNER_LIBS,$(1)))" PORTS_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
 		PORTS_TOP=$(TOP) PORTS_SDC=$(abspath $(HANDOFF_DIR)/$(TOP).func.sdc) PORTS_SPEF=$(abspath $(HANDOFF_SPEF)) \
-		PORTS_REPORT=$(abspath $(HANDOFF_PORTS))/flat.func.$(1).txt $(PORT_TIMING) > $(HANDOFF_PORTS)/flat.$(1).log 2>&1 \
-		|| { tail -20 $(HANDOFF_PORTS)/flat.$(1).log; exit 1; }
-	@env PORTS_LIBERTY="$(abspath $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(HANDOFF_VIEW_LIB_$(1)))" \
-		PORTS_NETLIST=$(abspath $(HANDOFF_PORTS))/view_top.v PORTS_TOP=view_top PORTS_SDC=$(abspath $(HANDOFF_PORTS))/view.func.$(1).sdc \
-		PORTS_SPEF= PORTS_REPORT=$(abspath $(HANDOFF_PORTS))/view.func.$(1).txt $(PORT_TIMING) > $(HANDOFF_PORTS)/view.$(1).log 2>&1 \
-		|| { tail -20 $(HANDOFF_PORTS)/view.$(1).log; exit 1; }
-	python3 flow/port_views.py compare --flat $(HANDOFF_PORTS)/flat.func.$(1).txt --view $(HANDOFF_PORTS)/view.func.$(1).txt \
+		PORTS_REPORT=$(abspath $(HANDOFF_PORTS))/flat.func.$(1).txt PORTS_TERMS=$(abspath $(HANDOFF_PORTS))/terms.$(1).txt \
+		PORTS_REFERENCES=$(abspath $(HANDOFF_WORK))/func.references PORTS_LOAD=$(HANDOFF_LOAD) PORTS_SECOND_LOAD=$(HANDOFF_SECOND_LOAD) \
+		PORTS_PATHS="$(HANDOFF_PATH_PORTS)" PORTS_PATHS_REPORT=$(abspath $(HANDOFF_PORTS))/flat.func.$(1).paths \
+		$(PORT_TIMING) > $(HANDOFF_PORTS)/flat.$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_PORTS)/flat.$(1).log; rm -f $(HANDOFF_PORTS)/terms.$(1).txt; exit 1; }
+
+$(HANDOFF_VIEW_LIB_$(1)) $(HANDOFF_PORTS)/terms.$(1).summary.txt &: $(HANDOFF_WRITER_LIB_$(1)) $(HANDOFF_PORTS)/terms.$(1).txt \
+		$(HANDOFF_WORK)/reference.func.log flow/view_arcs.py flow/port_views.py
+	python3 flow/view_arcs.py --liberty $(HANDOFF_WRITER_LIB_$(1)) --terms $(HANDOFF_PORTS)/terms.$(1).txt \
+		--log $(HANDOFF_WORK)/reference.func.log --corner $(1) --leave-out $(HANDOFF_LEFT_OUT) --out $(HANDOFF_VIEW_LIB_$(1)) \
+		--summary $(HANDOFF_PORTS)/terms.$(1).summary.txt
+
+$(HANDOFF_PORTS)/view.func.$(1).sdc: $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_WORK)/reference.func.log flow/port_views.py
+	mkdir -p $(HANDOFF_PORTS)
+	python3 flow/port_views.py sdc --sdc $(HANDOFF_DIR)/$(TOP).func.sdc --log $(HANDOFF_WORK)/reference.func.log \
 		--corner $(1) --out $$@
+
+$(HANDOFF_PORTS)/view.func.$(1).txt: $(HANDOFF_PORTS)/view_top.v $(HANDOFF_PORTS)/view.func.$(1).sdc $(HANDOFF_VIEW_LIB_$(1)) flow/port_timing.tcl
+	@echo "handoff: port timing of the view at $(1), log $$(@:.txt=.log)"
+	@$$(call PORT_VIEW_SESSION,$(1),$(HANDOFF_VIEW_LIB_$(1)),$$@)
+
+$(HANDOFF_PORTS)/writer.func.$(1).txt: $(HANDOFF_PORTS)/view_top.v $(HANDOFF_PORTS)/view.func.$(1).sdc $(HANDOFF_WRITER_LIB_$(1)) flow/port_timing.tcl
+	@echo "handoff: port timing of the writer's view at $(1), log $$(@:.txt=.log)"
+	@$$(call PORT_VIEW_SESSION,$(1),$(HANDOFF_WRITER_LIB_$(1)),$$@)
+
+# the delivered view: fails where a port group is optimistic
+$(HANDOFF_PORTS)/compare.$(1).txt: $(HANDOFF_PORTS)/flat.func.$(1).txt $(HANDOFF_PORTS)/view.func.$(1).txt flow/port_views.py
+	python3 flow/port_views.py compare --flat $(HANDOFF_PORTS)/flat.func.$(1).txt --view $(HANDOFF_PORTS)/view.func.$(1).txt \
+		--corner $(1) --optimistic $(HANDOFF_OPTIMISTIC_PS) --unjudged $(HANDOFF_UNJUDGED) --out $$@.new
+	mv $$@.new $$@
+
+# the writer's view as it comes, without the terms: the same comparison must fail
+$(HANDOFF_PORTS)/compare_writer.$(1).txt: $(HANDOFF_PORTS)/flat.func.$(1).txt $(HANDOFF_PORTS)/writer.func.$(1).txt flow/port_views.py
+	@if python3 flow/port_views.py compare --flat $(HANDOFF_PORTS)/flat.func.$(1).txt --view $(HANDOFF_PORTS)/writer.func.$(1).txt \
+		--corner $(1) --optimistic $(HANDOFF_OPTIMISTIC_PS) --unjudged $(HANDOFF_UNJUDGED) --out $$@.new > /dev/null; then \
+		cat $$@.new; echo "handoff: the writer's view without the terms passed the port comparison, which must fail it"; exit 1; fi
+	@grep '^FAIL' $$@.new
+	@echo "handoff: the writer's view without the terms fails the port comparison, as it should"
+	mv $$@.new $$@
 endef
 $(foreach corner,SS FF,$(eval $(call PORT_COMPARE,$(corner))))
 

@@ -111,10 +111,10 @@ def describe_liberty(path, top, lef_pins, faults):
             kind = kind[1] if kind else "combinational"
             arcs[kind] = arcs.get(kind, 0) + 1
             group = group_name(name)
-            if kind in ("setup_rising", "hold_rising"):
+            if kind in ("setup_rising", "recovery_rising", "hold_rising"):
                 numbers = [value for grid in table(timing, "rise_constraint") + table(timing, "fall_constraint")
                            for row in grid for value in row]
-                target = setup if kind == "setup_rising" else hold
+                target = hold if kind == "hold_rising" else setup
                 target.setdefault(group, []).extend(numbers)
             elif kind == "rising_edge":
                 # the least load of the table, every clock slew
@@ -125,7 +125,7 @@ def describe_liberty(path, top, lef_pins, faults):
              f"{sum(arcs.values())} arcs ({', '.join(f'{kind} {count}' for kind, count in sorted(arcs.items()))})"]
     lines.append("input capacitance " + ", ".join(f"{clock} {capacitance.get(clock)} fF" for clock in ("clk", "pclk")))
     lines.append("ps, least to most over each table (clock to output at the table's least load)")
-    lines.append(f"{'port group':12s} {'setup':>18s} {'hold':>18s} {'clock to output':>18s}")
+    lines.append(f"{'port group':12s} {'setup, recovery':>18s} {'hold':>18s} {'clock to output':>18s}")
     for group in sorted(set(setup) | set(hold) | set(clock_to_output)):
         lines.append(f"{group:12s} {span(setup.get(group))} {span(hold.get(group))} {span(clock_to_output.get(group))}")
     return lines
@@ -181,8 +181,10 @@ def main():
         (f"{top}.lef", "abstract LEF", "write_abstract_lef -bloat_occupied_layers, in the SS view session (flow/handoff.tcl)"),
         (f"{top}_ss_aged.lib", "Liberty, SS 0.63 V 100 C",
          "write_timing_model, SS cells and memories alone, SPEF, func constraints without set_driving_cell "
-         "(5% OCV, 4% late cell aging, 10% on the typical-only memories)"),
-        (f"{top}_ff.lib", "Liberty, FF", "write_timing_model, FF cells and memories alone, the same SPEF and constraints"),
+         "(5% OCV, 4% late cell aging, 10% on the typical-only memories); then flow/view_arcs.py adds the terms "
+         "of the flat SS session (work/ports/terms.SS.txt)"),
+        (f"{top}_ff.lib", "Liberty, FF", "write_timing_model, FF cells and memories alone, the same SPEF and constraints; "
+         "then flow/view_arcs.py adds the terms of the flat FF session (work/ports/terms.FF.txt)"),
         (f"{top}.v", "netlist", f"copy of the final netlist beside {args.source}"),
         (f"{top}.spef", "parasitics", "extract_parasitics with the platform's RC rules, one set, so it serves SS (max) and FF (min)"),
         (f"{top}.func.sdc", "constraints, func", "constraints/ with grade.tcl written in and the reference pins of at_mean_arrival resolved"),
