@@ -10,6 +10,7 @@ LOGS = ROOT / "build" / "ci"
 
 CHECKS = [
     ("model", ["python3", "-m", "unittest", "discover", "-s", "model", "-p", "test_*.py"]),
+    ("handoff-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/handoff", "-p", "test_*.py"]),
     ("function", ["signoff", "run", "signoff/mica_ssc.toml", "--only", "lock,design,bench,mutants,coverage",
                   "-j", "4", "--out", "build/signoff/ci-function"]),
     ("xcheck", ["make", "xcheck", "xcheck-broken"]),
@@ -45,7 +46,7 @@ def main():
         log = LOGS / f"{name}.log"
         if outcome.get(NEEDS.get(name), True) is False:
             outcome[name] = False
-            print(f"FAIL  {name:12s} not run: {NEEDS[name]} failed", flush=True)
+            print(f"FAIL  {name:15s} not run: {NEEDS[name]} failed", flush=True)
             continue
         start = time.time()
         for attempt in range(2):
@@ -53,11 +54,11 @@ def main():
                 status = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
             if status == 0 or TRANSIENT not in log.read_text(errors="replace"):
                 break
-            print(f"note  {name:12s} repeated: the sign-off command could not start its own script ({TRANSIENT})", flush=True)
+            print(f"note  {name:15s} repeated: the sign-off command could not start its own script ({TRANSIENT})", flush=True)
         outcome[name] = status == 0
         lines = log.read_text(errors="replace").strip().splitlines()
         last = lines[-1][:100] if lines else "(no output)"
-        print(f"{'PASS' if status == 0 else 'FAIL'}  {name:12s} {time.time() - start:6.0f} s  {last}", flush=True)
+        print(f"{'PASS' if status == 0 else 'FAIL'}  {name:15s} {time.time() - start:6.0f} s  {last}", flush=True)
         if status != 0:
             print("\n".join("      " + line for line in lines[-15:]), flush=True)
     passed = sum(outcome.values())
