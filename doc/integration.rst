@@ -9,9 +9,9 @@ registers are given in :doc:`interface`.
 ``make handoff`` writes the views into ``build/handoff`` from the routed layout (``HANDOFF_DEF``, by default
 ``build/layout/6_final.def``, with its netlist and GDS beside it). ``make signoff`` runs it after the sign-off run and
 the project's own checks. The folder's ``manifest.txt`` lists every view with the way it was made and its figures,
-and it is the reference for the layout at hand. The figures below are those of the signed-off layout, route-4
-(234.90 x 117.45 um, run signoff-4), from ``make handoff`` on it (record handoff-4 in ``runs/``). Figures that rest on
-the memories' typical-only timing views are estimates, as noted where they appear.
+and it is the reference for the layout at hand. The figures below are those of release 1.0.1, the signed-off layout
+route-4 (234.90 x 117.45 um, run signoff-4), from ``make handoff`` on it (record handoff-5 in ``runs/``). Figures
+that rest on the memories' typical-only timing views are estimates, as noted where they appear.
 
 Views
 -----
@@ -30,7 +30,8 @@ Views
    * - ``mica_ssc_ss_aged.lib``
      - Timing view at SS (0.63 V, 100 C) with the derates of sign-off: 5% early and late on cells and nets, a further
        4% on late cell delays for aging, and 10% on the typical-only memories. Written by ``write_timing_model`` in a
-       session with only the SS cells, the extracted parasitics and the functional constraints loaded.
+       session with only the SS cells, the extracted parasitics and the functional constraints loaded, then completed
+       by ``flow/view_arcs.py`` with the terms that the model writer leaves out (see Timing at the ports).
    * - ``mica_ssc_ff.lib``
      - The same at FF, from a session of its own.
    * - ``mica_ssc.v``
@@ -150,11 +151,17 @@ the top balances against them. The top's clock must reach the pins within the 40
 
 The insertion delays are those of the views' clock tree path arcs at zero input slew. The least ``clk`` figure is
 that of the memories, whose clock pins are led early by their own branches. The least periods hold the memories'
-typical-only views and are estimates. Both resets are asserted asynchronously and released
-through two-flop synchronizers, ``presetn`` in the ``pclk`` domain and ``rst_n`` in both domains, so the top needs no
-timing relation between a reset pin and either clock. ``rst_n`` may be a pulse of any width. The constraints bound each reset pin's path to one period of the mode's clock, with no hold check, and
-the views turn that bound into a setup arc at ``rst_n`` and ``presetn``. In scan mode the synchronizers are bypassed
-and the tester drives both resets.
+typical-only views and are estimates.
+
+Both resets are asserted asynchronously and released through two-flop synchronizers, ``presetn`` in the ``pclk``
+domain and ``rst_n`` in both domains, so the top needs no timing relation between a reset pin and either clock.
+``rst_n`` may be a pulse of any width. The constraints bound each reset pin's path to one ``clk`` period with
+``set_max_delay -ignore_clock_latency``, with no hold or removal check. The views carry that bound as recovery arcs
+from the clock pins whose values are the path delay plus the synchronizers' recovery time, with no clock insertion
+taken off. The falling edge's arc is the path to the scan-mode bypass gate, which the bound also ends at. The top
+must time each reset pin with the same ``set_max_delay -ignore_clock_latency`` from its own reset source, as the
+delivered constraints do, and needs no removal check. Timed against a clock edge instead, the arcs are pessimistic by
+the block's insertion delay. In scan mode the synchronizers are bypassed and the tester drives both resets.
 
 Power
 -----
@@ -227,7 +234,7 @@ and 300 ps on ``pclk``, hold uncertainty 8 ps on both, and the transition limits
 clocks. ``scan_en`` and ``scan_mode`` are held at 0 in function and at 1 in scan shift.
 
 At the top the Liberty views replace these budgets. Their checks and delays refer to the clock pin, and they already
-hold the block's insertion delay. This is why a sample input must be held until about 181 to 241 ps after the
+hold the block's insertion delay. This is why a sample input must be held until about 210 to 270 ps after the
 ``clk`` edge at the pin at SS, and why the setup time there is negative. With the block clocked early by its
 insertion delay, the hold requirement falls before the clock edge at the top's registers, and most of the period is
 left for the path to the pin.
@@ -236,41 +243,58 @@ left for the path to the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arcs of the views (route-4), least to most
+   * - Arcs of the views (release 1.0.1), least to most
      - SS
      - FF
    * - Setup at ``smp_*``
-     - -146 to -51 ps
-     - -105 to -61 ps
+     - -117 to -22 ps
+     - -88 to -44 ps
    * - Hold at ``smp_*``
-     - 181 to 241 ps
-     - 128 to 164 ps
+     - 210 to 270 ps
+     - 145 to 181 ps
    * - Setup at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - -155 to 96 ps
-     - -109 to 23 ps
+     - -126 to 125 ps
+     - -92 to 41 ps
    * - Hold at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - 155 to 252 ps
-     - 109 to 166 ps
+     - 184 to 282 ps
+     - 126 to 183 ps
    * - Clock to output, ``res_*`` (least load)
-     - 394 to 511 ps
-     - 238 to 293 ps
+     - 374 to 556 ps
+     - 226 to 318 ps
    * - Clock to output, ``prm_ready``
-     - 452 to 493 ps
-     - 271 to 293 ps
+     - 428 to 537 ps
+     - 257 to 318 ps
    * - Setup at the APB inputs
-     - -12 to 466 ps
-     - -18 to 222 ps
+     - 0 to 478 ps
+     - -12 to 228 ps
    * - Clock to output, APB outputs
-     - 232 to 384 ps
-     - 126 to 201 ps
+     - 219 to 419 ps
+     - 119 to 218 ps
+   * - Recovery at ``rst_n`` and ``presetn``
+     - 201 to 269 ps
+     - 104 to 137 ps
 
 The APB arcs take less than half a nanosecond of the 10 ns ``pclk`` period, so the top has more than 9 ns for its
 APB paths.
 
-``make handoff`` also times each view in a top of its own against the flat netlist with its parasitics
-(``flow/port_timing.tcl``). The view's top takes the delivered budgets from the clock port, later by the mean arrival
-of the table above, and sets no derate, since the arcs hold it. The worst slack of each port group then differs from
-flat timing by the amounts below (view minus flat, route-4).
+The model writer's own views differ from sign-off's flat timing by three terms, which ``make handoff`` measures on
+the flat netlist with its parasitics at each corner and adds to the arcs (``flow/view_arcs.py``):
+
+- Sign-off launches each input at the clock arrival of the budget's reference register, late for setup and early for
+  hold, where a top adds the mean arrival to the budget. The input setup and hold arcs gain that difference: 28.9
+  and 29.4 ps on ``clk`` inputs and 11.4 ps on APB inputs at SS, 17.3, 16.6 and 6.2 ps at FF.
+- The writer keeps the derates in the input checks but leaves them out of the clock-to-output arcs. Those arcs gain
+  the derated minus the nominal arrival, measured at 10 fF and at 50 fF and taken along the load axis (late arcs
+  +24 to +46 ps and early arcs -25 to -13 ps at SS at 10 fF).
+- The reset bounds ignore clock latency, and the writer takes the capture register's insertion off every check. The
+  reset arcs gain that insertion and become recovery arcs.
+
+``make handoff`` then times each view in a top of its own against the flat netlist with its parasitics
+(``flow/port_timing.tcl``). The top takes the delivered budgets from the clock port, later by the mean arrival of
+the table above, keeps the derates on its own driving cells and derates the block's instance by 1, since the arcs
+hold the block's derates. The step fails when a port group of either view is more than 2 ps optimistic, and it
+requires the writer's own views, without the terms, to fail. The worst slack of each port group differs from flat
+timing as below (view minus flat, positive is optimistic, record handoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -282,37 +306,42 @@ flat timing by the amounts below (view minus flat, route-4).
      - Setup, FF
      - Hold, FF
    * - ``smp_*``
-     - +29.3 to +29.4 ps
-     - +29.5 to +29.6 ps
-     - +17.5 to +17.6 ps
-     - +16.6 ps
+     - +0.1 to +0.2 ps
+     - -0.2 to -0.1 ps
+     - +0.1 ps
+     - -0.2 ps
    * - ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - +28.2 to +29.3 ps
-     - +25.1 to +31.3 ps
-     - +16.9 to +17.4 ps
-     - +14.7 to +17.3 ps
+     - -1.2 to -0.2 ps
+     - -4.9 to +1.3 ps
+     - -0.7 to -0.2 ps
+     - -2.2 to +0.4 ps
    * - ``res_*``, ``prm_ready``
-     - +12.1 to +16.3 ps
-     - -5.6 to -8.5 ps
-     - +5.5 to +8.1 ps
-     - -2.6 to -4.2 ps
+     - -30.0 to -29.5 ps
+     - -29.9 ps
+     - -17.9 to -17.7 ps
+     - -17.0 to -16.9 ps
    * - APB inputs
-     - +9.4 to +11.5 ps
-     - -0.9 to +12.8 ps
-     - +3.4 to +6.2 ps
-     - +0.2 to +6.8 ps
+     - -2.9 to -0.7 ps
+     - -13.2 to +0.3 ps
+     - -3.2 to -0.3 ps
+     - -6.3 to +0.2 ps
    * - APB outputs
-     - +18.4 to +24.1 ps
-     - +2.1 to +5.9 ps
-     - +8.6 to +11.5 ps
-     - +1.3 to +3.2 ps
+     - -12.7 to -12.5 ps
+     - -11.6 ps
+     - -7.0 ps
+     - -6.1 to -6.0 ps
+   * - ``rst_n``, ``presetn``
+     - -8.7, -8.4 ps
+     - no check
+     - -4.2, -4.3 ps
+     - no check
 
-The views are optimistic by up to 31 ps at SS and 17 ps at FF at the stream and sample inputs, where flat timing
-counts the budgets from the reference register's clock arrival with the derates of sign-off. A top that times the
-block through the views should keep that much margin on those inputs. On output hold the views are pessimistic by up
-to 9 ps. The reset pins differ by 67 to 159 ps, because their bounds are set with ``-ignore_clock_latency`` and the
-views turn them into arcs from the clock pin, and ``scan_in``, which function times against both clocks, by 80 to
-137 ps on setup and 12 to 15 ps on hold.
+No port group is more than 1.3 ps optimistic. The ``clk`` outputs are pessimistic by 30 ps at SS and 18 ps at FF,
+because sign-off captures an output at the reference register's late arrival for setup and its early arrival for hold,
+which a top's own capture register, derated the other way, does not get. Taking that spread off the arcs would make
+them optimistic at such a top, so the views keep it. For a top that launches its inputs from registers of its own,
+derated on a clock path as long as the block's mean arrival, the input arcs count that launch clock's variation a
+second time and are pessimistic by up to 29.4 ps at SS and 17.3 ps at FF.
 
 Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-4 has a worst
 setup slack of +28.5 ps at SS and a worst hold slack of +9.5 ps at FF, the figures of sign-off (run signoff-4). Paths
@@ -327,15 +356,19 @@ What the top must do
   in x and y, so that its M4 and M5 pins stay on the top's tracks.
 - Route no signal over the block, reach each pin from outside the outline on its own layer, and connect the M9 supply
   stripes from above.
-- Keep the margins above at the stream and sample inputs when timing through the views, and add the block's 1.23% to
-  the drop of the top's grid.
-- Hold ``scan_en`` and ``scan_mode`` at 0 in function, and time scan shift flat with ``mica_ssc.shift.sdc``.
+- Time the block through the views with no derate of its own on the block, and add the block's 1.23% to the drop of
+  the top's grid.
+- Bound each reset pin's path with ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, as the delivered
+  constraints do.
+- Hold ``scan_en`` and ``scan_mode`` at 0 in function, and time the scan ports flat with ``mica_ssc.shift.sdc``, the
+  netlist and the parasitics.
 
 Not run
 -------
 
-The block has not been timed flat inside a real top, and no top's grid has been analysed with it. No Liberty view of
-scan shift is written. The memories have no layout and typical-only timing and power views, so every figure that
+The block has not been timed flat inside a real top, and no top's grid has been analysed with it. The views were
+compared only in a top that takes the budgets as input and output delays, not in one with launch and capture
+registers of its own. No Liberty view of scan shift is written. The memories have no layout and typical-only timing and power views, so every figure that
 passes through them (the least periods, the memory paths and the power and drop) is an estimate.
 
 What the abstract does not carry
@@ -344,9 +377,12 @@ What the abstract does not carry
 - Routing resources over the block. The obstruction covers M1 to M9 on the whole outline.
 - The memories' layout. The kit has none for ``fakeram7_256x32`` and ``fakeregfile_64x64``, so the GDS holds them as
   empty cells, and sign-off takes them as their LEF pins.
-- Scan timing. The views are of the functional mode, so ``scan_en`` and ``scan_mode`` have no arcs. The chains, the
-  shift budgets and the lockup latches between ``pclk`` and ``clk`` registers are timed only flat, with
-  ``mica_ssc.shift.sdc``, the netlist and the parasitics.
+- Scan timing. The views are of the functional mode, which holds ``scan_en`` and ``scan_mode`` at 0, so they have no
+  arcs, and ``scan_in`` reaches only scan inputs that no flop selects. Function timing bounds ``scan_in`` both to the
+  clock of its chain's first flop and, across the clocks, to one ``clk`` period that ignores clock latency, which
+  one arc a clock can't hold, so the views carry no arc at ``scan_in`` either. The chains, the shift budgets and the
+  lockup latches between ``pclk`` and ``clk`` registers are timed only flat, with ``mica_ssc.shift.sdc``, the
+  netlist and the parasitics.
 - A separate derate. The arcs already hold the OCV, aging and memory derates of sign-off, at FF as well as at SS.
   The top must not derate the block's arcs again.
 - Path exceptions given with ``-to`` or ``-through``. The model writer leaves them out, so the crossing bounds
