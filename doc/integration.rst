@@ -157,8 +157,8 @@ Both resets are asserted asynchronously and released through two-flop synchroniz
 domain and ``rst_n`` in both domains, so the top needs no timing relation between a reset pin and either clock.
 ``rst_n`` may be a pulse of any width. The constraints bound each reset pin's path to one ``clk`` period with
 ``set_max_delay -ignore_clock_latency``, with no hold or removal check. The views carry that bound as recovery arcs
-from the clock pins whose values are the path delay plus the synchronizers' recovery time, with no clock insertion
-taken off. The falling edge's arc is the path to the scan-mode bypass gate, which the bound also ends at. The top
+from the clock pins, with no clock insertion taken off. Each edge's arc holds the longer of the path to the
+synchronizers plus their recovery time and the path to the scan-mode bypass gate, which the bound also ends at. The top
 must time each reset pin with the same ``set_max_delay -ignore_clock_latency`` from its own reset source, as the
 delivered constraints do, and needs no removal check. Timed against a clock edge instead, the arcs are pessimistic by
 the block's insertion delay. In scan mode the synchronizers are bypassed and the tester drives both resets.
@@ -282,19 +282,20 @@ the flat netlist with its parasitics at each corner and adds to the arcs (``flow
 
 - Sign-off launches each input at the clock arrival of the budget's reference register, late for setup and early for
   hold, where a top adds the mean arrival to the budget. The input setup and hold arcs gain that difference: 28.9
-  and 29.4 ps on ``clk`` inputs and 11.4 ps on APB inputs at SS, 17.3, 16.6 and 6.2 ps at FF.
+  and 29.4 ps on ``clk`` inputs and 11.4 ps on APB inputs at SS, 17.3 and 16.6 ps and 6.2 and 6.1 ps at FF.
 - The writer keeps the derates in the input checks but leaves them out of the clock-to-output arcs. Those arcs gain
   the derated minus the nominal arrival, measured at 10 fF and at 50 fF and taken along the load axis (late arcs
   +24 to +46 ps and early arcs -25 to -13 ps at SS at 10 fF).
-- The reset bounds ignore clock latency, and the writer takes the capture register's insertion off every check. The
-  reset arcs gain that insertion and become recovery arcs.
+- The reset bounds ignore clock latency, and the writer takes the capture register's insertion off every check and
+  makes no arc for the bound's end at the bypass gate. The reset arcs gain that insertion, and the bypass end where it
+  is longer, and become recovery arcs.
 
 ``make handoff`` then times each view in a top of its own against the flat netlist with its parasitics
 (``flow/port_timing.tcl``). The top takes the delivered budgets from the clock port, later by the mean arrival of
 the table above, keeps the derates on its own driving cells and derates the block's instance by 1, since the arcs
-hold the block's derates. The step fails when a port group of either view is more than 2 ps optimistic, and it
-requires the writer's own views, without the terms, to fail. The worst slack of each port group differs from flat
-timing as below (view minus flat, positive is optimistic, record handoff-5).
+hold the block's derates. The step fails when a port group of either view is more than 2 ps optimistic or timed on
+one side only, and it requires the writer's own views, without the terms, to fail. The worst slack of each port
+group differs from flat timing as below (view minus flat, positive is optimistic, record handoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +386,9 @@ What the abstract does not carry
   netlist and the parasitics.
 - A separate derate. The arcs already hold the OCV, aging and memory derates of sign-off, at FF as well as at SS.
   The top must not derate the block's arcs again.
-- Path exceptions given with ``-to`` or ``-through``. The model writer leaves them out, so the crossing bounds
-  between ``clk`` and ``pclk`` make the views slightly tighter than the block's own timing.
+- Path exceptions given with ``-to`` or ``-through``. The model writer leaves them out, with a warning. They bound
+  the crossings between ``clk`` and ``pclk``, which reach the ports only at ``scan_in``, where the function views
+  carry no arc. Their effect on the views was not measured further.
 - Power. The views hold no leakage or switching power, and the block's share of the drop is given above.
 - Antenna data. ASAP7 has no antenna rules.
 

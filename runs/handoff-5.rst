@@ -2,10 +2,11 @@ handoff-5: corrected Liberty views of route-4
 =============================================
 
 ``make handoff`` (4 threads) on the layout of route-4, held as built as ``make signoff`` holds it, with the flow of
-commit ef7db99. The layout, the netlist, the abstract LEF and the timing-model writer's own views are byte-equal to
-those of release 1.0 (run release-3); the extraction differs only in its date line. The delivered Liberty views are now
-the writer's views with three terms added (``flow/view_arcs.py``), and the port comparison fails when a port group of
-either view is more than 2 ps optimistic against flat timing.
+commit ef7db99. The routed DEF, the netlist, the abstract LEF and the timing-model writer's own views are byte-equal to
+those of release 1.0 (run release-3, compared with ``cmp``), and the extraction and the GDS copy differ only in their
+date records. The delivered Liberty views are now the writer's views with three terms added (``flow/view_arcs.py``),
+and the port comparison fails when a port group of either view is more than 2 ps optimistic against flat timing, or
+timed on one side only.
 
 Cause
 -----
@@ -85,25 +86,27 @@ Three terms make the differences, and each was checked on the paths, not assumed
 - Reference register. Sign-off counts every budget from the clock arrival at the register nearest the mean, with
   the derates and without common-path credit, so an input is launched at that register's late arrival for setup and
   its early arrival for hold. The top adds the mean, midway between the two. At SS that is 345.2 - 316.3 = 28.9 ps
-  of setup and 316.3 - 286.9 = 29.4 ps of hold on every ``clk`` input, 11.4 ps on the APB inputs, and 17.3, 16.6 and
-  6.2 ps at FF. The hold path of ``smp_i[0]`` shows the same: 45.0 ps flat, 74.2 ps through the release 1.0 view.
+  of setup and 316.3 - 286.9 = 29.4 ps of hold on every ``clk`` input and 11.4 ps on the APB inputs, and at FF 17.3
+  and 16.6 ps on ``clk`` inputs and 6.2 and 6.1 ps on APB inputs. The hold path of ``smp_i[0]`` shows the same: 45.0 ps flat, 74.2 ps through the release 1.0 view.
   At an output the same register captures, late for setup and early for hold, which favours the flat timing by the
   same amounts.
 - Derates on clock-to-output arcs. The writer kept the sign-off derates in the input checks, but not in the
-  clock-to-output arcs: a view written without any ``set_timing_derate`` had the same output tables to the last
-  digit. ``res_i[4]`` arrives at 542.7 ps with the derates and 498.6 ps without them, and the release 1.0 arc read
+  clock-to-output arcs: a trial view, written in a scratch session from the SS constraints without any
+  ``set_timing_derate``, had the same output tables to the last digit. ``res_i[4]`` arrives at 542.7 ps with the derates and 498.6 ps without them, and the release 1.0 arc read
   492.7 + 6.6. The early arc of ``res_i[1]`` is 21.2 ps too late for the same reason (417.9 against 396.7).
 - Latency at the reset and crossing bounds. ``rst_n``, ``presetn`` and the scan inputs' crossing paths are bounded
   by a maximum delay of one ``clk`` period that ignores clock latency. The writer subtracts the capture register's
-  insertion from every check, so under the same bound the release 1.0 views were optimistic by that insertion: 125 ps
-  at ``rst_n`` (the release edge into the synchronizers, 282 ps to a ``clk`` register and 111 ps to a ``pclk``
-  register), 159 ps at ``presetn`` and 137 ps at ``scan_in``. The worst flat end of ``rst_n`` is
-  ``u_core_reset_apb.u_bypass/A2`` (241.2 ps from the falling edge), the scan-mode bypass that case analysis closes
-  in function mode; the bound ends there all the same, and the release 1.0 view had no arc for that edge.
+  insertion from every check (282 ps to a ``clk`` register and 111 ps to a ``pclk`` register at the synchronizers),
+  and it makes arcs only at checks, while the bound also ends at ``u_bypass/A2`` of each synchronizer, the scan-mode
+  bypass that case analysis closes in function mode. The worst flat end of ``rst_n`` is
+  ``u_core_reset_apb.u_bypass/A2`` (241.2 ps from the falling edge, for which the release 1.0 view had no arc), and
+  that of ``presetn`` is its bypass gate as well (251.5 ps). Together the two left the release 1.0 views optimistic
+  by 125 ps at ``rst_n`` and 159 ps at ``presetn``, and by 137 ps at ``scan_in``, whose crossing path into a ``pclk``
+  register also starts from a ``clk`` budget.
 
 The port drivers were a smaller term: the comparison top set no derate at all, where flat timing derates the
 ``BUFx4`` driving cells of the clock and data ports. The top now keeps the derates on its own cells and derates the
-block's instance by 1, which moved the differences at SS by 0.3 to 1.0 ps. What remains at the two ports above, 0.1 ps
+block's instance by 1, which moved the differences at SS by 0.2 to 1.0 ps. What remains at the two ports above, 0.1 ps
 at ``smp_i[0]`` and 0.8 ps at ``res_i[4]``, is the tables read at the ports' slews.
 
 Fix
@@ -127,7 +130,7 @@ Fix
      - +6.2, +6.1 ps
    * - Clock-to-output, late and early, at 10 fF, ``clk`` outputs
      - +39.3 to +46.0, -24.8 to -21.2 ps
-     - +22.7 to +25.5, -14.2 to -12.6 ps
+     - +22.7 to +25.6, -14.3 to -12.6 ps
    * - Clock-to-output, late and early, at 10 fF, APB outputs
      - +24.3 to +36.1, -19.5 to -13.2 ps
      - +12.8 to +18.2, -10.1 to -7.1 ps
@@ -139,7 +142,8 @@ Fix
      - +86.0 to +89.9 ps
 
 The output terms are measured at 10 fF and 50 fF and taken along each table's load axis. The reset arcs become
-recovery arcs, and each edge's arc holds the worst end of that edge, the bypass end included. The reference
+recovery arcs, and each edge's arc holds the worst end of that edge under the bound: the synchronizers' recovery
+check or the bypass gate, whichever is longer. The reference
 register's spread is not taken off the output arcs, since a top's own capture register is derated the other way.
 The function views carry no arc at ``scan_in``: one arc a clock can't hold both the same-clock check and the crossing
 bound, and function mode selects no scan input.
@@ -147,7 +151,9 @@ bound, and function mode selects no scan input.
 Result
 ------
 
-View minus flat worst slack (ps, positive is optimistic), release 1.0 views against the 1.0.1 views:
+View minus flat worst slack (ps, positive is optimistic). The release 1.0 row is that of handoff-4, whose comparison
+top set no derate on its driving cells; the same views in the present top read 0.1 to 0.4 ps less
+(``compare_writer.*.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +200,11 @@ View minus flat worst slack (ps, positive is optimistic), release 1.0 views agai
      - -4.2, -4.3
      - no check
 
-No port group is more than 1.3 ps optimistic. The outputs on ``clk`` are 29.9 ps pessimistic at SS and 17.9 ps at FF,
-over the 15 ps that the comparison shows in brackets: that is the reference register's spread on the capture side,
-the price of a view that stays safe for a top whose capture register is derated early. ``apb_write`` hold is 13.2 ps
-pessimistic, as in the writer's own arc, which was not traced further. The reset arcs read 8.7 ps pessimistic,
-because the falling edge's table is the rising edge's moved to the bypass end's value. The scan ports are not judged.
+No port group is more than 1.3 ps optimistic. The outputs on ``clk`` are up to 30.0 ps pessimistic at SS and 17.9 ps
+at FF, over the 15 ps that the comparison shows in brackets: that is the reference register's spread on the capture
+side, the price of a view that stays safe for a top whose capture register is derated early. ``apb_write`` hold is
+13.2 ps pessimistic, as in the writer's own arc, and the reset arcs 8.4 to 8.7 ps, since the writer's reset table
+read at the port's slew lies above the flat path; neither was traced further. The scan ports are not judged.
 
 The check
 ---------
@@ -217,8 +223,10 @@ and the second to fail. From ``compare_writer.SS.txt`` and ``compare.SS.txt``:
    scan_in      input         98.9         -       -       45.8         -       -  not judged: setup timed on one side only, hold timed on one side only
    PASS: no judged port group is more than 2 ps optimistic; pessimism over 15 ps is shown in brackets
 
-The FF tables read the same way (21 groups failing, then PASS). Ten unit cases on a small hand-made view
-(``tests/handoff/test_view_arcs.py``, in CI) cover each term and the bad inputs that stop the correction.
+The FF tables read the same way (21 groups failing, then PASS). Ten unit cases run in CI
+(``tests/handoff/test_view_arcs.py``): six on a small hand-made view, one for each term and three for bad inputs that
+stop the correction, and four on the comparison passing, failing on optimism, failing on a path on one side only,
+and leaving a group unjudged.
 
 The read-back of the delivered netlist, constraints and parasitics is unchanged: +28.5 ps of setup at SS and +9.5 ps
 of hold at FF. The placement test read both new views and routed the 213 pins.
