@@ -129,3 +129,14 @@ record beside this table.
      - 0
      - route-4 rebuilt bit for bit
      - 234.90 x 117.45 (27,589 um2)
+   * - :doc:`release-4`
+     - 3977ebd
+     - release 1.0.1: make signoff from a clean clone with the release bars: SIGNOFF PASS, every own check and the
+       hand-off with the corrected Liberty views (record :doc:`handoff-5`)
+     - +28.5
+     - 0
+     - +9.5 (FF), +26.6 (SS)
+     - as route-4
+     - 0
+     - route-4 rebuilt bit for bit
+     - 234.90 x 117.45 (27,589 um2)
