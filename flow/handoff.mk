@@ -45,7 +45,7 @@ HANDOFF_SESSION = @echo "handoff: $(1) $(notdir $@), log $(3)"; \
 	$(HANDOFF_ENV) HANDOFF_STEP=$(1) $(4) $(2) flow/handoff.tcl > $(3) 2>&1 \
 	|| { grep -E '^\[ERROR|^Error' $(3) || tail -20 $(3); rm -f $@; exit 1; }
 
-.PHONY: handoff handoff-placetest
+.PHONY: handoff handoff-placetest handoff-picture
 .PRECIOUS: $(HANDOFF_WORK)/%.references
 
 handoff: $(HANDOFF_DIR)/manifest.txt
@@ -240,6 +240,15 @@ $(HANDOFF_PLACETEST)/placetest.log: $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_F
 		|| { tail -20 $(HANDOFF_PLACETEST)/overlap.log; echo "placetest: the overlap run failed elsewhere"; exit 1; }
 	@echo "placetest: a buffer over the block failed check_placement, as it should"
 	mv $@.new $@
+
+# the abstract in the placement test's top, with the pin buffers and their wires
+handoff-picture: $(HANDOFF_PLACETEST)/placetest.png
+
+$(HANDOFF_PLACETEST)/placetest.png: $(HANDOFF_PLACETEST)/placetest.log flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(abspath $(word 1,$(LAYOUT_LEFS)) $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(HANDOFF_LEF))" LAYOUT_DEF=$(abspath $(HANDOFF_PLACETEST))/placetest.def PICTURE=$(abspath $@) \
+		PICTURE_HIDDEN="Nets/Power Nets/Ground" openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/picture.tcl \
+		> $(HANDOFF_PLACETEST)/picture.log 2>&1 || { tail -20 $(HANDOFF_PLACETEST)/picture.log; exit 1; }
 
 # the pin order against the abstract, once more with two pins exchanged, then the figures of every view
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
