@@ -229,7 +229,11 @@ stop the correction, and four on the comparison passing, failing on optimism, fa
 and leaving a group unjudged.
 
 The read-back of the delivered netlist, constraints and parasitics is unchanged: +28.5 ps of setup at SS and +9.5 ps
-of hold at FF. The placement test read both new views and routed the 213 pins.
+of hold at FF. The placement test read both new views and routed the 213 pins. ``make handoff-picture`` drew its top
+(power nets hidden): the abstract at (21.024, 21.024) um with the pin nets leaving each edge for the top's ports.
+
+.. image:: placetest.png
+   :width: 800
 
 Not run
 -------
