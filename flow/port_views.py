@@ -12,6 +12,11 @@ MEAN = re.compile(r"mean clock arrival: (\S+) (\S+) ([-0-9.]+) ps")
 INSTANCE = "u_block"
 
 
+def read_means(log):
+    """{(clock, corner): ps} from the reference session's log."""
+    return {(clock, corner): float(value) for clock, corner, value in MEAN.findall(Path(log).read_text())}
+
+
 def wrapper(pins, top, block):
     """A top with the block's ports, each joined straight to the block's pin."""
     widths = {}
@@ -158,7 +163,7 @@ def main():
             pins = list(csv.DictReader(handle))
         Path(args.out).write_text(wrapper(pins, args.top, args.block))
     elif args.command == "sdc":
-        means = {(clock, corner): float(value) for clock, corner, value in MEAN.findall(Path(args.log).read_text())}
+        means = read_means(args.log)
         if not any(corner == args.corner for _, corner in means):
             sys.exit(f"port_views: no mean clock arrival at {args.corner} in {args.log}")
         Path(args.out).write_text(view_constraints(Path(args.sdc).read_text(), means, args.corner, INSTANCE))
