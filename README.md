@@ -114,6 +114,7 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make scan-sim`, `make check-derate`, `make check-slvt` | Scan shift through every chain, derates and limits as the SDC is read, SLVT share. |
 | `make mutant-proof` | A mutant of the RTL made by a sed, proved against the RTL with the equivalence tool (tools/README.rst). |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order, each view read back and the Liberty views compared with flat timing. |
+| `make handoff-picture` | A picture of the abstract in the placement test's top (`runs/placetest.png`). |
 | `make signoff` | Rebuild to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off. |
 | `make signoff SIGNOFF_RUN="signoff run signoff/mica_ssc.toml --release"` | The same with the release bars, as runs release-3 and release-4 ran it. |
 
