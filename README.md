@@ -27,7 +27,8 @@ the release commit with an empty build folder and no home folder, its sign-off s
 It rebuilt route-4 bit for bit and passed every step in 51 minutes: **SIGNOFF PASS** at the release bars, the
 project's own checks and the hand-off, whose views equal those of handoff-5 byte for byte. The figures below come
 from that run and equal those of signoff-4, the whole sign-off of the same layout. The later commits change
-documents and records only.
+documents and records, add the hand-off picture target (160bb0b), and tidy two hand-off scripts (1f97051) with the
+views, their term summaries and the comparison's constraints coming out byte-equal.
 
 Release 1.0 is commit 535d30b (run release-3); its views are superseded.
 
