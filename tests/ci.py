@@ -11,6 +11,7 @@ LOGS = ROOT / "build" / "ci"
 CHECKS = [
     ("model", ["python3", "-m", "unittest", "discover", "-s", "model", "-p", "test_*.py"]),
     ("handoff-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/handoff", "-p", "test_*.py"]),
+    ("layout-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/layout", "-p", "test_*.py"]),
     ("function", ["signoff", "run", "signoff/mica_ssc.toml", "--only", "lock,design,bench,mutants,coverage",
                   "-j", "4", "--out", "build/signoff/ci-function"]),
     ("xcheck", ["make", "xcheck", "xcheck-broken"]),
