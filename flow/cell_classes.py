@@ -21,13 +21,14 @@ NAME_CLASSES = (
     (re.compile(r"^scan_(in|out)_(buffer|gate)"), "scan ports"),
     (re.compile(r".*_q_inverter$"), "scan conversion"),
     (re.compile(r"^(clkbuf|clkload|clock_)"), "clock tree"),
+    (re.compile(r"^(scan_enable_|apb_tree_)"), "broadcast trees"),
     (re.compile(r"^hold\d"), "hold buffers"),
     (re.compile(r"^(load_slew|max_cap|max_length|fanout|split|wire)\d"), "slew, load and fanout repair"),
     (re.compile(r"^(rebuffer|remap|gain|sizeup|clone)\d"), "setup repair"),
     (re.compile(r"^(input|output)\d"), "port buffers"),
 )
 ORDER = ("synthesized", "scan conversion", "lockup latches", "scan ports", "taps and row ends", "clock tree",
-         "hold buffers", "slew, load and fanout repair", "setup repair", "port buffers", "tie cells", "memories",
+         "broadcast trees", "hold buffers", "slew, load and fanout repair", "setup repair", "port buffers", "tie cells", "memories",
          "fill and decap", "other")
 
 

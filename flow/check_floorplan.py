@@ -78,7 +78,7 @@ def main():
     parser.add_argument("--chain-count", type=int, default=16)
     parser.add_argument("--utilization", type=float, default=54.0, help="target, percent of the free area")
     parser.add_argument("--die-tolerance", type=float, default=1.0, help="points either side, whole die")
-    parser.add_argument("--column-tolerance", type=float, default=5.0, help="points either side, each lane column")
+    parser.add_argument("--column-tolerance", type=float, default=2.0, help="points either side, each lane column")
     parser.add_argument("--halo", type=float, default=1.0)
     parser.add_argument("--tap-distance", type=float, default=30.0)
     parser.add_argument("--pin-halo", type=float, default=3.0)

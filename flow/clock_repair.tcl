@@ -14,7 +14,9 @@ set timing_stage "clock tree"
 source [file join $here report_stage.tcl]
 source [file join $here report_clock.tcl]
 
-repair_timing_helper
+# Left free, the repair sizes every cell of the design anew for one failing end. It changes only the
+# cells of failing paths here.
+repair_timing_helper -few_cells
 detailed_placement
 check_placement -verbose
 

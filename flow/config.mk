@@ -44,9 +44,28 @@ export SCAN_KEEP = $(LAYOUT_DIR)/synchronizers.txt
 # The placer's own buffers would join no fence and be pushed out of it, so it only weights nets by
 # timing here, and repairs wait for the resize step, whose buffers stand by their pins.
 export PLACE_DENSITY = 0.65
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_fences.tcl
 export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fence_join.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# Before slew repair: registers sized for their loads, planned trees for scan_en and the APB
+# broadcast, and layers for long nets (runs/ gives the figures behind these values).
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place_resize.tcl
+export REGISTER_SLEW_LIMIT = 60
+export REGISTER_SLEW_MARGIN = 10
+export REGISTER_SIZES = 3 4
+export SCAN_ENABLE_LEAF_PINS = 24
+export SCAN_ENABLE_MIDDLE_FANOUT = 8
+export SCAN_ENABLE_LEAF_CELL = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_MIDDLE_CELL = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export BROADCAST_TAP_CELL = BUFx6f_ASAP7_75t_R
+export BROADCAST_LAYERS = M4-M7
+export LONG_NET_SPAN = 100
+export LONG_NET_LAYERS = M4-M7
+export RESIDUAL_LAYERS = M6-M7
 export STAGE_TIMING_REPORT = $(LAYOUT_DIR)/reports/stage_timing.txt
 
 # clock tree: a trunk of its own down to one branch a lane column, the tree builder below it

@@ -71,6 +71,8 @@ def assign_units(netlist, lef, lane_count):
 
     Registers, clock gates and memories take the unit of their name. A gate without a hierarchical
     name belongs to a unit when every register, memory and port in its fan-in and fan-out cones does.
+    A gate between units stands by the unit that drives it, where its fan-in cone lies in one unit,
+    because an unfenced cell is spread into whatever room the fences leave, far from its nets.
     """
     units = [f"lane{lane}" for lane in range(lane_count)] + list(NORTH_UNITS) + ["west", "east", "shared"]
     bit = {unit: 1 << index for index, unit in enumerate(units)}
@@ -138,6 +140,9 @@ def assign_units(netlist, lef, lane_count):
         mask = fixed.get(index)
         if mask is None:
             mask = forward[index] | backward[index]
+            source = forward[index]
+            if mask & (mask - 1) and source and not source & (source - 1) and source != shared:
+                mask = source
         result[name] = units[mask.bit_length() - 1] if mask and mask & (mask - 1) == 0 else "shared"
     return result
 
@@ -264,6 +269,10 @@ def main():
     column_density = (sum(lane_area) + north_area) / (core_w * core_h - blocked - open_free)
     lanes_w = core_w - strip_w
     needed = [lane_area[lane] / column_density + stack_block for lane in range(lane_count)]
+    # Lane 0's column takes in the strip south of the delay memory, which the sample path and the glue
+    # leave partly empty, so lane 0's fence is made narrower by the room that they leave.
+    spare = max(0.0, open_free * column_density - open_area)
+    needed[0] = max(needed[0] - spare / column_density, stack_block)
     widths = [value * lanes_w / sum(needed) for value in needed]
     stack_split = core_h < stack_box_h + args.stack_margin
 

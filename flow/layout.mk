@@ -25,7 +25,7 @@ $(LAYOUT_DIR)/synchronizers.txt: $(call stamp,synchronizers)
 
 # Outline, memories, halos, fences and pins from the synthesized netlist. Placement repair, taps and
 # the scan cells grow the cell area by this factor, measured on the last placement (runs/).
-FLOORPLAN_GROWTH ?= 1.37
+FLOORPLAN_GROWTH ?= 1.28
 
 $(LAYOUT_DIR)/floorplan.mk: $(LAYOUT_DIR)/floorplan.tcl
 $(LAYOUT_DIR)/floorplan.tcl: $(SYNTH_NETLIST) $(call stamp,floorplan-script) $(LAYOUT_DIR)/scan_twins.txt
