@@ -33,6 +33,8 @@ $(SYNTH_NETLIST): $(call stamp,synth) $(PLATFORM)/grade.tcl
 	python3 flow/netlist_cells.py $@ > $(SYNTH_DIR)/reports/units.txt || { cat $(SYNTH_DIR)/reports/units.txt; rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/reports/units.txt
 	$(call KEEP_DATE_IF_SAME,$@,$(BUILD)/synth.last.v)
+	@# a netlist that kept its old date would stay older than the stamp, and be built again each time
+	touch -r $@ $(call stamp,synth)
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in its
 # own folder, so it runs in the real build folder with its inputs one level down.
