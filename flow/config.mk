@@ -96,7 +96,11 @@ export MAX_CLK_ROUTING_LAYER = M7
 export CLOCK_LEAF_LAYERS = M2-M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export ROUTING_LAYER_SHARES = M2 0.5 M3 0.3 M4 0.2 M5 0.25 M6 0.2 M7 0.25
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_power.tcl
+
+# Registers are taken back to smaller twins where their paths keep the setup goal of +28.5 ps with
+# about 10 ps for the estimate of the global routes (runs/ gives the figures).
+export REGISTER_SLACK_FLOOR = 40
 
 # A detailed route that has not converged by then stops, and the stage fails on what it left.
 export DETAILED_ROUTE_END_ITERATION = 40

@@ -184,11 +184,45 @@ def slew_trees(design):
         print(f"  {count:6d}  {unit}")
 
 
+BROADCAST = re.compile(r"^\\?u_apb\.request(_address|_write|_write_data)?(\\?\[\d+\\?\])?\$")
+TREE = re.compile(r"^(hold|load_slew|rebuffer|remap|split|scan_enable_|apb_tree_)")
+
+
+def broadcast_trees(design):
+    """Cells of the buffer trees behind scan_en and behind the APB request registers, through the
+    inverters and buffers that synthesis put on them."""
+    def cells_behind(nets):
+        found = Counter()
+        pending = list(nets)
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in design.nets.get(net, []):
+                if inst == "PIN" or pin in OUTPUTS:
+                    continue
+                master = design.masters.get(inst, "")
+                if TREE.match(inst) or (master.startswith(("BUF", "INV", "HB")) and "." not in inst):
+                    found[re.sub(r"\d.*$", "", inst) if TREE.match(inst) else "synthesized"] += 1
+                    pending.append(design.output.get(inst))
+        return found
+
+    scan = cells_behind([net for net, connections in design.nets.items() if ("PIN", "scan_en") in connections])
+    apb = cells_behind([design.output.get(inst) for inst in design.masters if BROADCAST.match(inst)])
+    for title, found in (("scan_en", scan), ("APB request, address and write data", apb)):
+        print(f"cells behind {title}: {sum(found.values())}")
+        for kind, count in found.most_common():
+            print(f"  {count:6d}  {kind}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--hold", action="store_true", help="hold buffers by what they feed, and scan links")
     parser.add_argument("--slew", action="store_true", help="slew repair trees by span")
+    parser.add_argument("--broadcasts", action="store_true", help="buffer trees behind scan_en and the APB requests")
     args = parser.parse_args()
     design = Design(args.def_file)
     if args.hold:
@@ -196,8 +230,10 @@ def main():
         scan_links(design)
     if args.slew:
         slew_trees(design)
-    if not (args.hold or args.slew):
-        sys.exit("repair_causes: give --hold, --slew or both")
+    if args.broadcasts:
+        broadcast_trees(design)
+    if not (args.hold or args.slew or args.broadcasts):
+        sys.exit("repair_causes: give --hold, --slew or --broadcasts")
     return 0
 
 
