@@ -32,3 +32,12 @@ check-slvt: $(NETLIST) flow/netlist_cells.py tests/checks/slvt_heavy.py
 	python3 flow/netlist_cells.py $(NETLIST) --max-slvt-pct $(SLVT_LIMIT_PCT)
 	python3 tests/checks/slvt_heavy.py --netlist $(NETLIST) --out $(CHECK_DIR)/slvt/heavy.v --pct $(SLVT_LIMIT_PCT) \
 		-- python3 flow/netlist_cells.py --max-slvt-pct $(SLVT_LIMIT_PCT)
+
+# Cells, cell area and workload power by class, from the instance power table of a sign-off run
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+.PHONY: power-classes
+power-classes:
+	python3 flow/power_classes.py --def $(LAYOUT_DIR)/6_final.def --power $(POWER_RUN) $(foreach lef,$(POWER_LEFS),--lef $(lef))

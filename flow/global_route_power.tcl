@@ -1,8 +1,10 @@
 set here [file dirname [info script]]
 
-# registers back to smaller twins on the global routes, whose nets are routed again
+# Registers go back to smaller twins on the global routes, and then hold buffers that the stronger
+# registers needed come out. The nets that they touch are routed again.
 global_route -start_incremental
 source [file join $here register_recovery.tcl]
+source [file join $here hold_recovery.tcl]
 global_route -end_incremental
 estimate_parasitics -global_routing
 
