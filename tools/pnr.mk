@@ -25,7 +25,7 @@ $(eval $(call STAMP_RULE,layout-floorplan,flow/config.mk flow/scan_swap.tcl flow
 $(eval $(call STAMP_RULE,layout-place,flow/scan_stitch.tcl flow/fence_join.tcl flow/report_stage.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/port_fences.tcl flow/place_resize.tcl flow/size_registers.tcl flow/broadcast_trees.tcl flow/long_nets.tcl))
 $(eval $(call STAMP_RULE,layout-views,flow/write_views.tcl))
 $(eval $(call STAMP_RULE,layout-cts,$(SDC_FUNC) flow/clock_trunk.tcl flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_nets.tcl flow/clock_rules.tcl flow/report_clock.tcl flow/report_stage.tcl))
-$(eval $(call STAMP_RULE,layout-global-route,flow/route_layers.tcl flow/report_global_route.tcl flow/global_route_power.tcl flow/register_recovery.tcl tools/trunk_routing.tcl))
+$(eval $(call STAMP_RULE,layout-global-route,flow/route_layers.tcl flow/report_global_route.tcl flow/global_route_power.tcl flow/register_recovery.tcl flow/hold_recovery.tcl tools/trunk_routing.tcl))
 $(eval $(call STAMP_RULE,layout-detail-route,tools/trunk_routing.tcl flow/route_check.tcl))
 $(eval $(call STAMP_RULE,layout-route,flow/route_repair.tcl flow/route_layers.tcl flow/route_check.tcl flow/port_buffers.tcl))
 $(eval $(call STAMP_RULE,layout-final,flow/layer_rc.tcl flow/report_final.tcl))
