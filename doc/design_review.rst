@@ -215,6 +215,57 @@ what it does.
        in every cycle within 80 cycles after activity and low in every other, and the delay memory is enabled only
        for the read that the next register takes and the write of a full word.
 
+Release 1.1 work order
+----------------------
+
+The work order for release 1.1 (power and area recovery) was reviewed by reading, against the requirements, the
+plan and release 1.0.1, before any layout work. Four faults were shown, and the work order was fixed before it was
+carried out. Runs are those of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - serious
+     - A register stage on the APB request to the lanes, ahead of each lane's two-flop synchronizer: an access in
+       flight when ``rst_n`` pulses leaves 0, 1, 1 in the three flops, so the lane carries out the aborted write in
+       its first cycle out of reset, and a late lane's write moves past the edge at which the register block samples
+       its read data. The bench sees neither, and the stage would not shorten the wire that carries the repeaters.
+     - No register stage. The APB request, address and write data nets are built as a buffer tree from the control
+       region, one buffer a lane column (``flow/broadcast_trees.tcl``), on the layers of the long nets. The
+       one-period bound on these crossing paths is unchanged.
+     - signoff-5: the cells behind the request registers, 551 in route-4 and 325 now
+       (``flow/repair_causes.py --broadcasts``), and sign-off's crossings and timing checks.
+   * - RR-2
+     - serious
+     - A shift-enable register on ``scan_en``: the first shift pulse after ``scan_en`` rises captures, and the
+       capture pulse shifts, so every pattern made for a static ``scan_en`` fails, and the enable pins become
+       functional endpoints.
+     - No register. ``scan_en`` is a combinational tree from its south pin, with one branch a lane column, middle
+       buffers and leaf buffers over clusters of at most 24 enable pins (``flow/broadcast_trees.tcl``).
+     - signoff-5: ``make scan-sim`` through every chain of the final netlist, and shift-mode timing at SS and FF.
+   * - RR-3
+     - serious
+     - A candidate that closes everything but one target (FF hold in shift mode at -2 ps in the draft) would have
+       replaced a signed-off block with an unsigned one for a few percent of area.
+     - Every target and exit criterion of release 1.0.1 is a gate of the release. Only the recovery goals (setup
+       margin, repair count, power) may stay open, with their best figures.
+     - The release run at the release bars on a clean clone (README).
+   * - RR-4
+     - serious
+     - A cap of 72,000 cells with the repair classes at 14,000 fails on the 58,473 cells outside them, and a fixed
+       power cut of 10% had no basis: the two broadcasts switch at most once an APB transfer, so their repeaters
+       save about their leakage.
+     - One cell cap, the three repair classes at most 14,000, and a power goal set from the baseline's power by
+       class: standard-cell power falls by a quarter of what the repair classes drew, and ``power_mw`` falls.
+     - recovery-0 (baseline by class) and signoff-5 (the same table of the new layout).
+
 Raised without a failing case
 -----------------------------
 

@@ -485,19 +485,25 @@ however short the pulse was.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long side east-west, 234.90 by 117.45 um (27,589 um2) with a core ring of 1.08 um. The
+The die is a 2:1 rectangle, long side east-west, 228.96 by 114.48 um (26,211 um2) with a core ring of 1.08 um. The
 floorplan generator (``flow/floorplan.py``) derives it from the synthesized netlist: 8,696 um2 of cells with scan
-flops, grown by 1.37 for the repair buffers, taps and tie cells that placement adds (measured on the placement of
-route-4b), placed at 54% of the area that the macros and their halos (1 um, 3 um on the pin edge) leave free in the
-block as a whole. The placed design of route-4 fills 54.0% of it (``make check-floorplan``, which holds the die to
-one point either side and each lane column to five).
+flops, grown by 1.28 for the repair buffers, planned buffer trees, taps and tie cells that placement adds (measured on
+the placement of route-5), placed at 54% of the area that the macros and their halos (1 um, 3 um on the pin edge)
+leave free in the block as a whole. The placed design of route-5 fills 53.4% of it (``make check-floorplan``, which
+holds the die to one point either side and each lane column to two).
+
+Each cell belongs to a unit by its name. A gate that synthesis put between units belongs to the unit whose cone it
+reads from where that is one unit, and each port buffer to the fence of the logic behind it, because a cell in no
+fence is spread by placement into whatever room the fences leave, far from its nets.
 
 The delay memory sits at mid-height in a west strip as wide as the memory with its pin halo. The strip north of the
 memory is part of the staging region: the staging unit receives the stream at the north-west pins and is the largest
 unit outside the lanes, so it can spread along the north edge into the strip without a wire crossing a memory stack.
-The strip south of the memory holds the sample input registers beside the sample pins, the delay memory's control and
-the glue between units, and is left sparse. The south part was first given to lane 0, whose logic the placer then put
-west of the lane's own memory stack, so that RAM1's pins no longer faced the logic they connect to.
+The strip south of the memory holds the sample input registers beside the sample pins and the delay memory's control,
+and is left sparse. Lane 0's fence is made narrower by the room that this part leaves, so that lane 0's column,
+counted with the strip, holds its cells at the density of the others. The south part was first given to lane 0, whose
+logic the placer then put west of the lane's own memory stack, so that RAM1's pins no longer faced the logic they
+connect to.
 
 .. list-table::
    :header-rows: 1
@@ -507,20 +513,20 @@ west of the lane's own memory stack, so that RAM1's pins no longer faced the log
      - Contents
    * - West strip
      - x 1.08 to 16.09
-     - Delay memory at mid-height (y 37.73 to 79.73), pins east. Staging logic north of it, the sample input registers,
-       the delay memory's control and the glue between units south of it.
+     - Delay memory at mid-height (y 36.24 to 78.24), pins east. Staging logic north of it, the sample input registers
+       and the delay memory's control south of it.
    * - Lane columns 0 to 3
-     - x 16.09, 69.17, 123.23, 177.12, 233.82
+     - x 16.09, 65.39, 118.75, 171.94, 227.88
      - The lane's three memories in a stack at the column's west side (RAM2 north, RAM0, RAM1), mirrored so that their
        pins face east, 0.08 um apart, and the lane's logic in a fence east of them. Columns are sized so that the four
        lanes fill them equally.
    * - East region
-     - x 221.72 to 233.82, y 43.20 to 67.23
+     - x 216.49 to 227.88, y 41.85 to 65.88
      - The output unit, at the east edge of lane 3's column beside the residual pins.
    * - North band
-     - y 109.35 to 116.37
-     - Staging unit (x 16.09 to 171.56, with the strip north of the delay memory) under the stream pins, APB
-       interface and registers (x 171.56 to 233.82) under the APB pins.
+     - y 106.65 to 113.40
+     - Staging unit (x 16.09 to 166.32, with the strip north of the delay memory) under the stream pins, APB
+       interface and registers (x 166.32 to 227.88) under the APB pins.
 
 Pins are placed by edge: samples on the west edge, residuals on the east edge, the stream, APB, clocks and resets on
 the north edge, with each interface's pins together over its unit, and the scan pins spread along the south edge.
@@ -534,7 +540,8 @@ The grid has follow-pins on M1 and M2, straps on M5 (0.12 um), M6 and M7 (0.16 u
 10.8 um each via between M6 and M7 carried up to 2 mA and the drop reached 42 mV against the 2% limit of 12.6 mV, so
 the pitch was halved twice. The memories join the grid through M5 straps at 2.16 um across their M4 supply bars, and
 every bar has its vias. Vias between M6 and M7 and between M8 and M9 use wider cut pitches (0.078 and 0.114 um) that
-keep the via spacing rules. Sign-off measured 1.23% on the worst rail (runs signoff-2 to signoff-4).
+keep the via spacing rules. Sign-off measured 1.23% on the worst rail (runs signoff-2 to signoff-4) and 1.25% on the
+smaller die of route-5 (signoff-5).
 
 Clock tree
 ----------
@@ -552,6 +559,30 @@ chains of hold buffers. Each lane's clock gate (an ICGx4) stops only the lane's 
 is held open in scan shift through its test enable. ``make check-clock-layers`` lists every clock net from the roots
 to the last cluster drivers and shows each segment on M6 or M7 apart from pin access.
 
+Broadcasts, long nets and repair
+--------------------------------
+
+Two nets reach every lane column and are built as planned trees before slew repair (``flow/broadcast_trees.tcl``).
+``scan_en`` runs from its south pin to one branch buffer at the foot of each lane column, and from there through middle
+buffers to leaf buffers, each over a cluster of at most 24 scan enable pins (about 1 fF each) found by halving the
+column's pins across their longer side. It stays a static pin: no register stands on it, so a pattern made for a
+static ``scan_en`` shifts from the first pulse. The APB request, address and write data, which the lanes take into
+their own registers on the synchronized request, run from the control region westward through one buffer a lane
+column, which drives that lane's loads and the next column's buffer. The one-period bound on these crossing paths is
+unchanged.
+
+Nets whose pins span 100 um or more are routed on M4 to M7 and the residual hops between lane columns on M6 and M7,
+and the estimates of repair price them on those layers (``flow/long_nets.tcl``). Tie nets keep no layer range, as
+repair splits them into one tie cell a pin only where no rule holds them.
+
+A register whose output is over the slew limit less 10% on the placement is sized up to SDFHx3, or SDFHx4 where SDFHx3
+is not enough, in place of a repeater (``flow/size_registers.tcl``). Setup repair on the placement then sizes every
+cell for slack and area. On the global routes each register goes back to its smallest twin that keeps 40 ps of setup
+slack at its input and through its output, because SDFHx4 draws about half as much again at its clock pin in every
+cycle (``flow/register_recovery.tcl``), and the hold buffers that the stronger registers needed come out where every
+pin that they fed keeps the hold margin (``flow/hold_recovery.tcl``). Setup repair after the tree changes only the
+cells of failing paths. The figures of each step are in runs recovery-0, recovery-1 and signoff-5.
+
 Scan
 ----
 
@@ -562,7 +593,8 @@ strip of the die, running north along its west half and back south. Once the clo
 flops but is stitched again so that the flops of one leaf net of the tree follow one another, the leaf nets in the
 order of their mean position in the first stitching. A link between two leaf nets can see the capture clock arrive
 late and needs hold buffers, so this cut such links from 5,780 to 976 and the hold buffers of the whole block from
-2,175 (route-3) to 640 (route-4). The placed design and the routed design each have their chain list. Where a chain
+2,175 (route-3) to 640 (route-4), and the recovery above to 471 (route-5). The placed design and the routed design
+each have their chain list. Where a chain
 passes from ``pclk`` registers to ``clk`` registers it does so through a lockup latch, no chain ends on a
 synchronizer, and each chain's end is gated by ``scan_en``, so that ``scan_out`` is low in functional operation.
 ``make scan-sim`` shifts patterns through all 16 chains of the netlist and checks every bit.

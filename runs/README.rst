@@ -140,3 +140,43 @@ record beside this table.
      - 0
      - route-4 rebuilt bit for bit
      - 234.90 x 117.45 (27,589 um2)
+   * - try1, :doc:`recovery-1`
+     - a trial of 0d712a3 with long nets on M4 and M5 and the die of route-4 (not committed)
+     - GDS; global routing overflowed south of the memory stacks, route repair left 979 slew misses
+     - -119.8 (flow)
+     - -0.37 (flow)
+     - +8.9 (flow)
+     - 8,160 tracks over at first, 47 at the end
+     - 0
+     - 72,852 routed cells
+     - 234.90 x 117.45
+   * - try3, :doc:`recovery-1`
+     - 0d712a3
+     - GDS and sign-off (build/signoff/try3): every check passed but the record; 120.05 mW
+     - +39.7
+     - 0
+     - +9.5 (FF), +21.0 (SS)
+     - 0 edges short of tracks at the end
+     - 0
+     - 71,332 routed cells
+     - 228.96 x 114.48 (26,211 um2)
+   * - try4, :doc:`recovery-1`
+     - a89d0b3
+     - GDS and sign-off (build/signoff/try4): SIGNOFF PASS, 116.03 mW, 892 hold buffers
+     - +37.6
+     - 0
+     - +4.1 (FF), +21.0 (SS)
+     - 0 edges short of tracks at the end
+     - 0
+     - 71,415 routed cells
+     - 228.96 x 114.48 (26,211 um2)
+   * - route-5, :doc:`signoff-5`
+     - 9f071ab
+     - GDS, whole sign-off: SIGNOFF PASS, 116.00 mW, 11,109 cells in the repair classes
+     - +62.2
+     - 0
+     - +4.9 (FF), +21.3 (SS)
+     - 2,324 tracks over at first, 4 over and none short of tracks at the end
+     - 0
+     - 68,765 placed cells, 70,995 routed
+     - 228.96 x 114.48 (26,211 um2)

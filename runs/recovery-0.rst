@@ -1,5 +1,5 @@
 recovery-0: baseline of route-4 by class
-=======================================
+========================================
 
 The released layout, route-4 (release 1.0.1, final DEF 26a472f4...), measured before any change for release
 1.1. Power is that of sign-off's power check in signoff-4: the workload run of the testbench in functional

@@ -1,5 +1,5 @@
 recovery-1: repair buffers at their causes
-=========================================
+==========================================
 
 Each attempt below was judged on the placed design or on the global routes of a full layout run, from the netlist
 of route-4 (53,722 cells, unchanged), with ``make place final THREADS=4 PNR_THREADS=8`` (about 6 to 9 minutes).
@@ -91,3 +91,38 @@ Attempts
        buffers
      - All goals met but hold buffers at 892 against route-4's 640: many were put in before the tree while the
        registers were fast.
+   * - try5 (route-5)
+     - as try4, then each hold buffer tried out on the global routes and left out where every pin that it fed keeps
+       the 10 ps hold margin and the 40 ps setup floor (``flow/hold_recovery.tcl``)
+     - 439 of 917 hold buffers out, 471 in the routed layout; sign-off (signoff-5): SIGNOFF PASS, setup +62.2 ps,
+       hold +4.9 ps at FF, 116.00 mW (standard cells 31.89), 11,109 cells in the repair classes
+     - Released as route-5 (runs/signoff-5.rst).
+
+Goals
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bar
+     - route-5 (signoff-5)
+   * - Setup slack at SS with the aging derate
+     - at least +28.5 ps
+     - +62.2 ps
+   * - Cells of the three repair classes, routed
+     - at most 14,000
+     - 11,109 (471 hold, 9,888 slew, load and fanout, 750 setup)
+   * - Standard-cell power
+     - at most 34.394 mW
+     - 31.886 mW
+   * - ``power_mw``
+     - below 119.213 mW
+     - 115.999 mW
+   * - Die
+     - below 27,589 um2
+     - 26,211 um2
+
+The slot counter that the lanes and the output unit each hold was left as it is: its four registers in the output
+unit draw 12.6 uW of the baseline's 119.2 mW, and sharing one would add a net across the die, which the RTL's own copy
+was made to avoid.
