@@ -9,9 +9,18 @@ registers are given in :doc:`interface`.
 ``make handoff`` writes the views into ``build/handoff`` from the routed layout (``HANDOFF_DEF``, by default
 ``build/layout/6_final.def``, with its netlist and GDS beside it). ``make signoff`` runs it after the sign-off run and
 the project's own checks. The folder's ``manifest.txt`` lists every view with the way it was made and its figures,
-and it is the reference for the layout at hand. The figures below are those of release 1.0.1, the signed-off layout
-route-4 (234.90 x 117.45 um, run signoff-4), from ``make handoff`` on it (record handoff-5 in ``runs/``). Figures
+and it is the reference for the layout at hand. The figures below are those of release 1.1, the signed-off layout
+route-5 (228.96 x 114.48 um, run signoff-5), from ``make handoff`` on it (record handoff-6 in ``runs/``). Figures
 that rest on the memories' typical-only timing views are estimates, as noted where they appear.
+
+Release 1.1 replaces the layout of release 1.0.1 (route-4) with a smaller one, from which repair buffers were removed
+at their causes (record recovery-1 in ``runs/``). The outline shrinks from 234.90 x 117.45 um (27,589 um2) to
+228.96 x 114.48 um (26,211 um2). The pins keep their order, edges and layers, but every pin lies at a new place on its
+edge (see Pins), so pin places and routes taken from the release 1.0.1 abstract must be redone. The port timing moved
+with the layout. The largest change in the views' arcs is at ``presetn``, whose recovery arc is now 40 to 64 ps at SS
+against 221 to 269 ps in release 1.0.1 (20 to 33 ps against 114 to 137 ps at FF). The setup arcs of ``apb_sel`` rose
+the most, to 508 to 553 ps at SS from 362 to 398 ps. The views of one release must not be mixed with the abstract or
+GDS of the other.
 
 Views
 -----
@@ -59,7 +68,7 @@ into a placement test, where their pins must agree bit by bit.
 Placement
 ---------
 
-The outline of route-4 is 234.90 x 117.45 um (27,589 um2), a whole number of the block's rows (0.27 um) and sites (0.054 um). The
+The outline of route-5 is 228.96 x 114.48 um (26,211 um2), a whole number of the block's rows (0.27 um) and sites (0.054 um). The
 block has no site of its own, so the top's rows are cut around it. Its pins lie on the platform's M4 and M5 tracks
 (both 0.048 um apart, offset 0.012 um) with the block at the origin. Placed at a multiple of 0.048 um in x and in y,
 they stay on the top's tracks. ``place_macro`` snaps to that grid: the placement test asked for (21, 21) and placed
@@ -88,27 +97,27 @@ west edges. ``flow/floorplan.py`` writes the order, and ``make handoff`` holds t
    * - Edge
      - Pins
      - Order
-     - Place on the edge in route-4 (um)
+     - Place on the edge in route-5 (um)
    * - north
      - 153
      - ``prm_data[63:32]``, ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_ready``, ``prm_data[31:0]``, ``clk``,
        ``rst_n``, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
        ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
-     - x from 27.66 to 233.44. ``prm_valid`` is at 59.68, the stream ends at 94.67, ``clk`` is at 122.75 and
-       ``pclk`` at 171.95, and the APB group starts at 172.67.
+     - x from 25.40 to 227.53. ``prm_valid`` is at 57.42, the stream ends at 92.41, ``clk`` is at 118.24 and
+       ``pclk`` at 166.67, and the APB group starts at 167.44.
    * - south
      - 34
      - ``scan_in[i]`` and ``scan_out[i]`` of each chain side by side, chain 0 in the west, with ``scan_en`` and
        ``scan_mode`` in the middle
-     - x from 5.44 to 229.45, ``scan_en`` at 116.94
+     - x from 5.34 to 223.64, ``scan_en`` at 113.96
    * - east
      - 17
      - ``res_valid``, ``res_i[7:0]``, ``res_q[7:0]``
-     - y from 47.20 to 63.23
+     - y from 45.85 to 61.88
    * - west
      - 9
      - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
-     - y from 27.23 to 35.24, below the delay memory
+     - y from 25.74 to 33.76, below the delay memory
 
 Buses run from their top bit to bit 0 in the direction of the order.
 
@@ -127,27 +136,27 @@ the top balances against them. The top's clock must reach the pins within the 40
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-4)
+   * - Figure (route-5)
      - SS
      - FF
    * - ``clk`` insertion delay, memories and registers, least to most
-     - 192 to 324 ps
-     - 123 to 197 ps
+     - 188 to 323 ps
+     - 120 to 196 ps
    * - ``clk`` mean arrival at the registers, with the input driver of sign-off
-     - 316.3 ps
-     - 193.2 ps
+     - 313.7 ps
+     - 191.3 ps
    * - ``pclk`` insertion delay, least to most
-     - 98 to 111 ps
-     - 59 to 67 ps
+     - 80 to 88 ps
+     - 49 to 54 ps
    * - ``pclk`` mean arrival at the registers
-     - 127.2 ps
-     - 72.8 ps
+     - 102.3 ps
+     - 60.1 ps
    * - Capacitance of the ``clk`` and ``pclk`` pins
-     - 3.07 fF, 5.00 fF
-     - 3.53 fF, 5.46 fF
+     - 3.06 fF, 5.01 fF
+     - 3.52 fF, 5.46 fF
    * - Least period in the views, ``clk`` and ``pclk``
-     - 926.1 ps, 1,215.8 ps
-     - 512.6 ps, 739.7 ps
+     - 897.1 ps, 1,020.5 ps
+     - 494.1 ps, 666.6 ps
 
 The insertion delays are those of the views' clock tree path arcs at zero input slew. The least ``clk`` figure is
 that of the memories, whose clock pins are led early by their own branches. The least periods hold the memories'
@@ -167,14 +176,14 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, in vertical stripes 0.8 um wide at a pitch of 4.32 um that
-alternate between the nets. In route-4 there are 54 of ``VSS`` at x = 1.76 + 4.32 k um and 54 of ``VDD`` at
-x = 3.92 + 4.32 k um (left edges), each from y = 1.071 to 116.379 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
+alternate between the nets. In route-5 there are 53 of ``VSS`` at x = 1.76 + 4.32 k um and 52 of ``VDD`` at
+x = 3.92 + 4.32 k um (left edges), each from y = 1.071 to 113.409 um. Inside the block the grid runs on M8 (horizontal), M5 to M7
 straps and the M1 and M2 follow-pins, and the memories join it through M5 straps over each stack. The top's grid
 connects to the stripes from above.
 
 The static drop of the block adds to that of the top's grid, so the 2% limit per rail is shared between the two. The
-block's own drop, measured by sign-off on the layout of route-4 (run signoff-4) at the workload's 119.2 mW, is 1.23%
-(8.6 mV) on ``VDD`` and 1.01% (7.1 mV) on ``VSS``. Both figures are estimates: the memories, which draw 84.1 mW of the
+block's own drop, measured by sign-off on the layout of route-5 (run signoff-5) at the workload's 116.0 mW, is 1.25%
+(8.8 mV) on ``VDD`` and 0.98% (6.9 mV) on ``VSS``. Both figures are estimates: the memories, which draw 84.1 mW of the
 total, have typical-only views, and their power is what those views state.
 
 Routing layers
@@ -234,7 +243,7 @@ and 300 ps on ``pclk``, hold uncertainty 8 ps on both, and the transition limits
 clocks. ``scan_en`` and ``scan_mode`` are held at 0 in function and at 1 in scan shift.
 
 At the top the Liberty views replace these budgets. Their checks and delays refer to the clock pin, and they already
-hold the block's insertion delay. This is why a sample input must be held until about 210 to 270 ps after the
+hold the block's insertion delay. This is why a sample input must be held until about 209 to 264 ps after the
 ``clk`` edge at the pin at SS, and why the setup time there is negative. With the block clocked early by its
 insertion delay, the hold requirement falls before the clock edge at the top's registers, and most of the period is
 left for the path to the pin.
@@ -243,49 +252,48 @@ left for the path to the pin.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arcs of the views (release 1.0.1), least to most
+   * - Arcs of the views (release 1.1), least to most
      - SS
      - FF
    * - Setup at ``smp_*``
-     - -117 to -22 ps
-     - -88 to -44 ps
+     - -110 to -28 ps
+     - -86 to -44 ps
    * - Hold at ``smp_*``
-     - 210 to 270 ps
-     - 145 to 181 ps
+     - 209 to 264 ps
+     - 143 to 176 ps
    * - Setup at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - -126 to 125 ps
-     - -92 to 41 ps
+     - -140 to 90 ps
+     - -100 to 38 ps
    * - Hold at ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - 184 to 282 ps
-     - 126 to 183 ps
+     - 205 to 296 ps
+     - 137 to 189 ps
    * - Clock to output, ``res_*`` (least load)
-     - 374 to 556 ps
-     - 226 to 318 ps
+     - 396 to 512 ps
+     - 230 to 291 ps
    * - Clock to output, ``prm_ready``
-     - 428 to 537 ps
-     - 257 to 318 ps
+     - 371 to 468 ps
+     - 221 to 273 ps
    * - Setup at the APB inputs
-     - 0 to 478 ps
-     - -12 to 228 ps
+     - 9 to 553 ps
+     - -6 to 276 ps
    * - Clock to output, APB outputs
-     - 219 to 419 ps
-     - 119 to 218 ps
+     - 167 to 331 ps
+     - 96 to 171 ps
    * - Recovery at ``rst_n`` and ``presetn``
-     - 201 to 269 ps
-     - 104 to 137 ps
+     - 40 to 192 ps
+     - 20 to 96 ps
 
-The APB arcs take less than half a nanosecond of the 10 ns ``pclk`` period, so the top has more than 9 ns for its
-APB paths.
+The APB arcs take less than 0.6 ns of the 10 ns ``pclk`` period, so the top has more than 9 ns for its APB paths.
 
 The model writer's own views differ from sign-off's flat timing by three terms, which ``make handoff`` measures on
 the flat netlist with its parasitics at each corner and adds to the arcs (``flow/view_arcs.py``):
 
 - Sign-off launches each input at the clock arrival of the budget's reference register, late for setup and early for
-  hold, where a top adds the mean arrival to the budget. The input setup and hold arcs gain that difference: 28.9
-  and 29.4 ps on ``clk`` inputs and 11.4 ps on APB inputs at SS, 17.3 and 16.6 ps and 6.2 and 6.1 ps at FF.
+  hold, where a top adds the mean arrival to the budget. The input setup and hold arcs gain that difference: 29.1 ps
+  on ``clk`` inputs and 10.1 and 9.8 ps on APB inputs at SS, 16.9 ps and 5.2 and 5.3 ps at FF.
 - The writer keeps the derates in the input checks but leaves them out of the clock-to-output arcs. Those arcs gain
   the derated minus the nominal arrival, measured at 10 fF and at 50 fF and taken along the load axis (late arcs
-  +24 to +46 ps and early arcs -25 to -13 ps at SS at 10 fF).
+  +19 to +43 ps and early arcs -23 to -10 ps at SS at 10 fF).
 - The reset bounds ignore clock latency, and the writer takes the capture register's insertion off every check and
   makes no arc for the bound's end at the bypass gate. The reset arcs gain that insertion, and the bypass end where it
   is longer, and become recovery arcs.
@@ -295,7 +303,7 @@ the flat netlist with its parasitics at each corner and adds to the arcs (``flow
 the table above, keeps the derates on its own driving cells and derates the block's instance by 1, since the arcs
 hold the block's derates. The step fails when a port group of either view is more than 2 ps optimistic or timed on
 one side only, and it requires the writer's own views, without the terms, to fail. The worst slack of each port
-group differs from flat timing as below (view minus flat, positive is optimistic, record handoff-5).
+group differs from flat timing as below (view minus flat, positive is optimistic, record handoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -307,45 +315,45 @@ group differs from flat timing as below (view minus flat, positive is optimistic
      - Setup, FF
      - Hold, FF
    * - ``smp_*``
-     - +0.1 to +0.2 ps
-     - -0.2 to -0.1 ps
-     - +0.1 ps
-     - -0.2 ps
+     - -0.3 to +0.2 ps
+     - -0.2 to +0.1 ps
+     - -0.2 to +0.1 ps
+     - -0.2 to +0.1 ps
    * - ``prm_valid``, ``prm_first``, ``prm_last``, ``prm_data``
-     - -1.2 to -0.2 ps
-     - -4.9 to +1.3 ps
-     - -0.7 to -0.2 ps
-     - -2.2 to +0.4 ps
+     - -0.8 to +0.1 ps
+     - -5.8 to +1.0 ps
+     - -0.4 to +0.1 ps
+     - -2.7 to +0.8 ps
    * - ``res_*``, ``prm_ready``
+     - -30.3 to -29.9 ps
      - -30.0 to -29.5 ps
-     - -29.9 ps
-     - -17.9 to -17.7 ps
-     - -17.0 to -16.9 ps
+     - -17.4 to -17.3 ps
+     - -17.3 to -17.2 ps
    * - APB inputs
-     - -2.9 to -0.7 ps
-     - -13.2 to +0.3 ps
-     - -3.2 to -0.3 ps
-     - -6.3 to +0.2 ps
+     - -0.4 to -0.2 ps
+     - -14.0 to -0.4 ps
+     - -1.8 to +0.1 ps
+     - -7.2 to -0.1 ps
    * - APB outputs
-     - -12.7 to -12.5 ps
-     - -11.6 ps
-     - -7.0 ps
+     - -11.3 to -11.2 ps
+     - -10.1 ps
      - -6.1 to -6.0 ps
+     - -5.3 to -5.2 ps
    * - ``rst_n``, ``presetn``
-     - -8.7, -8.4 ps
+     - -8.2, -8.4 ps
      - no check
-     - -4.2, -4.3 ps
+     - -4.0, -3.9 ps
      - no check
 
-No port group is more than 1.3 ps optimistic. The ``clk`` outputs are pessimistic by 30 ps at SS and 18 ps at FF,
+No port group is more than 1.0 ps optimistic. The ``clk`` outputs are pessimistic by 30 ps at SS and 17 ps at FF,
 because sign-off captures an output at the reference register's late arrival for setup and its early arrival for hold,
 which a top's own capture register, derated the other way, does not get. Taking that spread off the arcs would make
 them optimistic at such a top, so the views keep it. For a top that launches its inputs from registers of its own,
 derated on a clock path as long as the block's mean arrival, the input arcs count that launch clock's variation a
-second time and are pessimistic by up to 29.4 ps at SS and 17.3 ps at FF.
+second time and are pessimistic by up to 29.1 ps at SS and 16.9 ps at FF.
 
-Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-4 has a worst
-setup slack of +28.5 ps at SS and a worst hold slack of +9.5 ps at FF, the figures of sign-off (run signoff-4). Paths
+Read back on the delivered netlist, constraints and parasitics in OpenROAD, the functional mode of route-5 has a worst
+setup slack of +62.2 ps at SS and a worst hold slack of +4.9 ps at FF, the figures of sign-off (run signoff-5). Paths
 that touch the memories rest on their typical-only views and are estimates.
 
 What the top must do
@@ -357,7 +365,7 @@ What the top must do
   in x and y, so that its M4 and M5 pins stay on the top's tracks.
 - Route no signal over the block, reach each pin from outside the outline on its own layer, and connect the M9 supply
   stripes from above.
-- Time the block through the views with no derate of its own on the block, and add the block's 1.23% to the drop of
+- Time the block through the views with no derate of its own on the block, and add the block's 1.25% to the drop of
   the top's grid.
 - Bound each reset pin's path with ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, as the delivered
   constraints do.
