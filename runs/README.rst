@@ -180,3 +180,14 @@ record beside this table.
      - 0
      - 68,765 placed cells, 70,995 routed
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`release-5`
+     - 1a2b13c
+     - release 1.1: make signoff from a clean clone with the release bars: SIGNOFF PASS, every own check and the
+       hand-off (record :doc:`handoff-6`)
+     - +62.2
+     - 0
+     - +4.9 (FF), +21.3 (SS)
+     - as route-5
+     - 0
+     - route-5 rebuilt bit for bit
+     - 228.96 x 114.48 (26,211 um2)

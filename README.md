@@ -54,39 +54,42 @@ signoff-5 (SIGNOFF PASS) and the project's own checks. The recovery goals are me
 | `power_mw` | below 119.213 mW | 115.999 mW | signoff-5 |
 | Die | below 27,589 um2 | 26,211 um2 | signoff-5 |
 
-The figures in this README are those of signoff-5, on the layout that the flow of commit 9f071ab builds (final DEF
-f0ea952c...), and of handoff-6 on the same layout. The release commit is the one that adds this section; the release
-run on its clean clone is recorded as release-5.
+Release 1.1 is commit 1a2b13c. `make signoff` ran on a clean clone of it with an empty build folder and no home
+folder, its sign-off step being `signoff run signoff/mica_ssc.toml --release` (run release-5,
+[runs/release-5.rst](runs/release-5.rst)). It rebuilt route-5 bit for bit and passed every step in 49 minutes:
+**SIGNOFF PASS** at the release bars, the project's own checks and the hand-off, whose views equal those of handoff-6.
+The figures in this README are those of signoff-5 and release-5, on the layout that the flow of commit 9f071ab
+builds (final DEF f0ea952c...). The later commits add the release record and change documents only.
 Release 1.0.1 is commit 3977ebd (run release-4) and stays buildable from it; release 1.0 is commit 535d30b.
 
 The requirements' exit criteria and the runs that show them:
 
 | Exit criterion | Shown by |
 |---|---|
-| All targets met in one run of the routed block with the aging derate | signoff-5: `signoff run signoff/mica_ssc.toml`, SIGNOFF PASS |
-| A script on the routed database shows every clock trunk segment on M6 or M7 apart from pin access | signoff-5: `make check-clock-layers`, 158 nets from the roots to the last cluster drivers, and its bad copy with a trunk segment on M4 failing |
-| GDS, abstract LEF, Liberty at aged SS and at FF, constraints, grade-change script and pin order handed over, placeable without edits | handoff-6: `make handoff`, every view read back, the abstract placed and routed to its 213 pins in a test top, and each Liberty view at most 2 ps optimistic against flat timing ([doc/integration.rst](doc/integration.rst)) |
+| All targets met in one run of the routed block with the aging derate | release-5: `signoff run signoff/mica_ssc.toml --release`, SIGNOFF PASS (and signoff-5, the same figures) |
+| A script on the routed database shows every clock trunk segment on M6 or M7 apart from pin access | release-5, signoff-5: `make check-clock-layers`, 158 nets from the roots to the last cluster drivers, and its bad copy with a trunk segment on M4 failing |
+| GDS, abstract LEF, Liberty at aged SS and at FF, constraints, grade-change script and pin order handed over, placeable without edits | release-5, handoff-6: `make handoff`, every view read back, the abstract placed and routed to its 213 pins in a test top, and each Liberty view at most 2 ps optimistic against flat timing ([doc/integration.rst](doc/integration.rst)) |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +62.2 ps (func, SS) | signoff-5 |
-| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | signoff-5 |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | signoff-5 (sdc, clocks) |
-| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst); clock pins 25.7 ps at TT | signoff-5 |
-| Throughput | one residual every 16 cycles | 16 cycles | signoff-5, bench `workload` |
-| Latency | 1,025 sample periods | 1,025 | signoff-5, bench `impulse` |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | signoff-5, bench `workload` |
-| Die area | 21,000 to 27,880 um2, 2:1 | 26,211 um2 (228.96 x 114.48 um) | signoff-5 |
-| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; lane columns 52.7 to 53.8% placed | signoff-5, `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.4% of the routed netlist | signoff-5, `make check-slvt` |
-| Static IR drop | at most 2% per rail | 1.25% (8.8 mV) at 116.0 mW | signoff-5 |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets, all on M6/M7 apart from pin access | signoff-5, `make check-clock-layers` |
-| DRC, LVS, routing | clean | clean, 0 router violations | signoff-5 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | signoff-5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 | +62.2 ps (func, SS) | release-5, signoff-5 |
+| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | release-5, signoff-5 |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | release-5, signoff-5 (sdc, clocks) |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst); clock pins 25.7 ps at TT | release-5, signoff-5 |
+| Throughput | one residual every 16 cycles | 16 cycles | release-5, signoff-5, bench `workload` |
+| Latency | 1,025 sample periods | 1,025 | release-5, signoff-5, bench `impulse` |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | release-5, signoff-5, bench `workload` |
+| Die area | 21,000 to 27,880 um2, 2:1 | 26,211 um2 (228.96 x 114.48 um) | release-5, signoff-5 |
+| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; lane columns 52.7 to 53.8% placed | release-5, signoff-5, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 8.4% of the routed netlist | release-5, signoff-5, `make check-slvt` |
+| Static IR drop | at most 2% per rail | 1.25% (8.8 mV) at 116.0 mW | release-5, signoff-5 |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets, all on M6/M7 apart from pin access | release-5, signoff-5, `make check-clock-layers` |
+| DRC, LVS, routing | clean | clean, 0 router violations | release-5, signoff-5 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | release-5, signoff-5 |
 | Liberty views against flat timing | hand-off acceptance: at most 2 ps optimistic, pessimism over 15 ps explained | at most 1.0 ps optimistic; `clk` outputs 30.3 ps (SS) and 17.4 ps (FF) pessimistic, the reference register's spread | handoff-6 |
-| Instances | about 48,000 planned | 53,722 synthesized, 68,765 placed, 70,995 routed cells | signoff-5 |
+| Instances | about 48,000 planned | 53,722 synthesized, 68,765 placed, 70,995 routed cells | release-5, signoff-5 |
 
 ## Status
 
@@ -95,11 +98,10 @@ Closed: the specification (doc/), the reference model and its vectors, the RTL a
 (12 runs, with the directed cases of both reviews and the outcomes RV-7 to RV-10), constraints for both modes,
 synthesis, the floorplan at the recovered outline, power grid, scan, placement, the planned broadcast trees, clock
 tree, routing, GDS, the whole sign-off with the project's own checks (signoff-5), every recovery goal of release 1.1,
-and the hand-off views checked against flat timing (handoff-6).
+the hand-off views checked against flat timing (handoff-6) and the release run (release-5).
 
 Open:
 
-- The release run of release 1.1 on a clean clone (release-5) is recorded in runs/ once it has run.
 - Mutant 107 (`access_done` inverted at the response load) is neither caught nor proved equal. The equivalence tool
   lets the two clocks tick in any order and finds a difference after an APB reset in mid-access, which simulation
   shows only with `pclk` at 2 ns or less (`make mutant-proof` fails). Mutants 14, 15, 100 and 102 are caught by the
@@ -111,8 +113,10 @@ Open:
   on the global routes, and extraction takes about 5 ps of it.
 - The strip south of the delay memory is nearly empty now that the glue stands with its logic (19.9% of its free area
   used); lane 0's fence is narrower to keep its column at the density of the others.
-- In signoff-5, run with the hand-off beside it, the rtl check rested 1 of 37,161 compare points on random
-  simulation instead of a proof; the same check on try4's layout proved every point.
+- Sign-off's rtl check (signoff-5, release-5) proves 11,781 of the 11,782 registers of route-5 against the RTL and
+  rests one compare point (`g_lane[0].u_lane.u_replica.sine_gain_q[7]`) on 64 random runs of 20,000 cycles without a
+  difference; its equiv check proves route-5 equal to the synthesized netlist in full, and signoff-4 proved that
+  netlist's layout route-4 equal to the RTL in full.
 - The Liberty views are pessimistic against flat timing by up to 30.3 ps at SS and 17.4 ps at FF on the `clk`
   outputs, where sign-off's budget captures at the reference register's late arrival, by up to 14.0 ps on APB input
   hold and 8.4 ps at the reset pins (handoff-6). For a top that launches its inputs from registers of its own, the
