@@ -39,8 +39,14 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  # remove_buffers with no instance would take out every buffer, the clock tree too
+  set cell [get_cells -quiet $buffer_name]
+  if {![llength $cell]} {
+    incr kept
+    continue
+  }
   begin_trial
-  remove_buffers [get_cells [string map {\\ {}} $name]]
+  remove_buffers $cell
   if {[meets [get_pins -quiet $loads] $hold_margin $setup_floor]} {
     end_trial -keep
     incr removed
