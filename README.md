@@ -59,7 +59,8 @@ folder, its sign-off step being `signoff run signoff/mica_ssc.toml --release` (r
 [runs/release-5.rst](runs/release-5.rst)). It rebuilt route-5 bit for bit and passed every step in 49 minutes:
 **SIGNOFF PASS** at the release bars, the project's own checks and the hand-off, whose views equal those of handoff-6.
 The figures in this README are those of signoff-5 and release-5, on the layout that the flow of commit 9f071ab
-builds (final DEF f0ea952c...). The later commits add the release record and change documents only.
+builds (final DEF f0ea952c...). The later commits add the release record, and keep the hold recovery from an empty
+removal (8612fdb), with route-5 rebuilt bit for bit from the global routes.
 Release 1.0.1 is commit 3977ebd (run release-4) and stays buildable from it; release 1.0 is commit 535d30b.
 
 The requirements' exit criteria and the runs that show them:
