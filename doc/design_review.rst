@@ -215,11 +215,11 @@ what it does.
        in every cycle within 80 cycles after activity and low in every other, and the delay memory is enabled only
        for the read that the next register takes and the write of a full word.
 
-Release 1.1 work order
-----------------------
+Release 1.1 plan
+----------------
 
-The work order for release 1.1 (power and area recovery) was reviewed by reading, against the requirements, the
-plan and release 1.0.1, before any layout work. Four faults were shown, and the work order was fixed before it was
+The plan for release 1.1 (power and area recovery) was reviewed by reading, against the requirements, the
+specification and release 1.0.1, before any layout work. Four faults were shown, and the plan was fixed before it was
 carried out. Runs are those of ``runs/``.
 
 .. list-table::
