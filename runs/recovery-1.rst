@@ -31,7 +31,8 @@ causes account for most of them.
 The endpoint itself: ``prm_ready`` is loaded from the stream's data through eight gates of header decode, and its
 budget counts from the reference register's late clock arrival (342 ps at SS), while the register itself hangs on the
 staging unit's branch, whose leaf arrives at 281 ps. The tree costs this path the difference. Repair bounded to the
-failing path (``repair_timing -few_cells``) closes it by sizing the cells on that path alone.
+failing paths (``repair_timing -few_cells``) closes it with 42 resized cells and 621 buffers, where route-4's repair
+resized 22,536 cells and rebuilt 8,759 buffers into 14,611.
 
 Long nets on the upper layers: an estimate of 1,612 nets of 50 um or more on M5 to M7 instead of the average of the
 lower layers took 20,374 placement buffers to 20,316. The capacitance per micron of M2 to M7 lies within 20% of the
