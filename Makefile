@@ -73,6 +73,10 @@ include tools/tools.mk
 -include eco/eco.mk
 -include tools/eco.mk
 
+# release 1.3, spare cells and a metal-programmable revision as an ECO on release 1.2
+-include eco/revision/revision.mk
+-include tools/revision.mk
+
 # the checks of every landing; prints one line a check and 'N passed, N failed'
 ci:
 	python3 tests/ci.py

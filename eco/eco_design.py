@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="the design description of the release")
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project root")
+    parser.add_argument("--add", action="append", default=[], help="an RTL file that the patches add")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -20,7 +21,7 @@ def main():
             raise SystemExit(f"eco_design: {path} is not in the copy")
         return prefix + path
 
-    design["files"] = [moved(path) for path in design["files"]]
+    design["files"] = [moved(path) for path in design["files"] + args.add]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["data"] = [moved(path) for path in bench["data"]]

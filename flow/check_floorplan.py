@@ -25,6 +25,7 @@ TIE = re.compile(r"^TIE(HI|LO)")
 CLOCK_TREE_CELL = re.compile(r"^(BUF|INV|HB|ICG)")
 LANE_CELL = re.compile(r"^g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 LANE_MACRO = re.compile(r"^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_ram(\d)\.u_macro$")
+SPARE = re.compile(r"^spare_")
 
 
 def clip(box, x0, x1):
@@ -383,7 +384,9 @@ def main():
             net = design.pin_nets.get((inst, "CLK" if design.components[inst]["master"].startswith("ICG") else "A"))
         return net
 
-    scan_flops = {n for n, c in design.components.items() if c["master"].startswith("SDF")}
+    # spare flops have their clock tied low and stand in no chain
+    scan_flops = {n for n, c in design.components.items() if c["master"].startswith("SDF") and not SPARE.match(n)}
+    spare_flops = sum(1 for n, c in design.components.items() if c["master"].startswith("SDF") and SPARE.match(n))
     listed = set()
     broken = []
     for chain in chains:
@@ -396,6 +399,8 @@ def main():
             plain = name.replace("\\", "")
             if kind == "flop":
                 listed.add(name)
+                if SPARE.match(plain):
+                    broken.append(f"chain {chain['index']}: {name} is a spare flop")
                 if any(fnmatch.fnmatchcase(plain, pattern) for pattern in keep):
                     broken.append(f"chain {chain['index']}: {name} is a synchronizer flop")
                 if name not in scan_flops:
@@ -434,6 +439,7 @@ def main():
     missing = scan_flops - listed
     (ok if not broken else fail)(f"chain connectivity" + (": " + "; ".join(broken[:5]) + (f" and {len(broken) - 5} more" if len(broken) > 5 else "") if broken else ""))
     (ok if not missing else fail)(f"{len(scan_flops)} scan flops, {len(missing)} in no chain")
+    print(f"info spare flip-flops left out: {spare_flops}")
     enable = design.pins.get("scan_en", {}).get("net")
     enabled = {inst for inst, pin in through_buffers(enable) if pin == "SE"} if enable else set()
     unenabled = [n for n in scan_flops if n not in enabled]

@@ -384,6 +384,7 @@ proc distance_to_net {net point} {
 
 set copy_sets [dict create]
 set inverters 0
+set prefix $::env(ECO_PREFIX)
 set inverter_cost [expr {10 * $dbu}]
 set loaded_nets [dict create]
 foreach entry $source_pins {
@@ -434,8 +435,8 @@ foreach entry $source_pins {
     set best ""
   }
   if {$best eq ""} {
-    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "[unit_of $user]eco1_inverter_$inverters"]
-    set inverted [odb::dbNet_create $block "eco1_inverted_$inverters"]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "[unit_of $user]${prefix}inverter_$inverters"]
+    set inverted [odb::dbNet_create $block "${prefix}inverted_$inverters"]
     lappend new_nets [$inverted getName]
     incr inverters
     connect_pin $inverter A [lindex $other 1]
@@ -464,6 +465,18 @@ utl::info FLW 983 "[llength $removed_cells] cells of the old cones removed, $inv
 # again, now that the cone inputs are joined to the copies that pass near
 set source_users [dict create]
 relax 20
+
+# carried cells in a row from the place of each cluster's first cell
+foreach cluster $eco_clusters {
+  set anchor [find_inst [lindex $cluster 0]]
+  lassign [dict get $place $anchor] x y
+  foreach name $cluster {
+    set inst [find_inst $name]
+    set width [[$inst getMaster] getWidth]
+    dict set place $inst [list [expr {$x + $width / 2}] $y]
+    set x [expr {$x + $width + 2 * [[$inst getMaster] getSite] getWidth]}]
+  }
+}
 
 # 5. Room: fill and decap within a few microns of each new cell are taken out, and the cells are
 # legalized with every other cell locked.

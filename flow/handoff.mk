@@ -251,13 +251,18 @@ $(HANDOFF_PLACETEST)/placetest.png: $(HANDOFF_PLACETEST)/placetest.log flow/pict
 		> $(HANDOFF_PLACETEST)/picture.log 2>&1 || { tail -20 $(HANDOFF_PLACETEST)/picture.log; exit 1; }
 
 # the pin order against the abstract, once more with two pins exchanged, then the figures of every view
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+# the spare list of a layout that has spare groups, handed over beside the views
+HANDOFF_SPARES ?=
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
 		$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py \
 		tests/handoff/swapped_pins.py flow/handoff_manifest.py
 	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv > $(HANDOFF_WORK)/pin_order.txt \
 		|| { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
 	python3 tests/handoff/swapped_pins.py --pins $(HANDOFF_DIR)/pin_order.csv --out $(HANDOFF_WORK)/swapped_pins.csv \
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
+	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/spares.txt)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
+		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: groups, places, cells and reach") \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
 		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@

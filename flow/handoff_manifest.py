@@ -171,6 +171,8 @@ def main():
     parser.add_argument("--source", required=True, help="the routed DEF that the views come from")
     parser.add_argument("--report", type=Path, action="append", default=[], help="a check's report, quoted whole")
     parser.add_argument("--log", type=Path, action="append", default=[], help="a log whose FLW and mean clock lines count")
+    parser.add_argument("--view", nargs=3, action="append", default=[], metavar=("NAME", "TITLE", "HOW"),
+                        help="another file of the hand-off")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -192,7 +194,7 @@ def main():
         ("grade.tcl", "grade settings", "the platform copy's grade.tcl, which the delivered SDC already holds"),
         ("grade_change.py", "grade-change script", "flow/grade_change.py, which writes the run-time platform copy"),
         ("pin_order.csv", "pin order", "the floorplan's pin order, checked against the LEF (flow/check_pin_order.py)"),
-    ]
+    ] + [tuple(view) for view in args.view]
     lines = [f"# {GENERATED}", f"{top} hand-off views from {args.source}", ""]
     lef_pins = set()
     for name, title, how in views:

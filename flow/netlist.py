@@ -210,17 +210,19 @@ class Netlist:
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, wires=False):
         text = Path(path).read_text()
         self.units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
         self.die = tuple(v / self.units for v in die)
         self.rows = []
+        self.row_orients = []
         self.sites = set()
-        for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+        for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                                  text, re.M):
-            site, x, y, count_x, count_y, step_x, step_y = match.groups()
+            site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
             self.rows.append((int(x), int(y), int(count_x), int(count_y), int(step_x), int(step_y)))
+            self.row_orients.append(orient)
             self.sites.add(site)
         self.components = {}
         for statement in self.section(text, "COMPONENTS"):
@@ -287,12 +289,72 @@ class Def:
             for inst, pin in connections:
                 self.pin_nets[(inst, pin)] = net
 
+        # placement blockages in um; routing blockages are not read
+        self.blockages = []
+        for statement in self.section(text, "BLOCKAGES"):
+            match = re.match(r"-\s+PLACEMENT\b(.*)", statement, re.S)
+            if not match:
+                continue
+            soft = bool(re.search(r"\+\s+(SOFT|PARTIAL)\b", match.group(1)))
+            for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1)):
+                x0, y0, x1, y1 = (int(v) / self.units for v in rect.groups())
+                self.blockages.append({"box": (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), "soft": soft})
+
+        self.wires = {}
+        if wires:
+            for statement in self.section(text, "NETS"):
+                match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+                if match:
+                    self.wires[match.group(1)] = routing(match.group(2))
+
     @staticmethod
     def section(text, name):
         match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.S | re.M)
         if not match:
             return []
         return [s.strip() for s in match.group(1).split(";") if s.strip()]
+
+
+def routing(text):
+    """Wiring of one DEF net in database units: segments as (layer, x0, y0, x1, y1), a lone point or patch as a
+    segment of no length, and vias as (name, layer, x, y) where layer is the one the via is written on."""
+    segments = []
+    vias = []
+    for statement in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", text)[1:]:
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("RECT", "VIRTUAL"):
+                index = tokens.index(")", index)
+            elif token == "(":
+                values = []
+                index += 1
+                while tokens[index] != ")":
+                    values.append(tokens[index])
+                    index += 1
+                if len(values) >= 2:
+                    x = points[-1][0] if values[0] == "*" else int(values[0])
+                    y = points[-1][1] if values[1] == "*" else int(values[1])
+                    if points:
+                        start = points[-1]
+                        segments.append((layer, min(start[0], x), min(start[1], y), max(start[0], x), max(start[1], y)))
+                    points.append((x, y))
+            elif token in ("TAPERRULE", "MASK", "STYLE", "SHAPE"):
+                index += 1
+            elif token == "+":
+                break
+            elif token != "TAPER" and points and re.match(r"[A-Za-z]", token):
+                vias.append((token, layer, points[-1][0], points[-1][1]))
+            index += 1
+        if len(points) == 1:
+            segments.append((layer, *points[0], *points[0]))
+    use = re.search(r"\+\s*USE\s+(\w+)", text)
+    return {"segments": segments, "vias": vias, "use": use.group(1) if use else "SIGNAL"}
 
 
 def placed_box(component, cell):

@@ -4,6 +4,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_RUN ?= signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+ECO2_SIGNOFF_RUN ?= signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS ?= check-floorplan check-clock-layers check-derate check-slvt scan-sim xcheck
 
 # The cell counts, the derate check and the scan shift read the netlist that is handed over, with
@@ -26,9 +27,9 @@ ECO_AS_BUILT = $(foreach file,$(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_FINAL_DEF
 	$(ECO_LAYOUT)/6_final.gds $(ECO_CHAINS),-o $(file))
 
 # Build route-5 to GDS, with the placed design's views that the floorplan and scan checks read, run the
-# sign-off command, the project's own checks and the hand-off; then apply the ECO to route-5's
-# database and do the same for the ECO layout with its own configuration. Every step runs and prints
-# its verdict, and the target fails if any step failed.
+# sign-off command, the project's own checks and the hand-off; then apply release 1.2's ECO to
+# route-5's database and release 1.3's to release 1.2's, and do the same for each ECO layout with its
+# own configuration. Every step runs and prints its verdict, and the target fails if any step failed.
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@passed=0; failed=""; \
@@ -48,9 +49,19 @@ signoff:
 	step eco-signoff-run $(ECO_SIGNOFF_RUN); \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/eco-signoff-run.log || echo "eco-signoff-run: no verdict line"; \
 	for check in $(ECO_CHECKS); do \
-		step eco-$${check#eco-} $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO_CHECK_SETTINGS) $$check; \
+		step eco-$${check#eco-} $(SIGNOFF_MAKE) eco-check-step CHECK=$$check; \
 	done; \
-	step eco-handoff $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO_HANDOFF_SETTINGS) handoff; \
+	step eco-handoff $(SIGNOFF_MAKE) eco-handoff-step; \
+	step eco2-layout $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) eco2-final; \
+	step eco2-signoff-run $(ECO2_SIGNOFF_RUN); \
+	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/eco2-signoff-run.log || echo "eco2-signoff-run: no verdict line"; \
+	for check in $(ECO_CHECKS); do \
+		step eco2-$${check#eco-} $(SIGNOFF_MAKE) $(ECO2_SETTINGS) eco-check-step CHECK=$$check; \
+	done; \
+	for check in $(ECO2_CHECKS); do \
+		step $$check $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $$check; \
+	done; \
+	step eco2-handoff $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco2-handoff; \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]

@@ -12,6 +12,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", r
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\);(.*?)^endmodule", re.MULTILINE | re.DOTALL)
 DIRECTION = re.compile(r"^\s*(input|output)\s+([^;]+);", re.MULTILINE)
 MODEL_FILES = "asap7sc7p5t_*_RVT_TT_*.v"
+SPARE = re.compile(r"^spare_")
 
 # what each element of a chain must be in the netlist, and whether it inverts
 ELEMENT_CELLS = {"flop": (re.compile(r"^SDFH"), True), "lockup": (re.compile(r"^DLL"), False),
@@ -49,11 +50,14 @@ def read_chains(path):
 
 
 def check_chains(chains, netlist):
+    """Check the chains against the netlist; return the count of spare flops, which stand in no chain."""
     masters = {name.lstrip("\\"): master for master, name in INSTANCE.findall(netlist.read_text())}
     for chain in chains:
         kinds = [kind for kind, _, _ in chain.elements]
         inversions = 0
         for kind, name, _ in chain.elements:
+            if SPARE.match(name):
+                sys.exit(f"scan_bench: chain {chain.index}: {kind} {name} is a spare cell")
             master = masters.get(name)
             pattern, inverts = ELEMENT_CELLS[kind]
             if master is None or not pattern.match(master):
@@ -65,6 +69,7 @@ def check_chains(chains, netlist):
         if (kinds.count("flop"), kinds.count("lockup"), inversions) != (chain.flops, chain.lockups, chain.inversions):
             sys.exit(f"scan_bench: chain {chain.index}: header gives {chain.flops} flops, {chain.lockups} lockups and "
                      f"{chain.inversions} inversions, its elements {kinds.count('flop')}, {kinds.count('lockup')} and {inversions}")
+    return sum(1 for name, master in masters.items() if SPARE.match(name) and ELEMENT_CELLS["flop"][0].match(master))
 
 
 def chain_table(chains):
@@ -153,7 +158,7 @@ def main():
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
-    check_chains(chains, args.netlist)
+    spare_flops = check_chains(chains, args.netlist)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "scan_chains.svh").write_text(chain_table(chains))
     models, renamed, wrapped = cell_models(args.models, args.out, args.register_delay)
@@ -164,6 +169,7 @@ def main():
     lockups = sum(chain.lockups for chain in chains)
     print(f"scan_bench: {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops, {lockups} lockup latches; "
           f"{renamed} register models delayed by {args.register_delay} ns, {wrapped} wrappers")
+    print(f"scan_bench: spare flip-flops left out: {spare_flops}")
 
 
 if __name__ == "__main__":
