@@ -4,10 +4,10 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 # The patched RTL through the release's synthesis script and settings. It runs again only when the
 # patched RTL changes, not when a test patch does.
-$(eval $(call STAMP_RULE,eco-rtl,$(ECO_RTL_FILES)))
-$(call stamp,eco-rtl): $(ECO_DESIGN)
+$(eval $(call STAMP_RULE,$(ECO_NAME)-rtl,$(ECO_RTL_FILES)))
+$(call stamp,$(ECO_NAME)-rtl): $(ECO_DESIGN)
 
-$(ECO_SYNTH_NETLIST): $(call stamp,eco-rtl) $(call stamp,synth) $(PLATFORM)/grade.tcl
+$(ECO_SYNTH_NETLIST): $(call stamp,$(ECO_NAME)-rtl) $(call stamp,synth) $(PLATFORM)/grade.tcl
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	env PLATFORM_DIR=$(realpath $(PLATFORM)) GRADE_TCL=$(realpath $(PLATFORM))/grade.tcl \
@@ -22,11 +22,14 @@ $(ECO_SYNTH_NETLIST): $(call stamp,eco-rtl) $(call stamp,synth) $(PLATFORM)/grad
 
 eco-place: $(ECO_LAYOUT)/eco_placed.def
 
-# the change on route-5's final database: cones, registers, clock, reset and scan, placed and filled
-$(ECO_LAYOUT)/eco_placed.def: $(ECO_PATCH) $(LAYOUT_DIR)/6_final.gds flow/eco_apply.tcl eco/eco.mk
+# the change on the final database of the release before: cones, registers, clock, reset and scan,
+# placed and filled
+ECO_PLACE_START ?= $(ECO_BASE)/6_final.odb
+
+$(ECO_LAYOUT)/eco_placed.def: $(ECO_PATCH) $(ECO_BASE)/6_final.gds $(ECO_PLACE_START) flow/eco_apply.tcl eco/eco.mk
 	mkdir -p $(ECO_LAYOUT)
-	env ECO_START=$(LAYOUT_DIR)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_SCAN_TWINS=$(LAYOUT_DIR)/scan_twins.txt \
-		ECO_CHAINS_IN=$(LAYOUT_DIR)/scan_chains_final.txt ECO_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains_final.txt \
+	env ECO_START=$(ECO_PLACE_START) ECO_PATCH=$(ECO_PATCH) ECO_SCAN_TWINS=$(LAYOUT_DIR)/scan_twins.txt ECO_PREFIX=$(ECO_PREFIX) \
+		ECO_CHAINS_IN=$(ECO_BASE)/scan_chains_final.txt ECO_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains_final.txt \
 		ECO_FILL_CELLS="$(ECO_FILL_CELLS)" FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_WINDOW_UM=$(ECO_FILL_WINDOW_UM) \
 		ECO_NETS=$(ECO_LAYOUT)/eco_nets.txt ECO_CELLS=$(ECO_LAYOUT)/eco_cells.txt ECO_NEW_NETS=$(ECO_LAYOUT)/eco_new_nets.txt ECO_LINKS=$(ECO_LAYOUT)/eco_links.txt ECO_LOADED_NETS=$(ECO_LAYOUT)/eco_loaded_nets.txt \
 		ECO_ODB=$(abspath $(ECO_LAYOUT))/eco_placed.odb ECO_DEF=$(abspath $@).tmp \
@@ -61,12 +64,16 @@ eco-route: $(ECO_LAYOUT)/eco_routed.def
 # A new cell whose pins the held wires above it shut in stops the router (DRT-0073). The held nets
 # over that cell are then released and routed too, up to six rounds.
 ECO_ROUTE_ROUNDS ?= 6
+# nets and cells that an earlier step of the ECO added, routed with the rest
+ECO_EXTRA_NETS ?=
+ECO_EXTRA_CELLS ?=
 
 $(ECO_LAYOUT)/eco_routed.def: $(ECO_LAYOUT)/$(ECO_ROUTE_FROM).def flow/eco_route.tcl flow/eco_splice.py flow/eco_release.py tools/trunk_routing.tcl
-	cp $(ECO_LAYOUT)/$(if $(filter eco_repaired,$(ECO_ROUTE_FROM)),eco_nets_repaired,eco_nets).txt $(ECO_LAYOUT)/eco_route_nets.txt
+	cat $(ECO_LAYOUT)/$(if $(filter eco_repaired,$(ECO_ROUTE_FROM)),eco_nets_repaired,eco_nets).txt $(ECO_EXTRA_NETS) > $(ECO_LAYOUT)/eco_route_nets.txt
+	cat $(ECO_LAYOUT)/$(if $(filter eco_repaired,$(ECO_ROUTE_FROM)),eco_cells_repaired,eco_cells).txt $(ECO_EXTRA_CELLS) > $(ECO_LAYOUT)/eco_route_cells.txt
 	: > $(ECO_LAYOUT)/eco_released_nets.txt
 	python3 flow/eco_release.py --def $(ECO_LAYOUT)/$(ECO_ROUTE_FROM).def --log /dev/null \
-		--cells $(ECO_LAYOUT)/$(if $(filter eco_repaired,$(ECO_ROUTE_FROM)),eco_cells_repaired,eco_cells).txt \
+		--cells $(ECO_LAYOUT)/eco_route_cells.txt \
 		--nets $(ECO_LAYOUT)/eco_route_nets.txt --released $(ECO_LAYOUT)/eco_released_nets.txt \
 		$(foreach lef,$(ECO_LEFS),--lef $(lef))
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
