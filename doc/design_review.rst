@@ -323,6 +323,66 @@ reviewed the same way before any work. Five faults were shown, and the order was
        checks of the ECO read its layout, netlist and chain list and the patched RTL.
      - The release run of 1.2: both configurations and the checks on the ECO layout.
 
+Release 1.3 work order
+----------------------
+
+The work order for release 1.3 (spare cells and a metal-programmable revision field, made as an ECO on release
+1.2's layout) was reviewed the same way before it was filed. Five faults were shown, and the order was written with
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-10
+     - Serious
+     - Release 1.2's make include applied every ``eco/*.patch``, so a fourth patch there would change release 1.2's
+       netlist and layout, and the second ECO's new names would clash with the ``eco1_`` names already in release
+       1.2's layout.
+     - The revision patch stands in ``eco/revision/`` with its own copy (``build/eco2/src``), build folder and flow
+       variant (``eco2``), and its names take the prefix ``eco2_``. Release 1.2's three patches are named one by
+       one. Each run of the ECO first compares release 1.2's netlist and final DEF with release-6's sums
+       (``eco/revision/base.md5``).
+     - ``make eco2-base`` in every run of the ECO (eco-2), and the release run.
+   * - RR-11
+     - Serious
+     - Synthesis folds the eight revision constants into the read multiplexer, and the cone copy gives each loading
+       pin a tie of its own with no twin. Equivalence and frozen checks pass either way, and a later revision change
+       would need a new cell.
+     - ``ssc_revision`` instantiates a tie-high and a tie-low cell and a read gate per bit (dont_touch), which the
+       cone copy carries over with their names and places in one row. ``flow/check_revision.py`` shows on the final
+       DEF that each bit's cone reaches one tie through its read gate, with the other tie beside it and its output
+       open. A copy with a bit folded to a tie of its own fails it. The metal-only trial moves bit 0 to its twin.
+     - The revision check, its failing copy and the metal-only trial (eco-2).
+   * - RR-12
+     - Serious
+     - The patched build read release 1.2's list of RTL files, so a module file added by the patch would reach
+       neither synthesis nor the copy's design description, and the bench has no models of the cells that the module
+       instantiates.
+     - The RTL files that the patch adds are read by synthesis and written into the copy's ``design.json``. The patch
+       adds behavioural models of the three cells to the copy's ``tb/cells``; ``tb/`` is unchanged.
+     - CI's ``eco2-function`` check (bench and mutant draw on the patched copy).
+   * - RR-13
+     - Serious
+     - The draft's bounds left out the nets of release 1.2 that the new cones load, the nets that sweeping the old
+       cones touches and the inverters at cone inputs, so the first routed trial could exceed a bound that may not
+       move.
+     - ``flow/eco_bounds.py`` counts every term from the patch, the spare plan and release 1.2's layout before any
+       placed trial (at most one inverter or tie for each cone input). Only repair and router releases get an
+       allowance, a tenth of each bound at most.
+     - The frozen figures against their bounds in the ECO's sign-off (eco-2).
+   * - RR-14
+     - Serious
+     - On a square grid at 25 um pitch, removing an interior group leaves the worst reach at 25 um, so the reach
+       check's failing case shows nothing.
+     - The failing copy removes the group that serves the farthest cell, and the reported reach must exceed 25 um.
+     - ``tests/layout/drop_spare_group.py`` in ``make eco2-check-spares`` (eco-2).
+
 Raised without a failing case
 -----------------------------
 

@@ -269,7 +269,8 @@ through a four-phase handshake, so a transfer takes several ``pclk`` cycles. Res
    * - 0x000
      - ``ID``
      - RO
-     - ``0x55C0_0002 | LANES << 8`` (revision 2, release 1.2; release 1.1 reads revision 1). Writes are ignored.
+     - ``0x55C0_0002 | LANES << 8`` (revision 2, release 1.2 and 1.3; release 1.1 reads revision 1). Bits 7:0 are
+       the revision, which can be changed in metal alone (Revision field). Writes are ignored.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -325,6 +326,13 @@ through a four-phase handshake, so a transfer takes several ``pclk`` cycles. Res
 Counters are 16 bits in bits 15:0, stop at 65,535 and are cleared by any write (WC). A read does not clear them.
 Where an event and a clearing write land in the same edge, the event wins (a counter reads 1, a flag stays set). Every register but ``CONTROL``
 resets to 0 on a core reset, apart from ``STATUS.restart``, which a core reset sets, and ``ID``.
+
+Revision field
+^^^^^^^^^^^^^^
+
+From release 1.3, bits 7:0 of ``ID`` come from tie cells in the register block, a tie-high and a tie-low cell for
+each bit with the bit's net on one of them. A later revision can therefore be set by a change of metal and vias
+alone, with no new base masks, and software reads it as before. Release 1.3 reads revision 2, as release 1.2 does.
 
 Residual level
 ^^^^^^^^^^^^^^

@@ -653,3 +653,35 @@ The ECO is made by scripts on route-5's final database:
 The ECO has its own sign-off configuration, ``signoff/mica_ssc_eco1.toml``, with the same limits, the patched copy as
 its design, the resynthesized netlist and the ECO layout as its files, a ``[frozen]`` table against route-5 and the
 ECO's bounds on cells added, removed and moved and on nets rerouted. The figures are in run eco-1.
+
+Release 1.3: spare cells and metal-programmable revision
+-------------------------------------------------------
+
+Release 1.2 adds cells to the base layers, so its revision needs new base masks in any case. Release 1.3 puts spare
+cells and a metal-programmable revision field into those base layers, so that a later functional fix can be made in
+metal alone. It is an ECO on release 1.2's final layout, and the value that ``ID`` reads is unchanged.
+
+The revision field is the module ``ssc_revision`` (``rtl/ssc_revision.sv``, added by ``eco/revision/1-rtl.patch``),
+instance ``u_registers.u_revision`` in the register block. Each bit ``k`` has a tie-high cell ``g_bit[k].u_high``, a
+tie-low cell ``g_bit[k].u_low`` and a read gate ``g_bit[k].u_read`` (AND2, the bit with the ID offset's select). The
+cells are instances with ``dont_touch``, so synthesis keeps them and does not fold the constants into the read
+multiplexer. The bit's net leaves one tie, and the other's output is open. In the layout the three cells of a bit
+stand in one row of the register block's fence, a site apart, near ``local_read_data[7:0]``. Another revision moves
+a bit's net from one tie output to the other, with no cell added, moved or removed.
+
+Spare cells stand in 56 groups of 14 on a grid of 9 by 6 points (pitch 25.2 um by 18.72 um), with at least one group
+in the fence of every unit, so that no standard cell lies more than 25 um (Manhattan, from its origin to the group's
+centre) from a group. A group holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AO222x2`` and an
+``OA222x2``, an ``XOR2x2``, a ``BUFx6f``, two ``SDFHx1`` and a tie-high and a tie-low cell, all of regular threshold
+voltage. The inputs of the NAND2 and OA222 cells hang on the group's tie-high cell, every other input on its tie-low
+cell, and the outputs are open. The flip-flops' clock pins are tied low; they stand in no scan chain and are no sink
+of the clock tree. Spare cells are named ``spare_gNN_<function>`` and are ``dont_touch``. ``flow/spare_list.py``
+writes the groups, their cells and places, and the reach from the layout into the hand-off.
+
+The ECO runs release 1.2's scripts again with its own settings (``eco/revision/revision.mk``): the spare groups are
+placed first (``flow/spare_plan.py`` chooses free sites near each grid point over which the fewest signal wires pass
+on M1 and M2, and no clock net; ``flow/spare_insert.tcl`` places them), then the patch copies the cones of
+``local_read_data[7:0]`` from the netlist of the patched RTL, the revision module's cells carried over with their
+names. Its cells stay in the part of the register block's fence between x = 176 um and 200 um. The configuration
+``signoff/mica_ssc_eco2.toml`` holds the ECO's bounds, counted term by term by ``flow/eco_bounds.py`` before any
+placed trial. The figures are in run eco-2.

@@ -466,15 +466,19 @@ utl::info FLW 983 "[llength $removed_cells] cells of the old cones removed, $inv
 set source_users [dict create]
 relax 20
 
-# carried cells in a row from the place of each cluster's first cell
+# Carried cells and their nets are dont_touch, since repair would merge ties that serve the same
+# value. Each cluster starts at the place of its first cell.
 foreach cluster $eco_clusters {
   set anchor [find_inst [lindex $cluster 0]]
-  lassign [dict get $place $anchor] x y
   foreach name $cluster {
     set inst [find_inst $name]
-    set width [[$inst getMaster] getWidth]
-    dict set place $inst [list [expr {$x + $width / 2}] $y]
-    set x [expr {$x + $width + 2 * [[$inst getMaster] getSite] getWidth]}]
+    dict set place $inst [dict get $place $anchor]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
   }
 }
 
@@ -497,6 +501,80 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 987 "$fill_removed fill and decap cells taken out around the new cells"
+
+# Each cluster of carried cells stands in one row, a site apart, on the free sites nearest its place,
+# and stays locked while the other new cells are legalized around it.
+proc row_cells {block box} {
+  lassign $box x0 y0 x1 y1
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+    if {![$inst isPlaced]} continue
+    for {set y [$cell yMin]} {$y < [$cell yMax]} {incr y [[[$inst getMaster] getSite] getHeight]} {
+      dict lappend rows $y [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  return $rows
+}
+
+set pinned {}
+set pinned_rows [dict create]
+foreach cluster $eco_clusters {
+  set insts [lmap name $cluster {find_inst $name}]
+  set first [lindex $insts 0]
+  set site [[$first getMaster] getSite]
+  set step [$site getWidth]
+  set height [$site getHeight]
+  set width $step
+  foreach inst $insts {
+    incr width [expr {[[$inst getMaster] getWidth] + $step}]
+  }
+  lassign [dict get $place $first] x y
+  lassign [lindex [group_box [dict get $group_of $first]] 0] fx0 fy0 fx1 fy1
+  set fx0 [expr {max($fx0, $x - 20 * $dbu)}]
+  set fx1 [expr {min($fx1, $x + 20 * $dbu)}]
+  set occupied [row_cells $block [list $fx0 [expr {$y - 8 * $height}] $fx1 [expr {$y + 8 * $height}]]]
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    if {abs($ry + $height / 2 - $y) > 6 * $height || $ry < $fy0 || $ry + $height > $fy1} continue
+    set taken [lsort -integer -index 0 [concat [dict get [dict merge [dict create $ry {}] $occupied] $ry] \
+      [dict get [dict merge [dict create $ry {}] $pinned_rows] $ry]]]
+    set start [expr {max($rx, $fx0)}]
+    foreach gap [concat $taken [list [list $fx1 $fx1]]] {
+      lassign $gap gx0 gx1
+      set end [expr {min($gx0, $fx1)}]
+      set want [expr {$x - $width / 2}]
+      set at [expr {$rx + int(ceil(double(max($start, min($want, $end - $width)) - $rx) / $step)) * $step}]
+      if {$at >= $start && $at + $width <= $end} {
+        set cost [expr {abs($at + $width / 2 - $x) + abs($ry + $height / 2 - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $at $ry [$row getOrient]]
+        }
+      }
+      set start [expr {max($start, $gx1)}]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 980 "no free row near [$first getName] for its cluster"
+  }
+  lassign $best cost at ry orient
+  set cx [expr {$at + $step}]
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $cx $ry
+    $inst setPlacementStatus LOCKED
+    lappend pinned $inst
+    set cx [expr {$cx + [[$inst getMaster] getWidth] + $step}]
+  }
+  dict lappend pinned_rows $ry [list $at [expr {$at + $width}]]
+}
+set movable [lmap inst $movable {
+  if {$inst in $pinned} continue
+  set inst
+}]
+utl::info FLW 979 "[llength $eco_clusters] clusters of carried cells placed in rows of their own"
 
 set status [dict create]
 foreach inst [$block getInsts] {
@@ -527,6 +605,9 @@ detailed_placement
 set_placement_padding -instances [lmap inst $movable {$inst getName}] -left 0 -right 0
 dict for {inst placement} $status {
   $inst setPlacementStatus $placement
+}
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
 set worst 0
 foreach inst $movable {

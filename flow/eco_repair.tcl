@@ -164,13 +164,13 @@ foreach inst [$block getInsts] {
 unset_dont_touch [get_cells $touch_cells]
 unset_dont_touch [get_nets $touch_nets]
 
-# room for the repair's buffers
+# room for the repair's buffers; the ECO's dont_touch cells stay where it placed them
 set window [expr {int($::env(ECO_FILL_WINDOW_UM) * $dbu)}]
 set removed {}
 set movable $new_cells
 foreach name [dict keys $added] {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
     lappend movable $inst
   }
 }

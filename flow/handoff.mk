@@ -263,6 +263,6 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) 
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/spares.txt)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
-		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: groups, places, cells and reach") \
+		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: each group with its place and cells and the reach") \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
 		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@

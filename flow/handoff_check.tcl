@@ -17,7 +17,8 @@ set report [open $::env(HANDOFF_REPORT) w]
 puts $report "netlist $::env(HANDOFF_NETLIST), $::env(HANDOFF_MODE) constraints, $::env(HANDOFF_CORNER) corner"
 puts $report "instances [llength [get_cells *]], nets [llength [get_nets *]], ports [llength [get_ports *]]"
 
-# Only a port whose net reaches nothing may be left without parasitics.
+# Only a port whose net reaches nothing, or a cell output that nothing reads (the open outputs of
+# spare cells), may be left without parasitics.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $annotation "\n"] {
@@ -26,14 +27,27 @@ foreach line [split $annotation "\n"] {
   }
 }
 set faults 0
+set open_outputs 0
+set ports {}
 foreach name $unannotated {
   set net [get_nets -quiet $name]
-  if {[get_ports -quiet $name] eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0)} {
-    puts $report "FAIL parasitics: $name has loads but no parasitics"
-    incr faults
+  if {[get_ports -quiet $name] eq ""} {
+    set pin [get_pins -quiet $name]
+    if {$net eq "" && $pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq "" ? $pin ne "" : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr open_outputs
+      continue
+    }
+  } elseif {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+    lappend ports $name
+    continue
   }
+  puts $report "FAIL parasitics: $name has loads but no parasitics"
+  incr faults
 }
-puts $report "unannotated drivers [llength $unannotated], all of them ports that reach nothing: [join $unannotated {, }]"
+puts $report "unannotated drivers [llength $unannotated]: ports that reach nothing: [join $ports {, }]; cell outputs that nothing reads: $open_outputs"
 
 # OpenROAD runs the body of with_output_to_variable in a scope of its own and drops its errors, so
 # each command is built whole beforehand.

@@ -56,7 +56,7 @@ signoff:
 	step eco2-signoff-run $(ECO2_SIGNOFF_RUN); \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/eco2-signoff-run.log || echo "eco2-signoff-run: no verdict line"; \
 	for check in $(ECO_CHECKS); do \
-		step eco2-$${check#eco-} $(SIGNOFF_MAKE) $(ECO2_SETTINGS) eco-check-step CHECK=$$check; \
+		step eco2-$${check#eco-} $(SIGNOFF_MAKE) eco2-step CHECK=$$check; \
 	done; \
 	for check in $(ECO2_CHECKS); do \
 		step $$check $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $$check; \

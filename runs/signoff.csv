@@ -33,3 +33,20 @@ mica_ssc_eco1,setup_slack_ns,0.061117
 mica_ssc_eco1,synth_cells,53624
 mica_ssc_eco1,timed_endpoints,49319
 mica_ssc_eco1,wire_length_um,437424
+mica_ssc_eco2,bench_cycles,43280
+mica_ssc_eco2,bench_cycles_per_residual,16
+mica_ssc_eco2,bench_gain_apply_samples,3
+mica_ssc_eco2,bench_latency_samples,1025
+mica_ssc_eco2,cell_area_um2,10955.5
+mica_ssc_eco2,core_area_um2,25474.2
+mica_ssc_eco2,die_area_um2,26211.3
+mica_ssc_eco2,excepted_endpoints,8818
+mica_ssc_eco2,exceptions,16
+mica_ssc_eco2,hold_slack_ns,0.0048
+mica_ssc_eco2,max_delays_ns,10.9546
+mica_ssc_eco2,period_ns,0.9546
+mica_ssc_eco2,power_mw,116.147
+mica_ssc_eco2,setup_slack_ns,0.06127
+mica_ssc_eco2,synth_cells,53852
+mica_ssc_eco2,timed_endpoints,49319
+mica_ssc_eco2,wire_length_um,438262

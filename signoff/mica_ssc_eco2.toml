@@ -75,16 +75,70 @@ reason = "scan mode bypasses the reset synchronizers, and the tester holds both 
 
 
 # Release 1.3 is an ECO on release 1.2's final layout: 56 spare groups, and the revision field of ID
-# from its tie cells. Everything that the ECO keeps is compared with release 1.2's layout. No register
-# is added, so the clock tree keeps its sinks. The removed cells are the gates and repair buffers of
-# the replaced cones of the eight read data registers whose function the patch changes. Fill and
-# decap cells give way to the new cells and are inserted again.
+# from its tie cells. Everything that the ECO keeps is compared with release 1.2's layout. The spare
+# flip-flops count as new flops of the clock tree, although their clock pins are tied low and no
+# clock net reaches them. The removed cells are the gates and the repair buffer of the replaced cones
+# of the eight read data registers whose function the patch changes. Fill and decap cells give way to
+# the new cells and are inserted again.
 [frozen]
 start = "build/eco/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
 reason = "spare groups and the revision module are added; the cells of the replaced read cones are removed"
 except = [
+  "spare_*_flop*",
+  "load_slew162954",
+  "u_registers.eco1_0806",
+  "u_registers.eco1_1001",
+  "u_registers.eco1_1002",
+  "u_registers.eco1_1003",
+  "u_registers.eco1_1006",
+  "u_registers.eco1_1007",
+  "u_registers.eco1_1008",
+  "u_registers.eco1_1009",
+  "u_registers.eco1_1010",
+  "u_registers.eco1_1044",
+  "u_registers.eco1_1045",
+  "u_registers.eco1_1046",
+  "u_registers.eco1_1047",
+  "u_registers.eco1_1048",
+  "u_registers.eco1_1049",
+  "u_registers.eco1_1050",
+  "u_registers.eco1_1051",
+  "u_registers.eco1_1052",
+  "u_registers.eco1_1078",
+  "u_registers.eco1_1079",
+  "u_registers.eco1_1080",
+  "u_registers.eco1_1081",
+  "u_registers.eco1_1082",
+  "u_registers.eco1_1083",
+  "u_registers.eco1_1084",
+  "u_registers.eco1_1085",
+  "u_registers.eco1_1086",
+  "u_registers.eco1_1087",
+  "u_registers.eco1_1088",
+  "u_registers.eco1_1089",
+  "u_registers.eco1_1090",
+  "u_registers.eco1_1091",
+  "u_registers.eco1_1092",
+  "u_registers.eco1_1093",
+  "u_registers.eco1_1094",
+  "u_registers.eco1_1095",
+  "u_registers.eco1_1096",
+  "u_registers.eco1_1097",
+  "u_registers.eco1_1098",
+  "u_registers.eco1_1099",
+  "u_registers.eco1_1100",
+  "u_registers.eco1_1166",
+  "u_registers.eco1_inverter_38",
+  "u_registers.eco1_inverter_39",
+  "u_registers.eco1_inverter_40",
+  "u_registers.eco1_inverter_41",
+  "u_registers.eco1_inverter_42",
+  "u_registers.eco1_inverter_43",
+  "u_registers.eco1_inverter_44",
+  "u_registers.eco1_inverter_45",
+  "u_registers.eco1_inverter_46",
 ]
 
 # Bounds of the ECO, counted term by term by flow/eco_bounds.py (make eco2-bounds) from the patch, the

@@ -20,6 +20,7 @@ CHECKS = [
     ("eco-cases", ["make", "eco-cases-check"]),
     ("eco-function", ["signoff", "run", "signoff/mica_ssc_eco1.toml", "--only", "design,bench,mutants,coverage",
                       "-j", "4", "--out", "build/signoff/ci-eco-function"]),
+    ("eco2-function", ["make", "eco2-mutants"]),
     ("synthesis", ["make", "synth"]),
     ("cells", ["make", "cells"]),
     ("placement", ["make", "place"]),
@@ -37,7 +38,8 @@ CHECKS = [
 TRANSIENT = "Text file busy"
 
 # a later check that needs an earlier one's result is not run when that one failed
-NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source", "cells": "synthesis", "placement": "synthesis", "floorplan": "placement", "scan": "placement",
+NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source",
+         "eco2-function": "eco-source", "cells": "synthesis", "placement": "synthesis", "floorplan": "placement", "scan": "placement",
          "slvt": "placement", "derate": "placement",
          "equivalence": "placement", "early": "placement"}
 

@@ -85,3 +85,45 @@ eco2-mutants: eco2-source
 # the hand-off of release 1.3's layout, with its spare list
 eco2-handoff: $(ECO2_LAYOUT)/spares.txt
 	$(ECO2_MAKE) eco-handoff-step HANDOFF_SPARES=$(abspath $(ECO2_LAYOUT))/spares.txt
+
+# one of release 1.2's ECO checks (CHECK=name) on release 1.3's layout
+.PHONY: eco2-step
+eco2-step:
+	$(ECO2_MAKE) eco-check-step CHECK=$(CHECK)
+
+# The revision structure and the metal-only trial. The trial is recorded and not released.
+
+ECO2_TRIAL_DIR := $(ECO2_DIR)/trial
+REVISION_CHECK = python3 flow/check_revision.py $(foreach lef,$(ECO_LEFS),--lef $(lef))
+
+.PHONY: eco2-check-revision eco2-trial eco2-trial-check eco2-trial-frozen
+
+# the revision structure of release 1.3's layout, then a copy with bit 0 folded to a tie of its
+# own, where it must fail
+eco2-check-revision: $(ECO2_LAYOUT)/6_final.def flow/check_revision.py flow/netlist.py tests/layout/fold_revision_bit.py
+	$(REVISION_CHECK) --def $(ECO2_LAYOUT)/6_final.def --revision 2
+	python3 tests/layout/fold_revision_bit.py --def $(ECO2_LAYOUT)/6_final.def \
+		--out $(ECO2_LAYOUT)/tests/fold_revision_bit.def --bit 0 -- $(REVISION_CHECK) --revision 2
+
+# bit 0 moved to its twin on a copy of release 1.3's layout (routed in part B)
+eco2-trial-check: $(ECO2_TRIAL_DIR)/trial.def flow/check_revision.py
+	$(REVISION_CHECK) --def $(ECO2_TRIAL_DIR)/trial.def --revision 3
+
+# no cell added, moved or removed against release 1.3's layout
+eco2-trial-frozen: $(ECO2_TRIAL_DIR)/trial.def $(ECO2_LAYOUT)/6_final.def signoff/$(TOP)_eco2_trial.toml
+	signoff run signoff/$(TOP)_eco2_trial.toml --only frozen --out $(ECO2_TRIAL_DIR)/signoff -v \
+		> $(ECO2_TRIAL_DIR)/signoff.log 2>&1 || { tail -20 $(ECO2_TRIAL_DIR)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|ERROR) +frozen|base_layers|^figures' $(ECO2_TRIAL_DIR)/signoff.log
+
+eco2-trial: eco2-trial-check eco2-trial-sim eco2-trial-frozen
+
+
+# release 1.3's placement with the spare groups (blue), the revision module's cells (green) and the
+# patch's other cells (red) marked (runs/eco-2.png)
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_LAYOUT)/eco.png
+
+$(ECO2_LAYOUT)/eco.png: $(ECO2_LAYOUT)/6_final.def flow/eco_picture.py
+	$${PYTHON_EXE:-python3} flow/eco_picture.py --def $(ECO2_LAYOUT)/6_final.def --cells $(ECO2_LAYOUT)/eco_cells_repaired.txt \
+		--spares $(ECO2_LAYOUT)/spare_cells.txt --highlight 'u_registers.u_revision.*' \
+		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@
