@@ -121,9 +121,9 @@ eco2-trial: eco2-trial-check eco2-trial-sim eco2-trial-frozen
 # release 1.3's placement with the spare groups (blue), the revision module's cells (green) and the
 # patch's other cells (red) marked (runs/eco-2.png)
 .PHONY: eco2-picture
-eco2-picture: $(ECO2_LAYOUT)/eco.png
+eco2-picture: $(ECO2_LAYOUT)/eco2.png
 
-$(ECO2_LAYOUT)/eco.png: $(ECO2_LAYOUT)/6_final.def flow/eco_picture.py
+$(ECO2_LAYOUT)/eco2.png: $(ECO2_LAYOUT)/6_final.def flow/eco_picture.py
 	$${PYTHON_EXE:-python3} flow/eco_picture.py --def $(ECO2_LAYOUT)/6_final.def --cells $(ECO2_LAYOUT)/eco_cells_repaired.txt \
 		--spares $(ECO2_LAYOUT)/spare_cells.txt --highlight 'u_registers.u_revision.*' \
 		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@
