@@ -36,8 +36,18 @@ signoff`` writes to ``build/eco/handoff``; run eco-1). For software it changes t
 The port timing moved by a few picoseconds with the rerouted nets. Against release 1.1's views, the clock-to-output
 arcs of ``res_i``, ``res_q`` and ``res_valid`` are up to 4.2 ps slower at SS (``res_q``: 400.4 to 513.2 ps, was 396.2
 to 510.2) and 1.8 ps at FF, and the APB arcs moved by at most 1.5 ps either way; no other arc moved by more than
-0.5 ps. Both views of release 1.2 are at most 2 ps optimistic against flat timing, as before. The figures below are
-release 1.1's.
+0.5 ps. Both views of release 1.2 are at most 2 ps optimistic against flat timing, as before.
+
+Release 1.3 is an ECO on release 1.2's layout with the same outline, pins, pin order and abstract LEF (byte for byte),
+and the same register map: ``ID`` still reads revision 2. It adds spare cells and makes the revision field
+metal-programmable, so that the next functional fix can be made in metal alone. Its views come from ``make
+eco2-handoff`` (``build/eco2/handoff``; run eco-2), which also hands over ``spares.txt``: each of the 56 spare groups
+with its centre, unit and cells, and the reach (22.87 um, against 25 um). A group holds two ``INVx1``, two
+``NAND2x1``, two ``NOR2x1``, an ``AO222x2``, an ``OA222x2``, an ``XOR2x2``, a ``BUFx6f``, two ``SDFHx1`` and its tie
+cells, of regular threshold voltage, with inputs tied and outputs open. The revision's tie pairs and read gates stand
+in the register block's fence at x = 194.7 to 197.5 um, y = 106.65 to 109.1 um, as ``u_registers.u_revision.g_bit[k]``
+(:doc:`specification`, section Release 1.3). The port timing of the views moved by at most 0.3 ps from release
+1.2's. The figures below are release 1.1's.
 
 Views
 -----

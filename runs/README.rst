@@ -213,3 +213,14 @@ record beside this table.
      - 0
      - route-5 and the ECO layout rebuilt bit for bit
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`eco-2`
+     - 5ca87ea
+     - release 1.3's ECO on release 1.2's layout to GDS, and its sign-off: SIGNOFF PASS; 56 spare groups, revision
+       module; 901 cells added, 52 removed, none moved, 517 nets rerouted
+     - +61.3
+     - 0
+     - +4.8 (FF), +22.6 (SS)
+     - no global route: the changed nets routed with every other net held
+     - 0
+     - 67,880 cells (sign-off's count)
+     - 228.96 x 114.48 (26,211 um2)

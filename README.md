@@ -11,7 +11,39 @@ block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macr
 
 The picture is the layout of release 1.1, route-5: the delay memory in the west strip with staging logic north of it,
 one column per lane with its three memories stacked at the column's west side, pins facing east toward the lane's
-logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) marks the cells that it added.
+logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) marks the cells that it added, and
+[runs/eco-2.png](runs/eco-2.png) the spare groups and revision cells of release 1.3.
+
+## Release 1.3
+
+Release 1.3 puts spare cells and a metal-programmable revision field into the base layers of revision 2, so that the
+next functional fix can be made in metal alone. It is an ECO on release 1.2's layout: the function, the value of
+`ID`, pins, pin order, outline, clock tree and every placed cell of release 1.2 are kept.
+
+- 56 spare groups of 14 cells (784 cells, 107.0 um2, regular threshold voltage) stand on a 9 by 6 grid with at
+  least one group in every unit's fence; no standard cell lies more than 22.87 um from a group (limit 25 um). Each
+  holds two `INVx1`, two `NAND2x1`, two `NOR2x1`, `AO222x2`, `OA222x2`, `XOR2x2`, `BUFx6f`, two `SDFHx1` and its
+  tie cells, chosen from the design's own cell use. Their sites were chosen over the fewest held signal wires (84
+  nets crossed, against 1,143 at the nearest sites). The spare list is part of the hand-off.
+- `ID[7:0]` comes from the module `ssc_revision` (patch [eco/revision/](eco/revision/)): a tie-high and a tie-low
+  cell and a read gate per bit, kept by synthesis, placed in one row per bit. A project check on the final DEF shows
+  each bit's cone reaching one tie with its open twin beside it; a metal-only trial moved bit 0 to its twin in wires
+  alone (frozen `base_layers`: 0 changes) and read `ID` = 0x55C0_0403 in netlist simulation.
+- Release 1.2's build is unchanged: its three patches are named one by one, and every run of release 1.3's ECO first
+  checks release 1.2's netlist and final DEF against release-6's sums. Release 1.3's patch has its own copy, build
+  folder (`build/eco2`), flow variant and name prefix (`eco2_`).
+
+| ECO figure (eco-2) | Bound | Measured |
+|---|---|---|
+| Cells of release 1.2 moved | 0 | 0 |
+| Cells added | 1,074 | 901 (909 placed; the 8 open twin ties are not counted) |
+| Cells removed | 112 | 52 |
+| Nets rerouted | 1,594 | 517 |
+
+The bounds were counted term by term (`make eco2-bounds`) before the first placed trial and not moved
+([runs/eco-2.rst](runs/eco-2.rst)). `signoff/mica_ssc_eco2.toml` signs the layout off: **SIGNOFF PASS** (eco-2, 29
+passed) with every target of release 1.2 still met (table below). The release run of release 1.3 (release-7) is
+recorded in [runs/README.rst](runs/README.rst) once it has run; until then release 1.2 stays the released layout.
 
 ## Release 1.2
 
@@ -113,26 +145,31 @@ The requirements' exit criteria and the runs that show them:
 
 ## Targets and results
 
-Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6).
+Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
+the ECO layout on release 1.2 (eco-2).
 
-| Target | Specification | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps |
-| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps |
-| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT |
-| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles |
-| Latency | 1,025 sample periods | 1,025 | 1,025 |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods |
-| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline |
-| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) |
-| SLVT share | at most 25% of cells | 8.4% | 8.4% |
-| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% |
-| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged |
-| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps |
+| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps |
+| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods |
+| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline |
+| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) |
+| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% |
+| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught |
+| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged |
+| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) |
+
+Release 1.3 adds the spare list and its reach check with a failing copy (`make eco2-check-spares`), the revision
+check with a folded copy (`make eco2-check-revision`), the metal-only trial (`make eco2-trial`) and the revision
+patch's mutant draw (`make eco2-mutants`); release 1.2's checks run on its layout too (`make eco2-step CHECK=...`).
 
 The project's own checks of release 1.2 read the ECO layout, its netlist and chain list and the patched RTL
 (`make eco-check-floorplan eco-check-clock-layers`, and `check-slvt`, `check-derate`, `scan-sim` and `xcheck` with the
@@ -148,8 +185,17 @@ tree, routing, GDS, the whole sign-off with the project's own checks (signoff-5)
 the hand-off views checked against flat timing (handoff-6) and the release run (release-5). For release 1.2: the
 register and revision as patches with the regenerated vectors, the ECO on route-5 and its sign-off (eco-1: every check
 passed, the record aside, which then got its row), the project's checks on the ECO layout and its hand-off views.
+For release 1.3: the revision patch, the spare groups, the ECO on release 1.2 and its sign-off (eco-2: SIGNOFF PASS,
+29 checks), the spare, revision, trial and mutant checks, release 1.2's checks on its layout and its hand-off with the
+spare list.
 
 Open:
+
+- Release 1.3's release run (release-7, `make signoff SIGNOFF_FLAGS=--release` on a clean clone) is not recorded yet;
+  until it is, release 1.2 is the released layout. The figures for release 1.3 in this README are eco-2's (commit
+  5ca87ea).
+- Release 1.3's own mutant draw lands one mutant on the patch's lines; a draw keeps only whole units, and the top
+  cannot be kept, so its other mutants fall on unchanged lines.
 
 - Release 1.2's ECO bounds were set twice: the first bounds (520 cells added, 1,550 nets rerouted) left out terms
   that the figures count, and trial layouts exceeded them (runs/eco-1.rst).
