@@ -348,7 +348,7 @@ their fixes.
        variant (``eco2``), and its names take the prefix ``eco2_``. Release 1.2's three patches are named one by
        one. Each run of the ECO first compares release 1.2's netlist and final DEF with release-6's sums
        (``eco/revision/base.md5``).
-     - ``make eco2-base`` in every run of the ECO (eco-2), and the release run.
+     - ``make eco2-base`` in every run of the ECO (eco-2, release-7).
    * - RR-11
      - Serious
      - Synthesis folds the eight revision constants into the read multiplexer, and the cone copy gives each loading
@@ -358,7 +358,7 @@ their fixes.
        cone copy carries over with their names and places in one row. ``flow/check_revision.py`` shows on the final
        DEF that each bit's cone reaches one tie through its read gate, with the other tie beside it and its output
        open. A copy with a bit folded to a tie of its own fails it. The metal-only trial moves bit 0 to its twin.
-     - The revision check, its failing copy and the metal-only trial (eco-2).
+     - The revision check, its failing copy and the metal-only trial (eco-2, release-7).
    * - RR-12
      - Serious
      - The patched build read release 1.2's list of RTL files, so a module file added by the patch would reach
@@ -366,7 +366,8 @@ their fixes.
        instantiates.
      - The RTL files that the patch adds are read by synthesis and written into the copy's ``design.json``. The patch
        adds behavioural models of the three cells to the copy's ``tb/cells``; ``tb/`` is unchanged.
-     - CI's ``eco2-function`` check (bench and mutant draw on the patched copy).
+     - CI's ``eco2-function`` check (bench and mutant draw on the patched copy), and ``eco2-mutants`` in
+       release-7.
    * - RR-13
      - Serious
      - The draft's bounds left out the nets of release 1.2 that the new cones load, the nets that sweeping the old
@@ -375,13 +376,13 @@ their fixes.
      - ``flow/eco_bounds.py`` counts every term from the patch, the spare plan and release 1.2's layout before any
        placed trial (at most one inverter or tie for each cone input). Only repair and router releases get an
        allowance, a tenth of each bound at most.
-     - The frozen figures against their bounds in the ECO's sign-off (eco-2).
+     - The frozen figures against their bounds in the ECO's sign-off (eco-2, release-7).
    * - RR-14
      - Serious
      - On a square grid at 25 um pitch, removing an interior group leaves the worst reach at 25 um, so the reach
        check's failing case shows nothing.
      - The failing copy removes the group that serves the farthest cell, and the reported reach must exceed 25 um.
-     - ``tests/layout/drop_spare_group.py`` in ``make eco2-check-spares`` (eco-2).
+     - ``tests/layout/drop_spare_group.py`` in ``make eco2-check-spares`` (eco-2, release-7).
 
 Raised without a failing case
 -----------------------------

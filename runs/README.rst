@@ -224,3 +224,15 @@ record beside this table.
      - 0
      - 67,880 cells (sign-off's count)
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`release-7`
+     - 30274d4
+     - release 1.3: make signoff from a clean clone with the release bars: SIGNOFF PASS for route-5, release 1.2's
+       and release 1.3's layouts, every own check on each, the spare, revision, trial and mutant checks, and all three
+       hand-offs
+     - +61.3
+     - 0
+     - +4.8 (FF), +22.6 (SS)
+     - as eco-2
+     - 0
+     - every layout rebuilt bit for bit
+     - 228.96 x 114.48 (26,211 um2)

@@ -42,8 +42,14 @@ next functional fix can be made in metal alone. It is an ECO on release 1.2's la
 
 The bounds were counted term by term (`make eco2-bounds`) before the first placed trial and not moved
 ([runs/eco-2.rst](runs/eco-2.rst)). `signoff/mica_ssc_eco2.toml` signs the layout off: **SIGNOFF PASS** (eco-2, 29
-passed) with every target of release 1.2 still met (table below). The release run of release 1.3 (release-7) is
-recorded in [runs/README.rst](runs/README.rst) once it has run; until then release 1.2 stays the released layout.
+passed) with every target of release 1.2 still met (table below).
+
+Release 1.3 is commit 30274d4. `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of it with an empty build
+folder and no home folder (run release-7, [runs/release-7.rst](runs/release-7.rst)). It rebuilt route-5 and release
+1.2's layout bit for bit, applied this ECO and passed all 31 steps in 141 minutes: **SIGNOFF PASS** at the release
+bars for route-5, release 1.2's layout and release 1.3's layout, the project's checks on each, the spare, revision,
+trial and mutant checks, and the three hand-offs. Its figures equal eco-2's (final DEF 5ae895f4...). Release 1.2
+stays buildable from commit 887642f.
 
 ## Release 1.2
 
@@ -146,7 +152,7 @@ The requirements' exit criteria and the runs that show them:
 ## Targets and results
 
 Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
-the ECO layout on release 1.2 (eco-2).
+the ECO layout on release 1.2 (eco-2, release-7).
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|
@@ -187,15 +193,18 @@ register and revision as patches with the regenerated vectors, the ECO on route-
 passed, the record aside, which then got its row), the project's checks on the ECO layout and its hand-off views.
 For release 1.3: the revision patch, the spare groups, the ECO on release 1.2 and its sign-off (eco-2: SIGNOFF PASS,
 29 checks), the spare, revision, trial and mutant checks, release 1.2's checks on its layout and its hand-off with the
-spare list.
+spare list, and the release run (release-7).
 
 Open:
 
-- Release 1.3's release run (release-7, `make signoff SIGNOFF_FLAGS=--release` on a clean clone) is not recorded yet;
-  until it is, release 1.2 is the released layout. The figures for release 1.3 in this README are eco-2's (commit
-  5ca87ea).
 - Release 1.3's own mutant draw lands one mutant on the patch's lines; a draw keeps only whole units, and the top
   cannot be kept, so its other mutants fall on unchanged lines.
+- The spare groups' tie nets carry up to 23 inputs each. No limit of the kit binds them, and they were checked by
+  nothing beyond sign-off's electrical checks.
+- The frozen check counts the spare flip-flops as new sinks of the clock tree, although their clock pins are tied
+  low, so they are listed under its `except` with that reason.
+- Repeated code is not yet shared: the DEF routing readers of `flow/netlist.py` and `flow/eco_release.py`, and the
+  simulation wrappers of the ID read bench and the scan shift bench.
 
 - Release 1.2's ECO bounds were set twice: the first bounds (520 cells added, 1,550 nets rerouted) left out terms
   that the figures count, and trial layouts exceeded them (runs/eco-1.rst).
@@ -212,7 +221,7 @@ Open:
   them as survivors. Mutant 27 is proved equal.
 - Lines 73 and 74 of `ssc_apb_interface.sv` (the wait for the previous acknowledge) cannot be reached at the
   specified clocks and stay uncovered.
-- Hold is +4.9 ps at FF (route-4: +9.5 ps), on a stream input into its first register. The hold recovery holds 10 ps
+- Hold is +4.9 ps at FF in releases 1.1 and 1.2 and +4.8 ps in release 1.3 (route-4: +9.5 ps), on a stream input into its first register. The hold recovery holds 10 ps
   on the global routes, and extraction takes about 5 ps of it.
 - The strip south of the delay memory is nearly empty now that the glue stands with its logic (19.9% of its free area
   used); lane 0's fence is narrower to keep its column at the density of the others.
