@@ -48,8 +48,8 @@ Release 1.3 is commit 30274d4. `make signoff SIGNOFF_FLAGS=--release` ran on a c
 folder and no home folder (run release-7, [runs/release-7.rst](runs/release-7.rst)). It rebuilt route-5 and release
 1.2's layout bit for bit, applied this ECO and passed all 31 steps in 141 minutes: **SIGNOFF PASS** at the release
 bars for route-5, release 1.2's layout and release 1.3's layout, the project's checks on each, the spare, revision,
-trial and mutant checks, and the three hand-offs. Its figures equal eco-2's (final DEF 5ae895f4...). Release 1.2
-stays buildable from commit 887642f.
+trial and mutant checks, and the three hand-offs. Its sign-off figures equal those that eco-2 recorded, and its
+final DEF is 5ae895f4.... Release 1.2 stays buildable from commit 887642f.
 
 ## Release 1.2
 
@@ -221,8 +221,8 @@ Open:
   them as survivors. Mutant 27 is proved equal.
 - Lines 73 and 74 of `ssc_apb_interface.sv` (the wait for the previous acknowledge) cannot be reached at the
   specified clocks and stay uncovered.
-- Hold is +4.9 ps at FF in releases 1.1 and 1.2 and +4.8 ps in release 1.3 (route-4: +9.5 ps), on a stream input into its first register. The hold recovery holds 10 ps
-  on the global routes, and extraction takes about 5 ps of it.
+- Hold is +4.9 ps at FF in releases 1.1 and 1.2 and +4.8 ps in release 1.3 (route-4: +9.5 ps), on a stream input
+  into its first register. The hold recovery holds 10 ps on the global routes, and extraction takes about 5 ps of it.
 - The strip south of the delay memory is nearly empty now that the glue stands with its logic (19.9% of its free area
   used); lane 0's fence is narrower to keep its column at the density of the others.
 - Sign-off's rtl check (signoff-5, release-5) proves 11,781 of the 11,782 registers of route-5 against the RTL and
