@@ -77,6 +77,10 @@ include tools/tools.mk
 -include eco/revision/revision.mk
 -include tools/revision.mk
 
+# release 1.4, a metal-only ECO on release 1.3 from its spare cells
+-include eco/level/level.mk
+-include tools/level.mk
+
 # the checks of every landing; prints one line a check and 'N passed, N failed'
 ci:
 	python3 tests/ci.py
