@@ -49,6 +49,18 @@ in the register block's fence at x = 194.7 to 197.5 um, y = 106.65 to 109.1 um, 
 (:doc:`specification`, section Release 1.3). The port timing of the views moved by at most 0.3 ps from release
 1.2's. The figures below are release 1.1's.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3's layout. For software it changes two things (:doc:`interface`):
+
+- ``ID`` reads revision 3 (0x55C0_0403 with four lanes).
+- ``STATUS`` bit 2, ``level_ready``, is new. It is set each time ``RESIDUAL_LEVEL`` takes a new block's sum and is
+  cleared by writing 1 to bit 2. It read 0 in releases 1.1 to 1.3.
+
+Software that clears ``restart`` or ``strobe_error`` by writing all ones to ``STATUS`` now clears ``level_ready`` as
+well, and should write 0x3 to keep it. Software that compares ``STATUS`` with a fixed value must mask bit 2.
+
 Views
 -----
 

@@ -269,8 +269,9 @@ through a four-phase handshake, so a transfer takes several ``pclk`` cycles. Res
    * - 0x000
      - ``ID``
      - RO
-     - ``0x55C0_0002 | LANES << 8`` (revision 2, release 1.2 and 1.3; release 1.1 reads revision 1). Bits 7:0 are
-       the revision, which can be changed in metal alone (Revision field). Writes are ignored.
+     - ``0x55C0_0003 | LANES << 8`` (revision 3, release 1.4; releases 1.2 and 1.3 read revision 2, release 1.1
+       revision 1). Bits 7:0 are the revision, which can be changed in metal alone (Revision field). Writes are
+       ignored.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -280,7 +281,8 @@ through a four-phase handshake, so a transfer takes several ``pclk`` cycles. Res
      - ``STATUS``
      - W1C
      - Bit 0 ``restart``: set by every core reset. Bit 1 ``strobe_error``: a strobe out of slot 0 or a slot 0
-       without a strobe.
+       without a strobe. Bit 2 ``level_ready``: set when ``RESIDUAL_LEVEL`` takes a new block's sum (see Residual
+       level). Added in release 1.4, and 0 in earlier releases.
    * - 0x00C
      - ``SAMPLE_COUNT``
      - RO
@@ -333,6 +335,7 @@ Revision field
 From release 1.3, bits 7:0 of ``ID`` come from tie cells in the register block, a tie-high and a tie-low cell for
 each bit with the bit's net on one of them. A later revision can therefore be set by a change of metal and vias
 alone, with no new base masks, and software reads it as before. Release 1.3 reads revision 2, as release 1.2 does.
+Release 1.4 reads revision 3, with bit 0's net moved from its tie-low to its tie-high cell.
 
 Residual level
 ^^^^^^^^^^^^^^
@@ -347,9 +350,15 @@ rises with the residual of sample ``512 b + 511``. A read that lands at that edg
 (0 for the first block), and a read that lands at any later edge up to the same edge of block ``b + 1`` returns the
 sum of block ``b``.
 
-A core reset clears the register and the partial sum of the current block. The sample count starts again at 0, so
-the first block after the reset holds the first 512 residuals presented after it, and the register reads 0 until that
-block ends. A block cut by a reset is never reported.
+``STATUS.level_ready`` is set at the same edge for every block, whether or not it was cleared after the previous
+one. A read of ``STATUS`` that lands at that edge still finds the flag as it was before. Reads leave it, and only a
+write with bit 2 set clears it. A clearing write that lands at the edge where a block sets the flag leaves it set, as
+for every flag. To read each block's sum once, software waits for the flag, clears it and then reads
+``RESIDUAL_LEVEL``, so that a block that ends between the clear and the read sets the flag again.
+
+A core reset clears the register, ``STATUS.level_ready`` and the partial sum of the current block. The sample count
+starts again at 0, so the first block after the reset holds the first 512 residuals presented after it, and the
+register reads 0 until that block ends. A block cut by a reset is never reported.
 
 A write of ``CONTROL`` lands at one edge like any other write, so the residual or gain update that it first
 affects depends on that edge. Change it while no channel is active, or accept a change at an unknown sample.

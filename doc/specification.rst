@@ -655,7 +655,7 @@ its design, the resynthesized netlist and the ECO layout as its files, a ``[froz
 ECO's bounds on cells added, removed and moved and on nets rerouted. The figures are in run eco-1.
 
 Release 1.3: spare cells and metal-programmable revision
--------------------------------------------------------
+--------------------------------------------------------
 
 Release 1.2 adds cells to the base layers, so its revision needs new base masks in any case. Release 1.3 puts spare
 cells and a metal-programmable revision field into those base layers, so that a later functional fix can be made in
@@ -685,3 +685,20 @@ on M1 and M2, and no clock net; ``flow/spare_insert.tcl`` places them), then the
 names. Its cells stay in the part of the register block's fence between x = 176 um and 200 um. The configuration
 ``signoff/mica_ssc_eco2.toml`` holds the ECO's bounds, counted term by term by ``flow/eco_bounds.py`` before any
 placed trial. The figures are in run eco-2.
+
+Release 1.4: residual level flag
+--------------------------------
+
+Release 1.4 adds ``STATUS.level_ready`` and revision 3 of ``ID`` (:doc:`interface`) as a metal-only ECO on release
+1.3's final layout, built from its spare cells and revision ties. Its RTL, model and test patches are in
+``eco/level/`` and apply after those of releases 1.2 and 1.3 (``eco/level/level.mk``).
+
+The output unit raises ``level_update`` in the cycle whose edge moves a block's sum into ``RESIDUAL_LEVEL``, and the
+flag in the register block is set at that edge. It is cleared at the edge where the core carries out a write of
+``STATUS`` with bit 2 of the write data set. That bit is taken from the APB side's request data
+(``u_apb.request_write_data``), which is held while the request is up, because no register of the core domain
+captures it. The set has priority over the clear, and a core reset clears the flag. Revision 3 moves the net of
+``ID`` bit 0 from its tie-low cell to its tie-high cell.
+
+The bench checks the flag in its saturation and resets runs and the new ``ID`` in every run that reads it, with the
+vectors regenerated from the patched model.
