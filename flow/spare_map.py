@@ -388,17 +388,11 @@ def main():
 
 
 def entry(net, pins, properties):
-    """A DEF NETS entry without wiring, its connections wrapped."""
+    """A DEF NETS entry without wiring, wrapped as the router writes it: seven connections on the first line,
+    eight on each after."""
     words = [f"( {inst} {pin} )" for inst, pin in pins]
-    rows, row = [], []
-    for word in words:
-        if row and len(" ".join(row + [word])) > 180:
-            rows.append(" ".join(row))
-            row = []
-        row.append(word)
-    if row:
-        rows.append(" ".join(row))
-    body = ("\n      ".join(rows)) if rows else ""
+    rows = [words[:7]] + [words[index:index + 8] for index in range(7, len(words), 8)]
+    body = "\n      ".join(" ".join(row) for row in rows if row)
     tail = "".join(f" + {p.strip()}" for p in properties)
     return f"    - {net} {body}{tail} ;\n"
 
