@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 from netlist import Def, placed_box, read_lef, union_area
+from spare_list import read_used, used_faults
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SIGNAL_TOP = "M7"
@@ -99,7 +100,10 @@ def main():
                         "for the placed design with the cells that the change added and removed")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="placed: the floorplan's targets; final: what still holds after the tree, repair and routing")
+    parser.add_argument("--used", help="list of the spare cells that a change connected; a listed spare flop is a scan flop")
     args = parser.parse_args()
+    listed_spares = read_used(args.used) if args.used else []
+    used = set(listed_spares)
 
     lef = read_lef(args.lef)
     design = Def(args.def_file)
@@ -384,9 +388,17 @@ def main():
             net = design.pin_nets.get((inst, "CLK" if design.components[inst]["master"].startswith("ICG") else "A"))
         return net
 
-    # spare flops have their clock tied low and stand in no chain
-    scan_flops = {n for n, c in design.components.items() if c["master"].startswith("SDF") and not SPARE.match(n)}
-    spare_flops = sum(1 for n, c in design.components.items() if c["master"].startswith("SDF") and SPARE.match(n))
+    # Spare flops have their clock tied low and stand in no chain. A spare flop on the used list is
+    # held as a scan flop, and a listed cell that is still tied and open fails.
+    if listed_spares:
+        faults = used_faults(design, lef, listed_spares)
+        count = f"{len(listed_spares)} {'spare' if len(listed_spares) == 1 else 'spares'}"
+        (ok if not faults else fail)(f"{count} on the used list {args.used}"
+                                     + (": " + "; ".join(faults[:5]) if faults else ", each a connected spare cell"))
+    scan_flops = {n for n, c in design.components.items()
+                  if c["master"].startswith("SDF") and (not SPARE.match(n) or n in used)}
+    spare_flops = sum(1 for n, c in design.components.items()
+                      if c["master"].startswith("SDF") and SPARE.match(n) and n not in used)
     listed = set()
     broken = []
     for chain in chains:
@@ -399,7 +411,7 @@ def main():
             plain = name.replace("\\", "")
             if kind == "flop":
                 listed.add(name)
-                if SPARE.match(plain):
+                if SPARE.match(plain) and plain not in used:
                     broken.append(f"chain {chain['index']}: {name} is a spare flop")
                 if any(fnmatch.fnmatchcase(plain, pattern) for pattern in keep):
                     broken.append(f"chain {chain['index']}: {name} is a synchronizer flop")

@@ -5,6 +5,11 @@ CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5
 DERATE_NETLIST ?= $(BUILD)/layout/3_place.v
 DERATE_MODES ?= func shift
 
+# Spare cells that a change connected, one name a line. The floorplan check, the scan bench and the
+# spare list accept exactly these and fail on any other spare that is chained or connected.
+SPARE_USED ?=
+CHECK_FLOORPLAN += $(if $(SPARE_USED),--used $(SPARE_USED))
+
 .PHONY: check-derate check-slvt
 
 # Each mode's SDC is read from the top folder without GRADE_TCL, as sign-off reads it.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Lists the spare cell groups of a layout with their places and cells, and measures their reach: the largest
-Manhattan distance from a standard cell's origin to the centre of the nearest group."""
+"""Lists the spare cell groups of a layout with their places and cells, marks the cells that a change used, and
+measures their reach: the largest Manhattan distance from a standard cell's origin to the centre of the nearest
+group."""
 
 import argparse
 import json
@@ -131,12 +132,74 @@ def groups_of(design, lef):
     return groups, centres
 
 
+def read_used(path):
+    """Instance names on a list of used spares: one a line, '#' starts a comment line."""
+    if not Path(path).is_file():
+        sys.exit(f"no list of used spares at {path}")
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if len(text.split()) != 1:
+            sys.exit(f"used spares {path}:{number}: one instance name a line, not '{text}'")
+        names.append(text)
+    return names
+
+
 def input_pins(cell):
     return sorted(pin for pin, (direction, use) in cell.pins.items() if direction == "input" and use in ("SIGNAL", "CLOCK"))
 
 
 def output_pins(cell):
     return sorted(pin for pin, (direction, use) in cell.pins.items() if direction == "output")
+
+
+def faults_of(design, lef, group, function):
+    """What keeps one spare cell from being as it was inserted: inputs on its tie net, outputs open, and a tie
+    cell's net within its group."""
+    faults = []
+    name = cell_name(group, function)
+    master, level = MIX[function]
+    if level is None:
+        tie_level, pin = next((lvl, p) for lvl, (f, p) in TIES.items() if f == function)
+        net = design.pin_nets.get((name, pin))
+        if net != tie_net(group, tie_level):
+            faults.append(f"{name}/{pin} drives {net or 'nothing'}, not {tie_net(group, tie_level)}")
+        members = sorted(design.nets.get(tie_net(group, tie_level), []))
+        strays = [f"{inst}/{p}" for inst, p in members if not inst.startswith(f"spare_{group}_")]
+        if strays:
+            faults.append(f"{tie_net(group, tie_level)} reaches {', '.join(strays[:3])} outside its group")
+        return faults
+    cell = lef[master]
+    for pin in input_pins(cell):
+        net = design.pin_nets.get((name, pin))
+        if net != tie_net(group, level):
+            faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net(group, level)}")
+    for pin in output_pins(cell):
+        net = design.pin_nets.get((name, pin))
+        if net is not None:
+            faults.append(f"{name}/{pin} drives {net}, spare outputs stay open")
+    return faults
+
+
+def used_faults(design, lef, used):
+    """Names on the used list that are no spare cell of the design, or spares that are listed but untouched."""
+    faults = []
+    seen = set()
+    for name in used:
+        match = SPARE.match(name)
+        component = design.components.get(name)
+        if name in seen:
+            faults.append(f"{name} is on the used list twice")
+        elif not match or match.group(2) not in MIX or component is None or component["master"] != MIX[match.group(2)][0]:
+            faults.append(f"{name} is on the used list but is no spare cell of the layout")
+        elif not design.nets:
+            faults.append(f"{name} is on the used list, and the layout has no nets to check it on")
+        elif not faults_of(design, lef, *match.groups()):
+            faults.append(f"{name} is on the used list but is still tied and open")
+        seen.add(name)
+    return faults
 
 
 def main():
@@ -146,6 +209,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json with the fences")
     parser.add_argument("--out", required=True, help="the spare list")
     parser.add_argument("--limit", type=float, default=LIMIT_UM, help="largest reach, um")
+    parser.add_argument("--used", help="list of the spare cells that a change connected, one name a line")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -161,6 +225,12 @@ def main():
     if not groups:
         fail(f"no spare cells in {args.def_file}")
 
+    # used spares, from the change's list
+    listed = read_used(args.used) if args.used else []
+    used = set(listed)
+    for fault in used_faults(design, lef, listed):
+        fail(fault)
+
     # mix, places and ties
     wired = bool(design.nets)
     for group in sorted(groups):
@@ -175,29 +245,10 @@ def main():
                 fail(f"{group_name(group)} {what} {', '.join(names)}")
         if not wired or missing or wrong:
             continue
-        for level, (function, pin) in TIES.items():
-            net = design.pin_nets.get((cell_name(group, function), pin))
-            if net != tie_net(group, level):
-                fail(f"{cell_name(group, function)}/{pin} drives {net or 'nothing'}, not {tie_net(group, level)}")
-        for function in sorted(cells):
-            master, level = MIX.get(function, (None, None))
-            if level is None:
-                continue
-            name = cell_name(group, function)
-            cell = lef[master]
-            for pin in input_pins(cell):
-                net = design.pin_nets.get((name, pin))
-                if net != tie_net(group, level):
-                    fail(f"{name}/{pin} is on {net or 'no net'}, not {tie_net(group, level)}")
-            for pin in output_pins(cell):
-                net = design.pin_nets.get((name, pin))
-                if net is not None:
-                    fail(f"{name}/{pin} drives {net}, spare outputs stay open")
-        for level, (function, pin) in TIES.items():
-            members = sorted(design.nets.get(tie_net(group, level), []))
-            strays = [f"{inst}/{p}" for inst, p in members if not inst.startswith(f"spare_{group}_")]
-            if strays:
-                fail(f"{tie_net(group, level)} reaches {', '.join(strays[:3])} outside its group")
+        for function in [f for f in MIX if f in cells]:
+            if cell_name(group, function) not in used:
+                for fault in faults_of(design, lef, group, function):
+                    fail(fault)
 
     # units
     unit_of = {group: units.of(*centre) for group, centre in centres.items()}
@@ -209,21 +260,45 @@ def main():
     if empty:
         fail(f"units without a group: {', '.join(empty)}")
 
-    # reach
+    # A group with used cells keeps its centre and still counts while one of its cells is unused. The
+    # reach over the groups without a used cell is reported, not held to the limit.
     cells = standard_cells(design, lef)
-    if centres and cells:
-        distance, farthest, nearest = reach(cells, centres)
+    touched = {g for g in groups if any(cell_name(g, f) in used for f in groups[g])}
+    open_centres = {g: c for g, c in centres.items() if not all(cell_name(g, f) in used for f in groups[g])}
+    whole_centres = {g: c for g, c in centres.items() if g not in touched}
+    if open_centres and cells:
+        distance, farthest, nearest = reach(cells, open_centres)
     else:
         distance, farthest, nearest = float("inf"), None, None
         fail("no standard cells or no placed groups to measure the reach on")
     if distance > args.limit:
         fail(f"reach {distance:.2f} um above the {args.limit:g} um limit (cell {farthest}, group "
              f"{group_name(nearest) if nearest else 'none'})")
+    whole = reach(cells, whole_centres) if used and whole_centres and cells else None
 
-    lines = [f"spare groups of {args.def_file}", ""]
-    lines.append(f"{'unit':10} groups")
+    # spares left by unit and by function
+    lines = [f"spare groups of {args.def_file}"]
+    total = sum(len(c) for c in groups.values())
+    used_cells = sum(1 for g in groups for f in groups[g] if cell_name(g, f) in used)
+    if used:
+        lines.append(f"used spares: {used_cells} of {total} cells, in {len(touched)} "
+                     f"{'group' if len(touched) == 1 else 'groups'} ({args.used})")
+    else:
+        lines.append("used spares: none")
+    lines.append("")
+    lines.append(f"{'unit':10} {'groups':>6} {'cells':>6} {'used':>5} {'left':>5}")
+    by_unit = {unit: [cell_name(g, f) for g in groups if unit_of.get(g) == unit for f in groups[g]] for unit in UNITS}
     for unit in UNITS:
-        lines.append(f"{unit:10} {counts[unit]}")
+        names = by_unit[unit]
+        taken = sum(1 for n in names if n in used)
+        lines.append(f"{unit:10} {counts[unit]:6} {len(names):6} {taken:5} {len(names) - taken:5}")
+    lines.append(f"{'total':10} {len(groups):6} {total:6} {used_cells:5} {total - used_cells:5}")
+    lines.append("")
+    lines.append(f"{'function':10} {'cells':>6} {'used':>5} {'left':>5}")
+    for function in MIX:
+        names = [cell_name(g, function) for g in groups if function in groups[g]]
+        taken = sum(1 for n in names if n in used)
+        lines.append(f"{function:10} {len(names):6} {taken:5} {len(names) - taken:5}")
     lines.append("")
     for group in sorted(groups):
         x, y = centres.get(group, (None, None))
@@ -233,11 +308,18 @@ def main():
             component = groups[group][function]
             where = (f"({component['x']:.3f}, {component['y']:.3f}) {component['orient']}" if component["x"] is not None
                      else "unplaced")
-            lines.append(f"  {cell_name(group, function):24} {component['master']:22} {where}")
+            mark = " used" if cell_name(group, function) in used else ""
+            lines.append(f"  {cell_name(group, function):24} {component['master']:22} {where}{mark}")
     lines.append("")
     if farthest:
         lines.append(f"reach {distance:.2f} um over {len(cells)} standard cells: farthest cell {farthest}, "
                      f"nearest group {group_name(nearest)} (limit {args.limit:g} um)")
+    if used:
+        lines.append(f"the reach counts every group with an unused cell, at the centre of all its cells; "
+                     f"{len(centres) - len(open_centres)} groups have no unused cell")
+    if whole and whole[1]:
+        lines.append(f"reach over the {len(whole_centres)} groups without a used cell {whole[0]:.2f} um: "
+                     f"farthest cell {whole[1]}, nearest group {group_name(whole[2])} (reported, not held)")
     lines.append(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} {'fault' if len(failures) == 1 else 'faults'}")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
@@ -245,7 +327,11 @@ def main():
     sizes = sorted({len(cells) for cells in groups.values()})
     size_text = "/".join(str(s) for s in sizes) if sizes else "0"
     reach_text = f"reach {distance:.2f} um (cell {farthest}, group {group_name(nearest)})" if farthest else "reach unknown"
-    print(f"spare list: {len(groups)} groups of {size_text} cells, {reach_text}")
+    used_text = f", {used_cells} used" if used else ""
+    print(f"spare list: {len(groups)} groups of {size_text} cells{used_text}, {reach_text}")
+    if whole and whole[1]:
+        print(f"spare list: over the {len(whole_centres)} groups without a used cell the farthest cell is "
+              f"{whole[1]} at {whole[0]:.2f} um from {group_name(whole[2])}")
     if failures:
         print(f"spare list: {len(failures)} {'fault' if len(failures) == 1 else 'faults'}, see {args.out}")
         return 1

@@ -58,11 +58,12 @@ ECO2_CHECKS ?= eco2-check-spares eco2-check-revision eco2-trial eco2-mutants
 
 # the spare list of release 1.3's layout, then a copy without the group that serves the farthest
 # cell, where the reach check must fail
-ECO2_SPARE_LIST = python3 flow/spare_list.py $(foreach lef,$(ECO_LEFS),--lef $(lef)) --floorplan $(LAYOUT_DIR)/floorplan.json
+ECO2_SPARE_LIST = python3 flow/spare_list.py $(foreach lef,$(ECO_LEFS),--lef $(lef)) --floorplan $(LAYOUT_DIR)/floorplan.json \
+	$(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: eco2-check-spares eco2-mutants eco2-handoff
 
-$(ECO2_LAYOUT)/spares.txt: $(ECO2_LAYOUT)/6_final.def flow/spare_list.py flow/netlist.py
+$(ECO2_LAYOUT)/spares.txt: $(ECO2_LAYOUT)/6_final.def flow/spare_list.py flow/netlist.py $(SPARE_USED)
 	$(ECO2_SPARE_LIST) --def $< --out $@.tmp
 	mv $@.tmp $@
 

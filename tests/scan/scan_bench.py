@@ -11,8 +11,11 @@ ELEMENT = re.compile(r"^\s+(flop|lockup|gate)\s+(\S+)\s+(clk|pclk|scan_en)\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\);(.*?)^endmodule", re.MULTILINE | re.DOTALL)
 DIRECTION = re.compile(r"^\s*(input|output)\s+([^;]+);", re.MULTILINE)
+STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 MODEL_FILES = "asap7sc7p5t_*_RVT_TT_*.v"
 SPARE = re.compile(r"^spare_")
+SPARE_CELL = re.compile(r"^spare_(g\d+)_(\w+)$")
 
 # what each element of a chain must be in the netlist, and whether it inverts
 ELEMENT_CELLS = {"flop": (re.compile(r"^SDFH"), True), "lockup": (re.compile(r"^DLL"), False),
@@ -49,14 +52,73 @@ def read_chains(path):
     return chains
 
 
-def check_chains(chains, netlist):
-    """Check the chains against the netlist; return the count of spare flops, which stand in no chain."""
-    masters = {name.lstrip("\\"): master for master, name in INSTANCE.findall(netlist.read_text())}
+def read_used(path):
+    if not path.is_file():
+        sys.exit(f"scan_bench: no list of used spares at {path}")
+    names = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if len(text.split()) != 1:
+            sys.exit(f"scan_bench: {path}:{number}: one instance name a line, not '{text}'")
+        names.append(text)
+    return names
+
+
+def spare_connections(text):
+    """Pin nets of every instance that touches a spare cell's name or net."""
+    connections = {}
+    for match in STATEMENT.finditer(text):
+        if "spare_" in match[3] or match[2].startswith("spare_"):
+            connections[match[2].lstrip("\\").strip()] = {pin: net.strip() for pin, net in CONNECTION.findall(match[3])}
+    return connections
+
+
+def untouched(name, connections):
+    """A spare cell still as inserted: every pin open or on its group's tie nets, and a tie cell's net within
+    its group."""
+    group, function = SPARE_CELL.match(name).groups()
+    ties = {f"spare_{group}_high", f"spare_{group}_low"}
+    if any(net and net not in ties for net in connections.get(name, {}).values()):
+        return False
+    if function in ("tiehi", "tielo"):
+        return not any(set(pins.values()) & ties for inst, pins in connections.items()
+                       if not inst.startswith(f"spare_{group}_"))
+    return True
+
+
+def check_used(used, chains, masters, text):
+    """Each listed name must be a spare cell of the netlist that the change connected, and a listed flop
+    must stand in a chain."""
+    connections = spare_connections(text)
+    chained = {name for chain in chains for kind, name, _ in chain.elements if kind == "flop"}
+    seen = set()
+    for name in used:
+        if name in seen:
+            sys.exit(f"scan_bench: {name} is on the used list twice")
+        seen.add(name)
+        if not SPARE_CELL.match(name) or name not in masters:
+            sys.exit(f"scan_bench: {name} is on the used list but is no spare cell of the netlist")
+        if untouched(name, connections):
+            sys.exit(f"scan_bench: {name} is on the used list but is still tied and open")
+        if ELEMENT_CELLS["flop"][0].match(masters[name]) and name not in chained:
+            sys.exit(f"scan_bench: {name} is a used spare flop in no chain")
+
+
+def check_chains(chains, netlist, used):
+    """Check the chains against the netlist; return the count of spare flops left out of the chains. A spare on
+    the used list may stand in a chain."""
+    text = netlist.read_text()
+    masters = {name.lstrip("\\"): master for master, name in INSTANCE.findall(text)}
+    if used:
+        check_used(used, chains, masters, text)
+    used = set(used)
     for chain in chains:
         kinds = [kind for kind, _, _ in chain.elements]
         inversions = 0
         for kind, name, _ in chain.elements:
-            if SPARE.match(name):
+            if SPARE.match(name) and name not in used:
                 sys.exit(f"scan_bench: chain {chain.index}: {kind} {name} is a spare cell")
             master = masters.get(name)
             pattern, inverts = ELEMENT_CELLS[kind]
@@ -69,7 +131,8 @@ def check_chains(chains, netlist):
         if (kinds.count("flop"), kinds.count("lockup"), inversions) != (chain.flops, chain.lockups, chain.inversions):
             sys.exit(f"scan_bench: chain {chain.index}: header gives {chain.flops} flops, {chain.lockups} lockups and "
                      f"{chain.inversions} inversions, its elements {kinds.count('flop')}, {kinds.count('lockup')} and {inversions}")
-    return sum(1 for name, master in masters.items() if SPARE.match(name) and ELEMENT_CELLS["flop"][0].match(master))
+    return sum(1 for name, master in masters.items()
+               if SPARE.match(name) and name not in used and ELEMENT_CELLS["flop"][0].match(master))
 
 
 def chain_table(chains):
@@ -155,10 +218,12 @@ def main():
     parser.add_argument("--bench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--register-delay", default="0.1", help="ns from clock to register output")
+    parser.add_argument("--used", type=Path, help="list of the spare cells that a change connected, one name a line")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
-    spare_flops = check_chains(chains, args.netlist)
+    used = read_used(args.used) if args.used else []
+    spare_flops = check_chains(chains, args.netlist, used)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "scan_chains.svh").write_text(chain_table(chains))
     models, renamed, wrapped = cell_models(args.models, args.out, args.register_delay)
@@ -169,6 +234,10 @@ def main():
     lockups = sum(chain.lockups for chain in chains)
     print(f"scan_bench: {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops, {lockups} lockup latches; "
           f"{renamed} register models delayed by {args.register_delay} ns, {wrapped} wrappers")
+    if used:
+        chained = sum(1 for chain in chains for kind, name, _ in chain.elements if name in used)
+        print(f"scan_bench: {len(used)} {'spare' if len(used) == 1 else 'spares'} on the used list {args.used}, "
+              f"{chained} in the chains")
     print(f"scan_bench: spare flip-flops left out: {spare_flops}")
 
 
