@@ -251,10 +251,13 @@ $(HANDOFF_PLACETEST)/placetest.png: $(HANDOFF_PLACETEST)/placetest.log flow/pict
 		> $(HANDOFF_PLACETEST)/picture.log 2>&1 || { tail -20 $(HANDOFF_PLACETEST)/picture.log; exit 1; }
 
 # the pin order against the abstract, once more with two pins exchanged, then the figures of every view
-# the spare list of a layout that has spare groups, handed over beside the views
+# the spare list of a layout that has spare groups, and for a metal-only ECO its chain list and mask
+# list, handed over beside the views
 HANDOFF_SPARES ?=
+HANDOFF_CHAINS ?=
+HANDOFF_MASKS ?=
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_CHAINS) $(HANDOFF_MASKS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
 		$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py \
 		tests/handoff/swapped_pins.py flow/handoff_manifest.py
 	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv > $(HANDOFF_WORK)/pin_order.txt \
@@ -262,7 +265,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) 
 	python3 tests/handoff/swapped_pins.py --pins $(HANDOFF_DIR)/pin_order.csv --out $(HANDOFF_WORK)/swapped_pins.csv \
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/spares.txt)
+	$(if $(HANDOFF_CHAINS),cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/scan_chains.txt)
+	$(if $(HANDOFF_MASKS),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/masks.txt)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
 		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: each group with its place and cells and the reach") \
+		$(if $(HANDOFF_CHAINS),--view scan_chains.txt "scan chain list" "the chains from scan_in to scan_out of the final layout, one element a line") \
+		$(if $(HANDOFF_MASKS),--view masks.txt "mask list" "flow/mask_list.py: the GDS layers whose shapes differ from the layout that the ECO started from") \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
 		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@
