@@ -5,6 +5,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_RUN ?= signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_RUN ?= signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+ECO3_SIGNOFF_RUN ?= signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS ?= check-floorplan check-clock-layers check-derate check-slvt scan-sim xcheck
 
 # The cell counts, the derate check and the scan shift read the netlist that is handed over, with
@@ -28,8 +29,8 @@ ECO_AS_BUILT = $(foreach file,$(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_FINAL_DEF
 
 # Build route-5 to GDS, with the placed design's views that the floorplan and scan checks read, run the
 # sign-off command, the project's own checks and the hand-off; then apply release 1.2's ECO to
-# route-5's database and release 1.3's to release 1.2's, and do the same for each ECO layout with its
-# own configuration. Every step runs and prints its verdict, and the target fails if any step failed.
+# route-5's database, release 1.3's to release 1.2's and release 1.4's to release 1.3's, and do the same
+# for each ECO layout with its own configuration. Every step runs and prints its verdict, and the target fails if any step failed.
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@passed=0; failed=""; \
@@ -62,6 +63,16 @@ signoff:
 		step $$check $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $$check; \
 	done; \
 	step eco2-handoff $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco2-handoff; \
+	step eco3-layout $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco3-final; \
+	step eco3-signoff-run $(ECO3_SIGNOFF_RUN); \
+	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/eco3-signoff-run.log || echo "eco3-signoff-run: no verdict line"; \
+	for check in $(ECO_CHECKS); do \
+		step eco3-$${check#eco-} $(SIGNOFF_MAKE) eco3-step CHECK=$$check; \
+	done; \
+	for check in $(ECO3_CHECKS); do \
+		step $$check $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) $$check; \
+	done; \
+	step eco3-handoff $(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) eco3-handoff; \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]

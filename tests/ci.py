@@ -21,6 +21,8 @@ CHECKS = [
     ("eco-function", ["signoff", "run", "signoff/mica_ssc_eco1.toml", "--only", "design,bench,mutants,coverage",
                       "-j", "4", "--out", "build/signoff/ci-eco-function"]),
     ("eco2-function", ["make", "eco2-mutants"]),
+    ("eco3-function", ["make", "eco3-mutants"]),
+    ("eco3-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco3/src/model", "-p", "test_*.py"]),
     ("synthesis", ["make", "synth"]),
     ("cells", ["make", "cells"]),
     ("placement", ["make", "place"]),
@@ -39,7 +41,8 @@ TRANSIENT = "Text file busy"
 
 # a later check that needs an earlier one's result is not run when that one failed
 NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source",
-         "eco2-function": "eco-source", "cells": "synthesis", "placement": "synthesis", "floorplan": "placement", "scan": "placement",
+         "eco2-function": "eco-source", "eco3-function": "eco-source", "eco3-model": "eco3-function",
+         "cells": "synthesis", "placement": "synthesis", "floorplan": "placement", "scan": "placement",
          "slvt": "placement", "derate": "placement",
          "equivalence": "placement", "early": "placement"}
 
