@@ -384,6 +384,62 @@ their fixes.
      - The failing copy removes the group that serves the farthest cell, and the reported reach must exceed 25 um.
      - ``tests/layout/drop_spare_group.py`` in ``make eco2-check-spares`` (eco-2, release-7).
 
+Release 1.4 work order
+----------------------
+
+The work order for release 1.4 (``STATUS.level_ready`` and revision 3, made in metal alone from release 1.3's
+spare cells) was reviewed the same way before it was filed. Four faults were shown, and the order was written with
+their fixes. The review also asked for the arrivals, skew and hold of the leaf clock net that gains the spare flop,
+before and after the change, since the router rebuilds that net's whole wiring (eco-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-15
+     - Serious
+     - A write of 0x4 to ``STATUS`` must clear ``level_ready``, but the register block captures write data bits 0,
+       1:0, 11:8 and 20:16 only, so no net of the core domain carries bit 2. A lane's copy of the write data may
+       land an edge late and clear the flag with the previous access's data.
+     - The clear reads ``u_apb.request_write_data[2]`` (after its buffer), qualified by the core's decoded write of
+       ``STATUS``, since the APB side holds the word while the request is up. The qualified crossing's reason names
+       it, and the crossings check files the new endpoint (``spare_g55_flop0``) under that entry. One spare flop is
+       used, so one chain takes 739 flops and ``frozen.except`` holds that flop alone.
+     - The bench's clear, write-of-0 and clear-at-update checks in run ``saturation``; the crossings check in the
+       ECO's sign-off (eco-3).
+   * - RR-16
+     - Serious
+     - The floorplan check, the scan bench and the spare list fail on any chained or connected ``spare_`` cell, so a
+       correct metal ECO fails three project checks, and renaming the flop would count against ``cells_removed`` 0.
+     - ``eco/level/used_spares.txt``, written from the change list by ``flow/spare_map.py``, is read by all three
+       (``--used``). Exactly the listed cells are accepted, and the spare keeps its name. Release 1.3's layout gives
+       the same verdicts with an empty list.
+     - The three checks on release 1.4's layout and ``tests/layout/connect_spare.py``, whose copy with one unlisted
+       spare flop in a chain fails all three (``make eco3-check-spares``, eco-3).
+   * - RR-17
+     - Serious
+     - With about 8 cells added and 25 nets rerouted, an allowance of a tenth rounds to 0 cells and 2 nets, while a
+       50 to 70 um set branch needs a slew buffer, new scan links need hold delay at FF and held nets cross spare
+       pins, so one legitimate repair fails a bound that may not move.
+     - ``flow/spare_bounds.py`` counts repair and router releases as terms in whole cells and nets before the first
+       routed trial: a spare buffer for each net longer than its driver carries at 50 ps (one), an inverter pair for
+       each new scan link estimated short of 10 ps of hold at FF (none, at 23.1 ps each), and the held nets over the
+       used spares' pins (one). The load enable's 55 um branch is driven by a spare buffer in the change itself.
+     - The frozen figures against their bounds in the ECO's sign-off (eco-3).
+   * - RR-18
+     - Serious
+     - The netlist of the RTL with four patches is release 1.3's, so ``equiv`` would compare the new layout with the
+       old function, and a copy of release 1.3's make rule reads only its own patch's RTL files and drops
+       ``rtl/ssc_revision.sv``.
+     - ``files.synth`` is the netlist of all patches of releases 1.2, 1.3 and 1.4, synthesized in
+       ``build/eco3/synth`` from a copy that reads the RTL files that any of the patches adds.
+     - ``equiv`` and ``rtl`` in the ECO's sign-off (eco-3).
+
 Raised without a failing case
 -----------------------------
 

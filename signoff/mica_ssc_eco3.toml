@@ -102,7 +102,8 @@ max = 0
 
 # 8 spare cells whose outputs the change connects, the tie-high twin of revision bit 0, and one spare
 # buffer for u_registers._0273_, whose estimated 9.3 um exceed the 8.7 um that its INVx1 carries at
-# 50 ps; no new scan link is estimated short of the 10 ps hold margin at FF (23.1 ps each)
+# 50 ps; no new scan link is estimated short of the 10 ps hold margin at FF (23.1 ps each). In the
+# layout that buffer serves eco2_43, the read value's old term, whose slew the estimate missed (eco-3).
 [[goal]]
 figure = "cells_added"
 max = 10

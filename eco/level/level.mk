@@ -59,7 +59,7 @@ eco3-bounds: $(ECO3_LAYOUT)/eco_patched.def flow/spare_bounds.py eco/level/scan_
 ECO3_SIGNOFF_CONFIG := signoff/$(TOP)_eco3.toml
 ECO3_AS_BUILT = $(foreach file,$(ECO3_DIR)/synth/$(TOP).v $(ECO3_DIR)/src/design.json $(ECO3_LAYOUT)/6_final.def \
 	$(ECO3_LAYOUT)/6_final.v $(ECO3_LAYOUT)/6_final.gds $(ECO3_LAYOUT)/scan_chains_final.txt,-o $(file))
-ECO3_CHECKS ?= eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-leaf eco3-mutants
+ECO3_CHECKS ?= eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-leaf eco3-paths eco3-mutants
 
 .PHONY: eco3-step eco3-check-spares eco3-check-revision eco3-masks eco3-mutants eco3-handoff eco3-picture
 
