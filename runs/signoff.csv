@@ -50,3 +50,20 @@ mica_ssc_eco2,setup_slack_ns,0.06127
 mica_ssc_eco2,synth_cells,53852
 mica_ssc_eco2,timed_endpoints,49319
 mica_ssc_eco2,wire_length_um,438262
+mica_ssc_eco3,bench_cycles,43280
+mica_ssc_eco3,bench_cycles_per_residual,16
+mica_ssc_eco3,bench_gain_apply_samples,3
+mica_ssc_eco3,bench_latency_samples,1025
+mica_ssc_eco3,cell_area_um2,10955.5
+mica_ssc_eco3,core_area_um2,25474.2
+mica_ssc_eco3,die_area_um2,26211.3
+mica_ssc_eco3,excepted_endpoints,8824
+mica_ssc_eco3,exceptions,16
+mica_ssc_eco3,hold_slack_ns,0.0048
+mica_ssc_eco3,max_delays_ns,10.9546
+mica_ssc_eco3,period_ns,0.9546
+mica_ssc_eco3,power_mw,116.149
+mica_ssc_eco3,setup_slack_ns,0.061331
+mica_ssc_eco3,synth_cells,54201
+mica_ssc_eco3,timed_endpoints,49323
+mica_ssc_eco3,wire_length_um,438402
