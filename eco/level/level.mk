@@ -44,7 +44,8 @@ $(ECO3_LAYOUT)/eco_patched.def: $(ECO2_LAYOUT)/6_final.def $(ECO3_CHANGE) $(ECO3
 	diff $(ECO3_USED) $(ECO3_LAYOUT)/used_spares.txt || { echo "$(ECO3_USED) is not the list that $(ECO3_CHANGE) gives"; exit 1; }
 	mv $@.tmp $@
 
-eco3-final: eco3-base $(ECO3_LAYOUT)/eco_patched.def
+# the sign-off reads the netlist of the patched RTL, which the layout itself does not need
+eco3-final: eco3-base eco3-synth $(ECO3_LAYOUT)/eco_patched.def
 	$(ECO3_MAKE) eco-final
 
 # the bounds of the frozen figures, term by term, from the change and release 1.3's layout
