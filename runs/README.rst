@@ -236,3 +236,15 @@ record beside this table.
      - 0
      - every layout rebuilt bit for bit
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`eco-3`
+     - 2ffb5da
+     - release 1.4's metal-only ECO on release 1.3's layout to GDS, and its sign-off: SIGNOFF PASS; 9 spare cells
+       used, revision bit 0 moved to its twin; 1 cell added (the twin), none moved, removed or resized, 24 nets
+       rerouted
+     - +61.3
+     - 0
+     - +4.8 (FF), +22.7 (SS)
+     - no global route: the changed nets routed with every other net held
+     - 0
+     - 67,880 cells (sign-off's count), as release 1.3
+     - 228.96 x 114.48 (26,211 um2)

@@ -11,8 +11,44 @@ block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macr
 
 The picture is the layout of release 1.1, route-5: the delay memory in the west strip with staging logic north of it,
 one column per lane with its three memories stacked at the column's west side, pins facing east toward the lane's
-logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) marks the cells that it added, and
-[runs/eco-2.png](runs/eco-2.png) the spare groups and revision cells of release 1.3.
+logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) marks the cells that it added,
+[runs/eco-2.png](runs/eco-2.png) the spare groups and revision cells of release 1.3, and
+[runs/eco-3.png](runs/eco-3.png) the spare cells that release 1.4 used and the nets that it rerouted.
+
+## Release 1.4
+
+Release 1.4 adds `STATUS.level_ready` (bit 2, write 1 to clear), set at every edge where `RESIDUAL_LEVEL` takes a
+new block's sum, so that software polls one bit instead of comparing values, and raises `ID` to revision 3
+(0x55C0_0403). It is a metal-only ECO on release 1.3's layout: every cell of release 1.3, fill and decap included,
+keeps its place, type and size, and only M2 to M7 and V1 to V6 change. Its patches are in
+[eco/level/](eco/level/) and apply after those of releases 1.2 and 1.3.
+
+- The logic is 9 spare cells written by hand in [eco/level/change.txt](eco/level/change.txt) and mapped onto the
+  nearest unused groups by `flow/spare_map.py`: a flop that holds the flag inverted, an `AO222` for its next state,
+  two inverters, two `NOR2` for the clear and the read decode, an `OA222` that adds the flag to bit 2 of the read
+  value, and two buffers, one for the read value's old term and one that carries the residual level's load enable
+  55 um from the output unit. Revision bit 0's net moved from its tie-low cell to its tie-high twin.
+- The clear takes bit 2 of the write data from the APB side's held request word, qualified by the core's decoded
+  write of `STATUS`; the crossings check files the new endpoint under that qualified crossing.
+- The flop joins the leaf clock net of `strobe_error`, the scan enable and chain 13, which now has 739 flops. That
+  leaf's arrivals moved by at most 2.8 ps and its sinks' hold by -3.1 to +3.3 ps.
+- The floorplan check, the scan bench and the spare list read the committed list of used spares
+  ([eco/level/used_spares.txt](eco/level/used_spares.txt)) and still fail on any other connected spare. 775 spare
+  cells are left, 6 of them in the register block's group; the reach of the unused ones is 22.87 um.
+- The mask list (`make eco3-masks`) names the layers whose shapes differ from release 1.3's GDS and fails on any base
+  layer; it goes into the hand-off with the chain list and the spare list with the used cells marked.
+
+| ECO figure (eco-3) | Bound | Measured |
+|---|---|---|
+| Cells moved, removed, resized | 0 | 0 |
+| Cells added | 10 | 1 (the revision twin; connected spares were already placed) |
+| Nets rerouted | 25 | 24 |
+
+The bounds were counted term by term (`make eco3-bounds`) before the first routed trial and not moved; three trials
+were routed ([runs/eco-3.rst](runs/eco-3.rst)). `signoff/mica_ssc_eco3.toml` signs the layout off: **SIGNOFF PASS**
+(eco-3, 29 passed) with every target of release 1.3 still met (table below).
+
+Release 1.4 is commit 2ffb5da. RELEASE_RUN_TEXT
 
 ## Release 1.3
 
@@ -152,26 +188,26 @@ The requirements' exit criteria and the runs that show them:
 ## Targets and results
 
 Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
-the ECO layout on release 1.2 (eco-2, release-7).
+the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only ECO layout on release 1.3 (eco-3).
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps |
-| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified |
-| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps |
-| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods |
-| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline |
-| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) |
-| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% |
-| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught |
-| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged |
-| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps | +61.3 ps |
+| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) | +4.8 ps (FF), +22.7 ps (SS) |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified | as specified |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps | no pin over (58.1 ps worst); the changed leaf clock net 32.5 ps |
+| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 | 1,025 |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods |
+| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline | the same outline |
+| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) | die 54.3%; columns 53.4 to 55.5% (as release 1.3; no cell added) |
+| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% | 8.3% |
+| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW | 1.25% (8.8 mV) at 116.15 mW |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught |
+| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | VIEWS_TEXT |
+| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 |
 
 Release 1.3 adds the spare list and its reach check with a failing copy (`make eco2-check-spares`), the revision
 check with a folded copy (`make eco2-check-revision`), the metal-only trial (`make eco2-trial`) and the revision
@@ -193,9 +229,22 @@ register and revision as patches with the regenerated vectors, the ECO on route-
 passed, the record aside, which then got its row), the project's checks on the ECO layout and its hand-off views.
 For release 1.3: the revision patch, the spare groups, the ECO on release 1.2 and its sign-off (eco-2: SIGNOFF PASS,
 29 checks), the spare, revision, trial and mutant checks, release 1.2's checks on its layout and its hand-off with the
-spare list, and the release run (release-7).
+spare list, and the release run (release-7). For release 1.4: the function as RTL, model and bench patches, the
+metal-only ECO from release 1.3's spare cells and its sign-off (eco-3: SIGNOFF PASS, 29 checks) within bounds counted
+before the first routed trial, the used spare list in the three spare checks with a failing copy, the revision check
+at revision 3, the mask list, the leaf clock and path reports before and after, the patch's mutant draw and release
+1.3's checks on its layout.
 
 Open:
+
+- Release 1.4's release run: RELEASE_OPEN_TEXT
+- Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
+  flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
+  96 of that draw, in the register block's counters and decode and the output unit's slot) have no better test yet.
+- The bench cannot tell the flag set one edge late: its runs land transfers on an update edge, not on the edge after.
+- The bounds' slew estimate gave its buffer term to a net that routed at 54.6 ps and missed the read value's old
+  term (62.5 ps at four loads in the second trial), which took the buffer; the count held (runs/eco-3.rst).
+- The register block's spare group has 6 cells left (two `NAND2x1`, an `XOR2x2`, an `SDFHx1` and its ties).
 
 - Release 1.3's own mutant draw lands one mutant on the patch's lines; a draw keeps only whole units, and the top
   cannot be kept, so its other mutants fall on unchanged lines.
@@ -264,14 +313,17 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order, each view read back and the Liberty views compared with flat timing. |
 | `make handoff-picture` | A picture of the abstract in the placement test's top (`runs/placetest-6.png` for release 1.1). |
 | `make power-classes` | Cells, area and workload power by class from a sign-off run (`POWER_RUN=build/signoff/NAME`). |
-| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the ECO layout. |
+| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the layouts of releases 1.2, 1.3 and 1.4. |
 | `make eco-source` | The patched copy of the RTL, model, bench and vectors in `build/eco/src`. |
 | `make eco-synth`, `make eco-final` | The patched RTL's netlist, and the ECO on route-5 to `build/eco/layout/6_final.{def,v,gds}`. |
 | `make eco-check-floorplan`, `make eco-check-clock-layers`, `make eco-cases-check` | The floorplan, scan and clock-layer checks on the ECO layout, and the patched vectors against the patched model. |
-| `make signoff SIGNOFF_FLAGS=--release` | The release run: route-5 and its sign-off, checks and hand-off, then the ECO, `signoff run signoff/mica_ssc_eco1.toml`, the checks on the ECO layout and its hand-off in `build/eco/handoff`, each command at the release bars. |
+| `make eco3-final`, `make eco3-bounds` | Release 1.4: the change list mapped onto release 1.3's spare cells, routed with every other net held, to `build/eco3/layout/6_final.{def,v,gds}`; the frozen bounds term by term. |
+| `make eco3-check-spares eco3-check-revision eco3-masks eco3-leaf eco3-paths eco3-mutants eco3-handoff` | Release 1.4's spare checks with the used list and their failing copy, the revision check, the mask list, the leaf clock and path reports before and after, the patch's mutant draw, and its hand-off. |
+| `make signoff SIGNOFF_FLAGS=--release` | The release run: route-5 and its sign-off, checks and hand-off, then each ECO layout in turn (releases 1.2, 1.3 and 1.4) with its sign-off configuration, checks and hand-off, each command at the release bars. |
 
-Only `signoff run` ending in SIGNOFF PASS signs a layout off: `signoff/mica_ssc.toml` for route-5 (release 1.1) and
-`signoff/mica_ssc_eco1.toml` for the ECO layout (release 1.2).
+Only `signoff run` ending in SIGNOFF PASS signs a layout off: `signoff/mica_ssc.toml` for route-5 (release 1.1),
+`signoff/mica_ssc_eco1.toml` for release 1.2, `signoff/mica_ssc_eco2.toml` for release 1.3 and
+`signoff/mica_ssc_eco3.toml` for release 1.4.
 
 ## Documents
 
