@@ -269,7 +269,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_CHAINS) $(HANDOFF_MASKS
 	$(if $(HANDOFF_MASKS),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/masks.txt)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
 		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: each group with its place and cells and the reach") \
-		$(if $(HANDOFF_CHAINS),--view scan_chains.txt "scan chain list" "the chains from scan_in to scan_out of the final layout, one element a line") \
+		$(if $(HANDOFF_CHAINS),--view scan_chains.txt "scan chain list" "the chains from scan_in to scan_out of the final layout with one element a line") \
 		$(if $(HANDOFF_MASKS),--view masks.txt "mask list" "flow/mask_list.py: the GDS layers whose shapes differ from the layout that the ECO started from") \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
 		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@
