@@ -61,6 +61,15 @@ Release 1.4 is a metal-only ECO on release 1.3's layout. For software it changes
 Software that clears ``restart`` or ``strobe_error`` by writing all ones to ``STATUS`` now clears ``level_ready`` as
 well, and should write 0x3 to keep it. Software that compares ``STATUS`` with a fixed value must mask bit 2.
 
+The layout keeps release 1.3's outline, pins, pin order and abstract LEF (byte for byte), and every cell of release
+1.3 in its place with its type and size. Only the masks of M2 to M7 and V1 to V6 are new; the hand-off's
+``masks.txt`` (``flow/mask_list.py``) lists every GDS layer with its verdict against release 1.3's GDS. Its views come
+from ``make eco3-handoff`` (``build/eco3/handoff``; run eco-3), which also hands over ``spares.txt`` with the 9 used
+spare cells marked (8 of them in the register block's group ``spare_g55``, which keeps 6) and ``scan_chains.txt``:
+chain 13 now has 739 flops, since the new register (``spare_g55_flop0``) stands between ``replace_count[2]`` and
+``replace_count[8]``; the other chains keep 738. The views are at most 1.0 ps (SS) and 0.8 ps (FF) optimistic
+against flat timing, as in release 1.3, and their port slacks moved by at most 0.1 ps from release 1.3's.
+
 Views
 -----
 

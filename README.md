@@ -206,7 +206,7 @@ the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only 
 | Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 |
 | DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
 | Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught |
-| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | VIEWS_TEXT |
+| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | at most 1.0 ps optimistic (0.8 at FF); abstract LEF and pin order byte-identical to release 1.3's |
 | Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 |
 
 Release 1.3 adds the spare list and its reach check with a failing copy (`make eco2-check-spares`), the revision
