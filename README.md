@@ -48,7 +48,8 @@ The bounds were counted term by term (`make eco3-bounds`) before the first route
 were routed ([runs/eco-3.rst](runs/eco-3.rst)). `signoff/mica_ssc_eco3.toml` signs the layout off: **SIGNOFF PASS**
 (eco-3, 29 passed) with every target of release 1.3 still met (table below).
 
-Release 1.4 is commit 2ffb5da. RELEASE_RUN_TEXT
+Release 1.4 is commit 08c028d. Its release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) is not yet
+recorded in runs/.
 
 ## Release 1.3
 
@@ -237,7 +238,7 @@ at revision 3, the mask list, the leaf clock and path reports before and after, 
 
 Open:
 
-- Release 1.4's release run: RELEASE_OPEN_TEXT
+- Release 1.4's release run is not yet recorded.
 - Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
   flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
   96 of that draw, in the register block's counters and decode and the output unit's slot) have no better test yet.
