@@ -411,7 +411,7 @@ before and after the change, since the router rebuilds that net's whole wiring (
        it, and the crossings check files the new endpoint (``spare_g55_flop0``) under that entry. One spare flop is
        used, so one chain takes 739 flops and ``frozen.except`` holds that flop alone.
      - The bench's clear, write-of-0 and clear-at-update checks in run ``saturation``; the crossings check in the
-       ECO's sign-off (eco-3).
+       ECO's sign-off (eco-3, release-8).
    * - RR-16
      - Serious
      - The floorplan check, the scan bench and the spare list fail on any chained or connected ``spare_`` cell, so a
@@ -420,7 +420,7 @@ before and after the change, since the router rebuilds that net's whole wiring (
        (``--used``). Exactly the listed cells are accepted, and the spare keeps its name. Release 1.3's layout gives
        the same verdicts with an empty list.
      - The three checks on release 1.4's layout and ``tests/layout/connect_spare.py``, whose copy with one unlisted
-       spare flop in a chain fails all three (``make eco3-check-spares``, eco-3).
+       spare flop in a chain fails all three (``make eco3-check-spares``, eco-3, release-8).
    * - RR-17
      - Serious
      - With about 8 cells added and 25 nets rerouted, an allowance of a tenth rounds to 0 cells and 2 nets, while a
@@ -430,7 +430,7 @@ before and after the change, since the router rebuilds that net's whole wiring (
        routed trial: a spare buffer for each net longer than its driver carries at 50 ps (one), an inverter pair for
        each new scan link estimated short of 10 ps of hold at FF (none, at 23.1 ps each), and the held nets over the
        used spares' pins (one). The load enable's 55 um branch is driven by a spare buffer in the change itself.
-     - The frozen figures against their bounds in the ECO's sign-off (eco-3).
+     - The frozen figures against their bounds in the ECO's sign-off (eco-3, release-8).
    * - RR-18
      - Serious
      - The netlist of the RTL with four patches is release 1.3's, so ``equiv`` would compare the new layout with the
@@ -438,7 +438,7 @@ before and after the change, since the router rebuilds that net's whole wiring (
        ``rtl/ssc_revision.sv``.
      - ``files.synth`` is the netlist of all patches of releases 1.2, 1.3 and 1.4, synthesized in
        ``build/eco3/synth`` from a copy that reads the RTL files that any of the patches adds.
-     - ``equiv`` and ``rtl`` in the ECO's sign-off (eco-3).
+     - ``equiv`` and ``rtl`` in the ECO's sign-off (eco-3, release-8).
 
 Raised without a failing case
 -----------------------------

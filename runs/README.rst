@@ -248,3 +248,15 @@ record beside this table.
      - 0
      - 67,880 cells (sign-off's count), as release 1.3
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`release-8`
+     - 08c028d
+     - release 1.4: make signoff from a clean clone with the release bars: SIGNOFF PASS for route-5 and the layouts
+       of releases 1.2, 1.3 and 1.4, every own check on each, release 1.4's spare, revision, mask, leaf clock, path
+       and mutant checks, and all four hand-offs
+     - +61.3
+     - 0
+     - +4.8 (FF), +22.7 (SS)
+     - as eco-3
+     - 0
+     - every layout rebuilt bit for bit
+     - 228.96 x 114.48 (26,211 um2)

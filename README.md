@@ -48,8 +48,12 @@ The bounds were counted term by term (`make eco3-bounds`) before the first route
 were routed ([runs/eco-3.rst](runs/eco-3.rst)). `signoff/mica_ssc_eco3.toml` signs the layout off: **SIGNOFF PASS**
 (eco-3, 29 passed) with every target of release 1.3 still met (table below).
 
-Release 1.4 is commit 08c028d. Its release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) is not yet
-recorded in runs/.
+Release 1.4 is commit 08c028d. `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of it with an empty build
+folder and no home folder (run release-8, [runs/release-8.rst](runs/release-8.rst)). It rebuilt route-5 and the
+layouts of releases 1.2 and 1.3 bit for bit, applied this ECO and passed all 47 steps in 206 minutes:
+**SIGNOFF PASS** at the release bars for all four layouts, the project's checks on each, release 1.4's spare,
+revision, mask, leaf clock, path and mutant checks, and the four hand-offs. Its sign-off figures equal those that
+eco-3 recorded. Release 1.3 stays buildable from commit 30274d4.
 
 ## Release 1.3
 
@@ -234,11 +238,10 @@ spare list, and the release run (release-7). For release 1.4: the function as RT
 metal-only ECO from release 1.3's spare cells and its sign-off (eco-3: SIGNOFF PASS, 29 checks) within bounds counted
 before the first routed trial, the used spare list in the three spare checks with a failing copy, the revision check
 at revision 3, the mask list, the leaf clock and path reports before and after, the patch's mutant draw and release
-1.3's checks on its layout.
+1.3's checks on its layout, and the release run (release-8).
 
 Open:
 
-- Release 1.4's release run is not yet recorded.
 - Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
   flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
   96 of that draw, in the register block's counters and decode and the output unit's slot) have no better test yet.
