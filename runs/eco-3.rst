@@ -130,7 +130,9 @@ simulation passes both seeds with 48,351 bits (``make eco3-step CHECK=scan-sim``
 Trials
 ------
 
-Three routed trials were made, all within the bounds, which were committed (2814bd9) before the first.
+Three routed trials were made after the bounds were committed (2814bd9). The second and third stayed within them
+(sign-off's ``goals``); the first trial's sign-off was stopped once its revision check had failed, before its
+figures were read.
 
 1. The OR-AND's third term stayed on the group's tie-high cell. The revision check failed bit 2, whose read value's
    cone then reached two tie cells (``spare_g55_tiehi`` and the revision tie).

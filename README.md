@@ -249,6 +249,10 @@ Open:
 - The bounds' slew estimate gave its buffer term to a net that routed at 54.6 ps and missed the read value's old
   term (62.5 ps at four loads in the second trial), which took the buffer; the count held (runs/eco-3.rst).
 - The register block's spare group has 6 cells left (two `NAND2x1`, an `XOR2x2`, an `SDFHx1` and its ties).
+- Release 1.4's scripts repeat some code that the release run used as it stands: the used-list readers of
+  `flow/spare_list.py` and `tests/scan/scan_bench.py`, and the set-up lines of `flow/leaf_clock.tcl` and
+  `flow/change_paths.tcl`. The hand-off's view descriptions sit inside make conditionals, so a comma in one breaks
+  every hand-off (release 1.4's first release run was stopped for that); they would be safer as variables.
 
 - Release 1.3's own mutant draw lands one mutant on the patch's lines; a draw keeps only whole units, and the top
   cannot be kept, so its other mutants fall on unchanged lines.
@@ -274,7 +278,7 @@ Open:
   them as survivors. Mutant 27 is proved equal.
 - Lines 73 and 74 of `ssc_apb_interface.sv` (the wait for the previous acknowledge) cannot be reached at the
   specified clocks and stay uncovered.
-- Hold is +4.9 ps at FF in releases 1.1 and 1.2 and +4.8 ps in release 1.3 (route-4: +9.5 ps), on a stream input
+- Hold is +4.9 ps at FF in releases 1.1 and 1.2 and +4.8 ps in releases 1.3 and 1.4 (route-4: +9.5 ps), on a stream input
   into its first register. The hold recovery holds 10 ps on the global routes, and extraction takes about 5 ps of it.
 - The strip south of the delay memory is nearly empty now that the glue stands with its logic (19.9% of its free area
   used); lane 0's fence is narrower to keep its column at the density of the others.
