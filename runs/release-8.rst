@@ -65,8 +65,8 @@ minutes on the build machine and passed all 47 steps:
    signoff: 47 passed, 0 failed
 
 The four reports say ``"release": true``. Lock is not applicable because a clone outside the project's workplace has
-no locked copy to compare with. The record check passed on the figures of each configuration (19 of 19, 19 of 19, 19 of 19, 19 of 19 items for route-5 and releases 1.2, 1.3 and 1.4) against ``runs/signoff.csv`` (signoff-5,
-eco-1, eco-2 and eco-3 wrote them), so release 1.4's figures are eco-3's.
+no locked copy to compare with. The record check passed 19 of 19 items for each configuration against ``runs/signoff.csv`` (signoff-5, eco-1, eco-2
+and eco-3 wrote them), so release 1.4's figures are eco-3's.
 
 Every layout was rebuilt bit for bit: route-5's synthesized netlist (md5 e09b2489...), placed DEF
 (e9ebd8e4...) and final DEF (f0ea952c...), release 1.2's netlist of the patched RTL (415f135f...) and final
@@ -130,5 +130,9 @@ Figures of release 1.4's layout at the release bars:
 Release 1.4's hand-off holds the GDS, the abstract LEF, Liberty at aged SS and at FF, both modes' constraints, the
 netlist, SPEF, pin order, grade-change script, the chain list, the spare list with the used cells marked and the mask
 list.
+
+A first start of the same command on commit 2ffb5da was stopped after 23 minutes, in route-5's sign-off: a run of
+release 1.4's hand-off on the development build had shown that a comma in the chain list's description ended a make
+conditional early, which would have broken every hand-off of the run. Commit 08c028d removed the comma.
 
 Not run: the lock comparison, which needs the project's workplace.
