@@ -7,7 +7,7 @@ PNR_LOGS = $(PNR_WORK)/logs/asap7/$(TOP)/base
 # The stock flow runs its stages with the router in place of openroad. Each stage is started by its
 # do- target, so that make here, not the flow, decides what is out of date.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_WORK) LAYOUT_DIR=$(PNR_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PNR_WORK) LAYOUT_DIR=$(PNR_WORK) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
 	NUM_CORES=$(PNR_THREADS) ROUTER_LAYER_TCL=$(abspath tools/trunk_routing.tcl) PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_routing.tcl)
 PNR_VIEWS = env ODB_FILE=$(1) DEF_FILE=$(2) VERILOG_FILE=$(3) $(LAYPNR) -no_init -exit -threads $(PNR_THREADS) flow/write_views.tcl
@@ -21,7 +21,7 @@ route: $(PNR_RESULTS)/5_route.odb
 final: $(LAYOUT_DIR)/6_final.gds
 
 $(eval $(call STAMP_RULE,layout-synth,$(SDC_FUNC)))
-$(eval $(call STAMP_RULE,layout-floorplan,flow/config.mk flow/scan_swap.tcl flow/cut_rows.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl))
+$(eval $(call STAMP_RULE,layout-floorplan,flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/scan_swap.tcl flow/cut_rows.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl))
 $(eval $(call STAMP_RULE,layout-place,flow/scan_stitch.tcl flow/fence_join.tcl flow/report_stage.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/port_fences.tcl flow/place_resize.tcl flow/size_registers.tcl flow/broadcast_trees.tcl flow/long_nets.tcl))
 $(eval $(call STAMP_RULE,layout-views,flow/write_views.tcl))
 $(eval $(call STAMP_RULE,layout-cts,$(SDC_FUNC) flow/clock_trunk.tcl flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_nets.tcl flow/clock_rules.tcl flow/report_clock.tcl flow/report_stage.tcl))

@@ -5,6 +5,8 @@ MACROS := fakeram7_256x32 fakeregfile_64x64
 SYNTH_EFFORT ?= high
 SYNTH_SLVT_PRICE ?= 0.1
 SYNTH_MARGIN ?= 0.05
+# the derivative's lane and macro counts, which the netlist must hold exactly
+SYNTH_CELL_OPTIONS ?=
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
 
 # slow corner Liberty of every threshold voltage, macros last
@@ -30,7 +32,7 @@ $(SYNTH_NETLIST): $(call stamp,synth) $(PLATFORM)/grade.tcl
 	@# a constraint that synthesis could not apply is only a warning there
 	@if grep -E '\[SDC-[0-9]+\]' $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
 	grep -E '\[(FLOW-040|PROOF-001)\]' $(SYNTH_DIR)/synth.log
-	python3 flow/netlist_cells.py $@ > $(SYNTH_DIR)/reports/units.txt || { cat $(SYNTH_DIR)/reports/units.txt; rm -f $@; exit 1; }
+	python3 flow/netlist_cells.py $@ $(SYNTH_CELL_OPTIONS) > $(SYNTH_DIR)/reports/units.txt || { cat $(SYNTH_DIR)/reports/units.txt; rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/reports/units.txt
 	$(call KEEP_DATE_IF_SAME,$@,$(BUILD)/synth.last.v)
 	@# a netlist that kept its old date would stay older than the stamp, and be built again each time
