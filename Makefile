@@ -13,6 +13,7 @@ SDC_SHIFT := constraints/$(TOP).shift.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+FLOW_CONFIG ?= flow/config.mk
 
 # Stages depend on a content stamp of their committed sources instead of the sources' dates. The
 # stamp is rewritten only when the content changes, so that a checkout or a touch starts nothing again.
@@ -80,6 +81,9 @@ include tools/tools.mk
 # release 1.4, a metal-only ECO on release 1.3 from its spare cells
 -include eco/level/level.mk
 -include tools/level.mk
+
+# release 1.5, a three-lane derivative laid out from synthesis
+-include l3/l3.mk
 
 # the checks of every landing; prints one line a check and 'N passed, N failed'
 ci:

@@ -26,11 +26,12 @@ $(LAYOUT_DIR)/synchronizers.txt: $(call stamp,synchronizers)
 # Outline, memories, halos, fences and pins from the synthesized netlist. Placement repair, taps and
 # the scan cells grow the cell area by this factor, measured on the last placement (runs/).
 FLOORPLAN_GROWTH ?= 1.28
+FLOORPLAN_OPTIONS ?=
 
 $(LAYOUT_DIR)/floorplan.mk: $(LAYOUT_DIR)/floorplan.tcl
 $(LAYOUT_DIR)/floorplan.tcl: $(SYNTH_NETLIST) $(call stamp,floorplan-script) $(LAYOUT_DIR)/scan_twins.txt
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-		--scan-twins $(LAYOUT_DIR)/scan_twins.txt --growth $(FLOORPLAN_GROWTH) --tcl $@ --make $(LAYOUT_DIR)/floorplan.mk \
+		--scan-twins $(LAYOUT_DIR)/scan_twins.txt --growth $(FLOORPLAN_GROWTH) $(FLOORPLAN_OPTIONS) --tcl $@ --make $(LAYOUT_DIR)/floorplan.mk \
 		--pins $(LAYOUT_DIR)/pin_order.csv --json $(LAYOUT_DIR)/floorplan.json \
 		--members $(LAYOUT_DIR)/fence_members.txt | tee $(LAYOUT_DIR)/floorplan.txt
 

@@ -24,13 +24,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
+    parser.add_argument("--lanes", type=int, help="fail unless the lanes are exactly 0 to LANES-1")
+    parser.add_argument("--macros", type=int, help="fail unless the netlist holds exactly this many macros")
     args = parser.parse_args()
 
     cells, registers, vts = collections.Counter(), collections.Counter(), collections.Counter()
     macros = 0
+    lane_numbers = set()
     for master, name in INSTANCE.findall(args.netlist.read_text()):
         if master in KEYWORDS or PHYSICAL.match(master):
             continue
+        lane = re.match(r"\\?g_lane\[(\d+)\]", name)
+        if lane:
+            lane_numbers.add(int(lane[1]))
         vt = VT.search(master)
         if not vt:
             macros += 1
@@ -52,6 +58,10 @@ def main():
     print(f"macros {macros}")
     shares = {vt: 100.0 * vts[vt] / total for vt in ("L", "R", "SL")}
     print("threshold voltage: " + ", ".join(f"{name} {shares[vt]:.1f}%" for vt, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"))))
+    if args.lanes is not None and lane_numbers != set(range(args.lanes)):
+        sys.exit(f"netlist_cells: lanes {sorted(lane_numbers)} found, {args.lanes} expected")
+    if args.macros is not None and macros != args.macros:
+        sys.exit(f"netlist_cells: {macros} macros found, {args.macros} expected")
     if shares["SL"] > args.max_slvt_pct:
         sys.exit(f"netlist_cells: SLVT is {shares['SL']:.2f}% of the cells, above the limit of {args.max_slvt_pct:g}%")
 

@@ -1,0 +1,45 @@
+# Release 1.5 adds mica_ssc_l3, a three-lane derivative of release 1.4 on an outline of its own. Its
+# RTL is release 1.4's patched copy with the top renamed and three lanes, and its layout runs the
+# block's rules again from synthesis with the build folder, names and settings below.
+L3_TOP := mica_ssc_l3
+L3_LANES := 3
+L3_DIR := $(BUILD)/l3
+L3_SRC := $(L3_DIR)/src
+L3_DESIGN := $(L3_SRC)/design.json
+L3_CASES := tests/cases/l3
+L3_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=l3 ECO_DIR=$(L3_DIR) ECO_PATCHES="$(ECO3_PATCHES)" \
+	ECO_ADDED_RTL="$(ECO3_ADDED_RTL)"
+
+.PHONY: l3-source
+
+$(eval $(call STAMP_RULE,l3-derive,l3/derive.py))
+
+# the patched copy of release 1.4, then the derivative step on it
+l3-source: $(call stamp,l3-derive)
+	@$(L3_SOURCE_MAKE) eco-source
+	@if [ ! -f $(L3_DIR)/derived ] || [ $(L3_DESIGN) -nt $(L3_DIR)/derived ] || [ $(call stamp,l3-derive) -nt $(L3_DIR)/derived ]; then \
+		echo "python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES)"; \
+		python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES) --cases $(L3_CASES) --config l3/config.mk \
+			|| { rm -f $(L3_DESIGN); exit 1; }; \
+		touch $(L3_DIR)/derived; \
+	fi
+
+# Settings of the derivative's layout. Everything else is the four-lane block's.
+L3_FLOORPLAN_GROWTH ?= 1.28
+L3_FLOORPLAN_OPTIONS ?=
+
+# the block's own rules, run for the derivative in its build folder
+L3_MAKE = $(MAKE) --no-print-directory TOP=$(L3_TOP) LANES=$(L3_LANES) BUILD=$(L3_DIR) DESIGN=$(L3_DESIGN) \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_CONFIG=l3/config.mk SYNTH_CELL_OPTIONS="--lanes $(L3_LANES) --macros 10" \
+	FLOORPLAN_GROWTH=$(L3_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(L3_FLOORPLAN_OPTIONS)"
+
+L3_STEPS := synth cells equiv early floorplan place cts route final check-floorplan check-floorplan-final \
+	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture
+
+.PHONY: $(addprefix l3-,$(L3_STEPS))
+
+$(addprefix l3-,$(L3_STEPS)): l3-%: l3-source
+	$(L3_MAKE) $*
+
+# the derivative's cases, spare and revision checks, hand-off, CI and release steps
+-include l3/cases.mk l3/spares.mk l3/handoff.mk l3/ci.mk l3/release.mk
