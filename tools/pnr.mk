@@ -12,11 +12,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_THREADS) ROUTER_LAYER_TCL=$(abspath tools/trunk_routing.tcl) PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_routing.tcl)
 PNR_VIEWS = env ODB_FILE=$(1) DEF_FILE=$(2) VERILOG_FILE=$(3) $(LAYPNR) -no_init -exit -threads $(PNR_THREADS) flow/write_views.tcl
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts global-route route final
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.def
 place: $(LAYOUT_DIR)/3_place.def
 cts: $(PNR_RESULTS)/4_cts.odb
+global-route: $(PNR_RESULTS)/5_1_grt.odb
 route: $(PNR_RESULTS)/5_route.odb
 final: $(LAYOUT_DIR)/6_final.gds
 
