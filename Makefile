@@ -81,6 +81,7 @@ include tools/tools.mk
 # release 1.4, a metal-only ECO on release 1.3 from its spare cells
 -include eco/level/level.mk
 -include tools/level.mk
+-include tools/l3.mk
 
 # release 1.5, a three-lane derivative laid out from synthesis
 -include l3/l3.mk

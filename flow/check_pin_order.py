@@ -44,11 +44,17 @@ def edge_of(x, y, width, height):
     return "inside"
 
 
+def sequence(rows, edge):
+    along = "x_um" if edge in ("north", "south") else "y_um"
+    return [row["pin"] for row in sorted((row for row in rows if row["edge"] == edge), key=lambda row: float(row[along]))]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", default="mica_ssc")
     parser.add_argument("--pins", required=True, help="pin order: pin,direction,edge,layer,x_um,y_um")
+    parser.add_argument("--sequence", help="another block's pin order, whose sequence along every edge must be the same")
     args = parser.parse_args()
 
     width, height, pins = read_lef(args.lef, args.macro)
@@ -80,6 +86,16 @@ def main():
             faults.append(f"{name}: on {touching[0][0]} in the LEF, {row['layer']} in the pin order")
     for name in sorted(set(pins) - listed):
         faults.append(f"{name}: in the LEF, not in the pin order")
+
+    if args.sequence:
+        with open(args.sequence, newline="") as stream:
+            others = list(csv.DictReader(stream))
+        for edge in sorted({row["edge"] for row in rows + others}):
+            ours, theirs = sequence(rows, edge), sequence(others, edge)
+            if ours != theirs:
+                first = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+                faults.append(f"{edge} edge: sequence differs from {args.sequence} at position {first} "
+                              f"({' '.join(ours[first:first + 2]) or 'end'} against {' '.join(theirs[first:first + 2]) or 'end'})")
 
     edges = {}
     for row in rows:

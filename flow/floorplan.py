@@ -164,6 +164,10 @@ def main():
     parser.add_argument("--min-row", type=float, default=15.0, help="shortest row piece beside a macro, um")
     parser.add_argument("--stack-margin", type=float, default=2.0, help="core height over the stack, um")
     parser.add_argument("--east-height", type=float, default=24.0, help="height of the output region, um")
+    parser.add_argument("--stacks", choices=("auto", "stacked", "split"), default="auto",
+                        help="lane memories in one stack, or RAM2 apart at the north end; auto splits a stack taller than the core")
+    parser.add_argument("--clock-pins", choices=("column", "centre"), default="column",
+                        help="clock pins at the west edge of the middle lane column, or at the centre of the lane columns")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--make", required=True, help="make fragment with DIE_AREA and CORE_AREA")
     parser.add_argument("--pins", required=True, help="pin order table (CSV)")
@@ -274,7 +278,7 @@ def main():
     spare = max(0.0, open_free * column_density - open_area)
     needed[0] = max(needed[0] - spare / column_density, stack_block)
     widths = [value * lanes_w / sum(needed) for value in needed]
-    stack_split = core_h < stack_box_h + args.stack_margin
+    stack_split = core_h < stack_box_h + args.stack_margin if args.stacks == "auto" else args.stacks == "split"
 
     # west strip: delay memory flush with the core edge, rows beside it kept long enough for taps
     column_x = [snap_near(core_x0 + strip_w + sum(widths[:lane]), SITE_WIDTH, core_x0) for lane in range(lane_count)] + [core_x1]
@@ -375,7 +379,8 @@ def main():
 
     # pins
     regions = dict(fences)
-    pins = place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, delay_y, delay_h, halo,
+    clock_x = column_x[lane_count // 2] if args.clock_pins == "column" else (column_x[0] + column_x[-1]) / 2
+    pins = place_pins(ports, die_w, die_h, core_x0, core_x1, clock_x, delay_y, delay_h, halo,
                       (core_x0,) + regions["staging"][0][1:], regions["control"][0], (east_y0 + east_y1) / 2)
 
     write_tcl(args, placements, halos, fences, pins, die_w, die_h, core_x0, core_y0, core_x1, core_y1)
@@ -428,7 +433,7 @@ def main():
     return 0
 
 
-def place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, delay_y, delay_h, halo,
+def place_pins(ports, die_w, die_h, core_x0, core_x1, middle, delay_y, delay_h, halo,
                staging_box, control_box, residual_y):
     groups = {"west": [], "east": [], "north_stream": [], "north_clock": [], "north_apb": [], "south": []}
     for name, direction in ports:
@@ -481,7 +486,6 @@ def place_pins(ports, die_w, die_h, core_x0, core_x1, column_x, lane_count, dela
 
     # North: clocks at the centre, the stream pins packed over the staging region west of them, and
     # the APB pins over the register region.
-    middle = column_x[lane_count // 2]
     spread(groups["north_clock"], "north", middle - 1.0, middle + 1.0, "M5")
     stream = groups["north_stream"]
     stream_x0, stream_x1 = max(staging_box[0], core_x0), min(staging_box[2], middle - 2.0)

@@ -26,19 +26,23 @@ l3-source: $(call stamp,l3-derive)
 
 # Settings of the derivative's layout. Everything else is the four-lane block's.
 L3_FLOORPLAN_GROWTH ?= 1.28
-L3_FLOORPLAN_OPTIONS ?=
+L3_FLOORPLAN_OPTIONS ?= --stacks stacked --clock-pins centre
 
-# the block's own rules, run for the derivative in its build folder
-L3_MAKE = $(MAKE) --no-print-directory TOP=$(L3_TOP) LANES=$(L3_LANES) BUILD=$(L3_DIR) DESIGN=$(L3_DESIGN) \
+# the block's own rules, run for the derivative in its build folder; a trial may take another folder
+L3_WORK ?= $(L3_DIR)
+L3_MAKE = $(MAKE) --no-print-directory TOP=$(L3_TOP) LANES=$(L3_LANES) BUILD=$(L3_WORK) DESIGN=$(L3_DESIGN) \
 	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_CONFIG=l3/config.mk SYNTH_CELL_OPTIONS="--lanes $(L3_LANES) --macros 10" \
 	FLOORPLAN_GROWTH=$(L3_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(L3_FLOORPLAN_OPTIONS)"
 
-L3_STEPS := synth cells equiv early floorplan place cts route final check-floorplan check-floorplan-final \
-	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture
+L3_STEPS := synth cells equiv early floorplan place cts global-route route final check-floorplan check-floorplan-final \
+	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture memory-paths
 
 .PHONY: $(addprefix l3-,$(L3_STEPS))
 
-$(addprefix l3-,$(L3_STEPS)): l3-%: l3-source
+# A trial on a copy made earlier may leave the source step out (L3_SOURCE_STEP=).
+L3_SOURCE_STEP ?= l3-source
+
+$(addprefix l3-,$(L3_STEPS)): l3-%: $(L3_SOURCE_STEP)
 	$(L3_MAKE) $*
 
 # the derivative's cases, spare and revision checks, hand-off, CI and release steps
