@@ -13,7 +13,7 @@ SCAN_SWAP ?= --first 5:300 --second 6:300
 
 # bench inputs for netlist $(1) in folder $(2)
 SCAN_PREPARE = python3 tests/scan/scan_bench.py --chains $(SCAN_CHAIN_LIST) --netlist $(1) --models $(SCAN_MODELS) \
-	$(foreach model,$(wildcard rtl/macros/*.sv),--macro $(model)) --bench $(SCAN_BENCH) --out $(2) $(if $(SPARE_USED),--used $(SPARE_USED))
+	$(foreach model,$(wildcard rtl/macros/*.sv),--macro $(model)) --bench $(SCAN_BENCH) --top $(TOP) --out $(2) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # one shift run in folder $(1) with seed $(2) and plusargs $(3); the log is $(1)/run.$(2).log
 SCAN_RUN = $(POPPY) sim -f $(1)/files.f --top scan_shift_tb --seed $(2) -nospecify \

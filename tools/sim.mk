@@ -12,6 +12,7 @@ BENCH_RTL = $(wildcard rtl/macros/*.sv) $(if $(wildcard $(DESIGN)),$(RTL_FILES),
 BENCH_CELLS := $(wildcard tb/cells/*.sv)
 BENCH_PROGRAM := $(SIM_DIR)/obj/bench
 XCHECK_DIR := $(SIM_DIR)/xcheck
+XCHECK_BENCH ?= tb/ssc_xcheck_tb.sv
 XCHECK_SEEDS ?= 1 2
 XCHECK_CYCLES ?= 18000
 
@@ -36,9 +37,9 @@ bench: $(BENCH_PROGRAM)
 	done; exit $$status
 
 # four-state simulation: no control output unknown after reset
-xcheck: $(BENCH_RTL) $(BENCH_CELLS) tb/ssc_xcheck_tb.sv
+xcheck: $(BENCH_RTL) $(BENCH_CELLS) $(XCHECK_BENCH)
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) tb/ssc_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
 	@for seed in $(XCHECK_SEEDS); do \
 		$(POPPY) sim -f $(XCHECK_DIR)/files.f --top ssc_xcheck_tb --seed $$seed +cycles=$(XCHECK_CYCLES) \
 			> $(XCHECK_DIR)/run.$$seed.log 2>&1 || { tail -5 $(XCHECK_DIR)/run.$$seed.log; exit 1; }; \
@@ -60,10 +61,10 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 # the four-state check must fail on a copy whose residual strobe has no reset
-xcheck-broken: $(BENCH_RTL) $(BENCH_CELLS) tb/ssc_xcheck_tb.sv tests/checks/xcheck_broken.py
+xcheck-broken: $(BENCH_RTL) $(BENCH_CELLS) $(XCHECK_BENCH) tests/checks/xcheck_broken.py
 	mkdir -p $(XCHECK_DIR)/broken
 	python3 tests/checks/xcheck_broken.py --out $(XCHECK_DIR)/broken/rtl $(BENCH_RTL) > $(XCHECK_DIR)/broken/files.f
-	printf '%s\n' $(BENCH_CELLS) tb/ssc_xcheck_tb.sv >> $(XCHECK_DIR)/broken/files.f
+	printf '%s\n' $(BENCH_CELLS) $(XCHECK_BENCH) >> $(XCHECK_DIR)/broken/files.f
 	@if $(POPPY) sim -f $(XCHECK_DIR)/broken/files.f --top ssc_xcheck_tb --seed 1 +cycles=$(XCHECK_CYCLES) \
 			> $(XCHECK_DIR)/broken/run.log 2>&1 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/broken/run.log; then \
 		echo "the four-state check passed on a broken copy"; exit 1; \
