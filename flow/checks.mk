@@ -20,7 +20,7 @@ DERATE_CHECK = env -u GRADE_TCL DERATE_LIBERTY="$(CHECK_LIBERTY)" DERATE_NETLIST
 check-derate: $(DERATE_NETLIST) $(PLATFORM)/grade.tcl flow/check_derate.tcl tests/checks/no_aging_derate.py
 	@mkdir -p $(CHECK_DIR)/derate
 	@for mode in $(DERATE_MODES); do \
-		$(call DERATE_CHECK,constraints/$(TOP).$$mode.sdc,$$mode) > $(CHECK_DIR)/derate/$$mode.log 2>&1; status=$$?; \
+		$(call DERATE_CHECK,$(patsubst %.func.sdc,%,$(SDC_FUNC)).$$mode.sdc,$$mode) > $(CHECK_DIR)/derate/$$mode.log 2>&1; status=$$?; \
 		grep -E '^(ok|FAIL|derate check)' $(CHECK_DIR)/derate/$$mode.log; \
 		grep -q '^derate check: passed' $(CHECK_DIR)/derate/$$mode.log && [ $$status -eq 0 ] \
 			|| { tail -5 $(CHECK_DIR)/derate/$$mode.log; exit 1; }; \

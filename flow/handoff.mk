@@ -10,9 +10,14 @@ HANDOFF_GDS ?= $(HANDOFF_DEF:.def=.gds)
 HANDOFF_PIN_ORDER ?= $(LAYOUT_DIR)/pin_order.csv
 
 # The views follow the layout's content. make signoff holds the layout files as built (make -o), and
-# their dates then count for nothing, so a date rule would keep the views of an older layout.
-$(eval $(call STAMP_RULE,handoff-layout,$(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_PIN_ORDER)))
-HANDOFF_LAYOUT = $(call stamp,handoff-layout)
+# their dates then count for nothing, so a date rule would keep the views of an older layout. Each
+# hand-off folder has a stamp of its own, because make signoff runs the hand-offs of two layouts at once.
+HANDOFF_STAMP := $(subst /,-,$(patsubst $(BUILD)/%,%,$(HANDOFF_DIR)))-layout
+$(eval $(call STAMP_RULE,$(HANDOFF_STAMP),$(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS) $(HANDOFF_PIN_ORDER)))
+HANDOFF_LAYOUT = $(call stamp,$(HANDOFF_STAMP))
+
+# the constraints that the layout was made with (the derivative reads the four-lane block's)
+HANDOFF_SDC_STEM := $(SDC_FUNC:%.func.sdc=%)
 
 # OpenROAD writes the LEF and Liberty views unless the tool settings name another program
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -69,18 +74,18 @@ $(HANDOFF_SPEF): $(HANDOFF_LAYOUT) flow/handoff.tcl
 		HANDOFF_SET_RC=$(PLATFORM)/setRC.tcl HANDOFF_RC_RULES=$(PLATFORM)/rcx_patterns.rules)
 
 # each mode's constraints read as sign-off reads them, with both corners loaded
-$(HANDOFF_WORK)/%.references: constraints/$(TOP).%.sdc $(HANDOFF_SPEF) $(PLATFORM)/grade.tcl flow/handoff.tcl \
+$(HANDOFF_WORK)/%.references: $(HANDOFF_SDC_STEM).%.sdc $(HANDOFF_SPEF) $(PLATFORM)/grade.tcl flow/handoff.tcl \
 		$(call HANDOFF_CORNER_LIBS,SS) $(call HANDOFF_CORNER_LIBS,FF)
 	$(call HANDOFF_SESSION,reference,$(HANDOFF_OPENROAD),$(HANDOFF_WORK)/reference.$*.log,HANDOFF_CORNERS="SS FF" \
 		HANDOFF_SDC=$< HANDOFF_REFERENCES=$@)
 	cat $@
 
-$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_WORK)/%.references $(PLATFORM)/grade.tcl flow/handoff_sdc.py
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_SDC_STEM).%.sdc $(HANDOFF_WORK)/%.references $(PLATFORM)/grade.tcl flow/handoff_sdc.py
 	python3 flow/handoff_sdc.py --sdc $< --grade $(PLATFORM)/grade.tcl --references $(HANDOFF_WORK)/$*.references --out $@
 
 # The timing views leave out set_driving_cell, which would add the input buffer's delay to every arc
 # from the clock pins.
-$(HANDOFF_WORK)/func.view.sdc: constraints/$(TOP).func.sdc $(HANDOFF_WORK)/func.references $(PLATFORM)/grade.tcl flow/handoff_sdc.py
+$(HANDOFF_WORK)/func.view.sdc: $(SDC_FUNC) $(HANDOFF_WORK)/func.references $(PLATFORM)/grade.tcl flow/handoff_sdc.py
 	python3 flow/handoff_sdc.py --sdc $< --grade $(PLATFORM)/grade.tcl --references $(HANDOFF_WORK)/func.references \
 		--without-driving-cell --out $@
 
@@ -144,7 +149,7 @@ HANDOFF_PORT_TABLES := $(foreach corner,SS FF,$(HANDOFF_PORTS)/compare.$(corner)
 	$(HANDOFF_PORTS)/terms.$(corner).summary.txt)
 HANDOFF_VIEW_LIB_SS := $(HANDOFF_SS_LIB)
 HANDOFF_VIEW_LIB_FF := $(HANDOFF_FF_LIB)
-HANDOFF_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\].*/\1/p' constraints/$(TOP).func.sdc)
+HANDOFF_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\].*/\1/p' $(SDC_FUNC))
 HANDOFF_SECOND_LOAD := 50
 PORT_TIMING = sta -no_init -no_splash -exit flow/port_timing.tcl
 # A view may be this many ps more optimistic than the flat timing at a port group, and no more.
@@ -170,7 +175,7 @@ PORT_VIEW_SESSION = env PORTS_LIBERTY="$(abspath $(HANDOFF_LIB_DIR)/asap7sc7p5t_
 define PORT_COMPARE
 $(HANDOFF_PORTS)/flat.func.$(1).txt $(HANDOFF_PORTS)/terms.$(1).txt &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).func.sdc \
 		$(HANDOFF_SPEF) $(HANDOFF_WORK)/func.references flow/port_timing.tcl $(call HANDOFF_CORNER_LIBS,$(1))
-	@test -n "$(HANDOFF_LOAD)" || { echo "handoff: no set_load on all outputs in constraints/$(TOP).func.sdc"; exit 1; }
+	@test -n "$(HANDOFF_LOAD)" || { echo "handoff: no set_load on all outputs in $(SDC_FUNC)"; exit 1; }
 	@mkdir -p $(HANDOFF_PORTS)
 	@echo "handoff: flat port timing and terms at $(1), log $(HANDOFF_PORTS)/flat.$(1).log"
 	@env PORTS_LIBERTY="$(abspath $(call HANDOFF_CORNER_LIBS,$(1)))" PORTS_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
@@ -250,17 +255,26 @@ $(HANDOFF_PLACETEST)/placetest.png: $(HANDOFF_PLACETEST)/placetest.log flow/pict
 		PICTURE_HIDDEN="Nets/Power Nets/Ground" openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/picture.tcl \
 		> $(HANDOFF_PLACETEST)/picture.log 2>&1 || { tail -20 $(HANDOFF_PLACETEST)/picture.log; exit 1; }
 
-# the pin order against the abstract, once more with two pins exchanged, then the figures of every view
-# the spare list of a layout that has spare groups, and for a metal-only ECO its chain list and mask
-# list, handed over beside the views
+# The spare list of a layout that has spare groups, and for a metal-only ECO its chain list and mask
+# list, are handed over beside the views. Each list's name in the hand-off, title and description for
+# the manifest stand in a variable of their own, since a comma in the text of a make conditional ends
+# its argument.
 HANDOFF_SPARES ?=
 HANDOFF_CHAINS ?=
+# a derivative's pin order keeps another block's sequence along every edge
+HANDOFF_PIN_SEQUENCE ?=
 HANDOFF_MASKS ?=
+HANDOFF_SPARES_VIEW := spares.txt "spare list" "flow/spare_list.py on the final DEF: each group with its place and cells and the reach"
+HANDOFF_CHAINS_VIEW := scan_chains.txt "scan chain list" "the chains from scan_in to scan_out of the final layout with one element a line"
+HANDOFF_MASKS_VIEW := masks.txt "mask list" "flow/mask_list.py: the GDS layers whose shapes differ from the layout that the ECO started from"
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_CHAINS) $(HANDOFF_MASKS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+# the pin order against the abstract, once more with two pins exchanged, then the figures of every view
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_PIN_SEQUENCE) $(HANDOFF_CHAINS) $(HANDOFF_MASKS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
 		$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py \
 		tests/handoff/swapped_pins.py flow/handoff_manifest.py
-	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv > $(HANDOFF_WORK)/pin_order.txt \
+	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv \
+		$(if $(HANDOFF_PIN_SEQUENCE),--sequence $(HANDOFF_PIN_SEQUENCE)) > $(HANDOFF_WORK)/pin_order.txt \
 		|| { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
 	python3 tests/handoff/swapped_pins.py --pins $(HANDOFF_DIR)/pin_order.csv --out $(HANDOFF_WORK)/swapped_pins.csv \
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
@@ -268,8 +282,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_CHAINS) $(HANDOFF_MASKS
 	$(if $(HANDOFF_CHAINS),cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/scan_chains.txt)
 	$(if $(HANDOFF_MASKS),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/masks.txt)
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_DIR) --top $(TOP) --source $(HANDOFF_DEF) \
-		$(if $(HANDOFF_SPARES),--view spares.txt "spare list" "flow/spare_list.py on the final DEF: each group with its place and cells and the reach") \
-		$(if $(HANDOFF_CHAINS),--view scan_chains.txt "scan chain list" "the chains from scan_in to scan_out of the final layout with one element a line") \
-		$(if $(HANDOFF_MASKS),--view masks.txt "mask list" "flow/mask_list.py: the GDS layers whose shapes differ from the layout that the ECO started from") \
+		$(if $(HANDOFF_SPARES),--view $(HANDOFF_SPARES_VIEW)) $(if $(HANDOFF_CHAINS),--view $(HANDOFF_CHAINS_VIEW)) \
+		$(if $(HANDOFF_MASKS),--view $(HANDOFF_MASKS_VIEW)) \
 		$(foreach mode,func shift,--log $(HANDOFF_WORK)/reference.$(mode).log) --log $(HANDOFF_PLACETEST)/placetest.log \
 		--report $(HANDOFF_WORK)/pin_order.txt $(foreach check,$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES),--report $(check)) --out $@

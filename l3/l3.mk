@@ -32,7 +32,8 @@ L3_FLOORPLAN_OPTIONS ?= --stacks stacked --clock-pins centre
 L3_WORK ?= $(L3_DIR)
 L3_MAKE = $(MAKE) --no-print-directory TOP=$(L3_TOP) LANES=$(L3_LANES) BUILD=$(L3_WORK) DESIGN=$(L3_DESIGN) \
 	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_CONFIG=l3/config.mk SYNTH_CELL_OPTIONS="--lanes $(L3_LANES) --macros 10" \
-	FLOORPLAN_GROWTH=$(L3_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(L3_FLOORPLAN_OPTIONS)"
+	FLOORPLAN_GROWTH=$(L3_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(L3_FLOORPLAN_OPTIONS)" \
+	XCHECK_BENCH=$(L3_SRC)/tb/ssc_xcheck_tb.sv BENCH_CELLS="$(wildcard $(L3_SRC)/tb/cells/*.sv)"
 
 L3_STEPS := synth cells equiv early floorplan place cts global-route route final check-floorplan check-floorplan-final \
 	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture memory-paths
@@ -44,6 +45,17 @@ L3_SOURCE_STEP ?= l3-source
 
 $(addprefix l3-,$(L3_STEPS)): l3-%: $(L3_SOURCE_STEP)
 	$(L3_MAKE) $*
+
+# The synthesized netlist's lanes and macros, as the synthesis step checks them, then copies with one
+# macro fewer and with a cell in a fourth lane, where the check must fail.
+L3_NETLIST := $(L3_WORK)/synth/$(L3_TOP).v
+L3_CELL_CHECK = python3 flow/netlist_cells.py --lanes $(L3_LANES) --macros 10
+
+.PHONY: l3-netlist-check
+l3-netlist-check: l3-synth
+	$(L3_CELL_CHECK) $(L3_NETLIST) | tail -3
+	python3 tests/checks/lane_count.py --netlist $(L3_NETLIST) --out $(L3_WORK)/checks/lane_count.v --lanes $(L3_LANES) \
+		-- $(L3_CELL_CHECK)
 
 # the derivative's cases, spare and revision checks, hand-off, CI and release steps
 -include l3/cases.mk l3/spares.mk l3/handoff.mk l3/ci.mk l3/release.mk

@@ -1,14 +1,32 @@
 #!/usr/bin/env python3
-"""Runs the checks of every landing in order and prints one verdict line a check."""
+"""Runs the checks of every landing and prints one verdict line a check. The four-lane block and the three-lane
+derivative are two legs that run at the same time, each check of a leg after the one before it."""
+import os
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-CHECKS = [
+# Both legs take the thread counts of the release runs, so that the placement that CI compares with the release
+# sums is built as released. The two placements overlap for a few minutes at most.
+LEG_THREADS = {"THREADS": "4", "PNR_THREADS": "8"}
+
+# Route-5's synthesized netlist and placed DEF against the sums of its release runs, so that a shared script
+# that moves a four-lane build fails here and not in the release run.
+RELEASE_SUMS = "flow/release_sums.md5"
+
+
+def sum_check(path):
+    pattern = "[ *]" + path.replace(".", "\\.") + "$"
+    return ["sh", "-c", f"test -f {RELEASE_SUMS} || {{ echo 'no {RELEASE_SUMS}'; exit 1; }}; "
+                        f"grep -E '{pattern}' {RELEASE_SUMS} | md5sum --check --strict -"]
+
+
+FOUR_LANE = [
     ("model", ["python3", "-m", "unittest", "discover", "-s", "model", "-p", "test_*.py"]),
     ("handoff-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/handoff", "-p", "test_*.py"]),
     ("layout-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/layout", "-p", "test_*.py"]),
@@ -24,16 +42,37 @@ CHECKS = [
     ("eco3-function", ["make", "eco3-mutants"]),
     ("eco3-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco3/src/model", "-p", "test_*.py"]),
     ("synthesis", ["make", "synth"]),
+    ("synthesis-sum", sum_check("build/synth/mica_ssc.v")),
     ("cells", ["make", "cells"]),
     ("placement", ["make", "place"]),
+    ("placement-sum", sum_check("build/layout/3_place.def")),
     ("floorplan", ["make", "check-floorplan"]),
     ("scan", ["make", "scan-sim", "scan-sim-broken"]),
     ("slvt", ["make", "check-slvt", "NETLIST=build/layout/3_place.v"]),
     ("derate", ["make", "check-derate"]),
     ("equivalence", ["make", "equiv", "EQUIV_NETLIST=build/layout/3_place.v"]),
     ("early", ["signoff", "run", "signoff/mica_ssc.toml", "--early", "build/layout/3_place.def",
-               "--out", "build/signoff/ci-early"]),
+               "-j", "4", "--out", "build/signoff/ci-early"]),
 ]
+
+# The make target l3-early would write the sign-off's default folder of the derivative, so the early run is
+# called here with a folder of its own.
+DERIVATIVE = [
+    ("l3-source", ["make", "l3-source"]),
+    ("l3-cases", ["make", "l3-cases-check"]),
+    ("l3-bench-copy", ["make", "l3-bench-check"]),
+    ("l3-function", ["signoff", "run", "signoff/mica_ssc_l3.toml", "--only", "lock,design,bench,mutants,coverage",
+                     "-j", "4", "--out", "build/signoff/ci-l3-function"]),
+    ("l3-synthesis", ["make", "l3-synth"]),
+    ("l3-placement", ["make", "l3-place"]),
+    ("l3-floorplan", ["make", "l3-check-floorplan"]),
+    ("l3-scan", ["make", "l3-scan-sim", "l3-scan-sim-broken"]),
+    ("l3-equivalence", ["make", "l3-equiv", "EQUIV_NETLIST=build/l3/layout/3_place.v"]),
+    ("l3-early", ["signoff", "run", "signoff/mica_ssc_l3.toml", "--early", "build/l3/layout/3_place.def",
+                  "-j", "4", "--out", "build/signoff/ci-l3-early"]),
+]
+
+LEGS = [FOUR_LANE, DERIVATIVE]
 
 # The sign-off command can fail to start one of its own bench scripts while another of its threads still
 # holds the file open (ETXTBSY). That is no verdict on the design, so such a run is repeated once.
@@ -42,37 +81,72 @@ TRANSIENT = "Text file busy"
 # a later check that needs an earlier one's result is not run when that one failed
 NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source",
          "eco2-function": "eco-source", "eco3-function": "eco-source", "eco3-model": "eco3-function",
-         "cells": "synthesis", "placement": "synthesis", "floorplan": "placement", "scan": "placement",
-         "slvt": "placement", "derate": "placement",
-         "equivalence": "placement", "early": "placement"}
+         "synthesis-sum": "synthesis", "cells": "synthesis", "placement": "synthesis",
+         "placement-sum": "placement", "floorplan": "placement", "scan": "placement",
+         "slvt": "placement", "derate": "placement", "equivalence": "placement", "early": "placement",
+         "l3-cases": "l3-source", "l3-bench-copy": "l3-source", "l3-function": "l3-source",
+         "l3-synthesis": "l3-source", "l3-placement": "l3-synthesis", "l3-floorplan": "l3-placement",
+         "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement"}
+
+report = threading.Lock()
 
 
-def main():
-    LOGS.mkdir(parents=True, exist_ok=True)
-    only = set(sys.argv[1:])
-    outcome = {}
-    for name, command in CHECKS:
+def say(text):
+    with report:
+        print(text, flush=True)
+
+
+def run_leg(checks, only, outcome):
+    environment = dict(os.environ, **LEG_THREADS)
+    for name, command in checks:
         if only and name not in only:
             continue
         log = LOGS / f"{name}.log"
         if outcome.get(NEEDS.get(name), True) is False:
             outcome[name] = False
-            print(f"FAIL  {name:15s} not run: {NEEDS[name]} failed", flush=True)
+            say(f"FAIL  {name:15s} not run: {NEEDS[name]} failed")
             continue
         start = time.time()
         for attempt in range(2):
             with open(log, "w") as out:
-                status = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
+                status = subprocess.run(command, cwd=ROOT, env=environment, stdout=out,
+                                        stderr=subprocess.STDOUT).returncode
             if status == 0 or TRANSIENT not in log.read_text(errors="replace"):
                 break
-            print(f"note  {name:15s} repeated: the sign-off command could not start its own script ({TRANSIENT})", flush=True)
+            say(f"note  {name:15s} repeated: the sign-off command could not start its own script ({TRANSIENT})")
         outcome[name] = status == 0
         lines = log.read_text(errors="replace").strip().splitlines()
         last = lines[-1][:100] if lines else "(no output)"
-        print(f"{'PASS' if status == 0 else 'FAIL'}  {name:15s} {time.time() - start:6.0f} s  {last}", flush=True)
+        verdict = f"{'PASS' if status == 0 else 'FAIL'}  {name:15s} {time.time() - start:6.0f} s  {last}"
         if status != 0:
-            print("\n".join("      " + line for line in lines[-15:]), flush=True)
+            verdict += "\n" + "\n".join("      " + line for line in lines[-15:])
+        say(verdict)
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    only = set(sys.argv[1:])
+    known = {name for leg in LEGS for name, _ in leg}
+    if only - known:
+        print(f"unknown check: {', '.join(sorted(only - known))}")
+        return 1
+    outcome = {}
+    start = time.time()
+
+    # A leg that stops on an error in this script leaves its checks without a verdict, which counts as failed.
+    legs = [threading.Thread(target=run_leg, args=(leg, only, outcome)) for leg in LEGS]
+    for leg in legs:
+        leg.start()
+    for leg in legs:
+        leg.join()
+    expected = [name for leg in LEGS for name, _ in leg if not only or name in only]
+    for name in expected:
+        if name not in outcome:
+            outcome[name] = False
+            print(f"FAIL  {name:15s} no verdict")
+
     passed = sum(outcome.values())
+    print(f"note  wall time {time.time() - start:.0f} s")
     print(f"{passed} passed, {len(outcome) - passed} failed")
     return 0 if passed == len(outcome) else 1
 

@@ -217,6 +217,7 @@ def main():
     parser.add_argument("--macro", type=Path, action="append", default=[], help="model of a memory macro")
     parser.add_argument("--bench", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--top", default="mica_ssc", help="module that the bench instantiates as dut")
     parser.add_argument("--register-delay", default="0.1", help="ns from clock to register output")
     parser.add_argument("--used", type=Path, help="list of the spare cells that a change connected, one name a line")
     args = parser.parse_args()
@@ -228,7 +229,14 @@ def main():
     (args.out / "scan_chains.svh").write_text(chain_table(chains))
     models, renamed, wrapped = cell_models(args.models, args.out, args.register_delay)
 
-    files = models + args.macro + [args.netlist, args.bench]
+    bench = args.bench
+    if args.top != "mica_ssc":
+        text = bench.read_text()
+        if text.count("  mica_ssc dut (") != 1:
+            sys.exit(f"scan_bench: {bench} does not instantiate mica_ssc as dut exactly once")
+        bench = args.out / bench.name
+        bench.write_text(text.replace("  mica_ssc dut (", f"  {args.top} dut ("))
+    files = models + args.macro + [args.netlist, bench]
     (args.out / "files.f").write_text(f"+incdir+{args.out.resolve()}\n" + "\n".join(str(Path(f).resolve()) for f in files) + "\n")
     lengths = sorted({chain.flops for chain in chains})
     lockups = sum(chain.lockups for chain in chains)
