@@ -9,7 +9,7 @@
  CONTROL_RESET = {"cancel": 1, "scale": 5, "gain_shift": 8}
  COUNTERS = {0x010: "saturation", 0x014: "late", 0x018: "replace", 0x01C: "format", 0x020: "strobe_error"}
  
-@@ -63,6 +63,8 @@
+@@ -68,6 +68,8 @@
      window: tuple = None
      abandon: bool = False
      exact: bool = False
@@ -18,7 +18,7 @@
      min_edge: int = 0
      edge: int = None
      expect: int = 0
-@@ -198,6 +200,7 @@
+@@ -205,6 +207,7 @@
          self.set(("restart",), 1, first, last)
          self.set(("strobe_error",), 0, first, last)
          self.set(("sample_count",), 0, first, last)
@@ -26,7 +26,7 @@
          for name in COUNTERS.values():
              self.set(("count", name), 0, first, last)
          self.control = dict(CONTROL_RESET)
-@@ -219,6 +222,8 @@
+@@ -226,6 +229,8 @@
          self.ending = {}
          self.cancels = {}
          self.cancelled_due = {}
@@ -35,7 +35,7 @@
  
      def count(self, name, first, last):
          self.counts[name] = min(self.counts[name] + 1, COUNTER - 1)
-@@ -266,6 +271,7 @@
+@@ -273,6 +278,7 @@
          self.previous_transfer = self.previous_lag = -100
          self.last_activation = {}
          for cycle in range(scenario.end + 1):
@@ -43,7 +43,7 @@
              if cycle in falls:
                  self._core_fall(cycle, falls[cycle])
              if cycle in rises:
-@@ -638,9 +644,19 @@
+@@ -645,9 +651,19 @@
              self.apply_inputs[sample] = (x_i, x_q, cancel, scale, present, res_i, res_q)
          if present <= self.scenario.end:
              self.residuals.append((present, res_i, res_q))
@@ -63,7 +63,7 @@
      # gain apply
      def _in_apply_window(self, sample):
          start = self.scenario.gain_apply
-@@ -684,6 +700,10 @@
+@@ -691,6 +707,10 @@
          if op.problems:
              raise Conflict(index, op.problems[0])
          op.window_edges = (landing(op.edge)[0], landing(op.latest)[1])
@@ -74,7 +74,7 @@
          op.applied_old = None
          op.touched = []
          op.timing = op.timings[0] if len(set(op.timings)) == 1 else "mixed"
-@@ -836,6 +856,8 @@
+@@ -843,6 +863,8 @@
          return [(("restart",), 0, 1), (("strobe_error",), 1, 1)]
      if address == 0x00C:
          return [(("sample_count",), 0, 16)]
@@ -91,7 +91,7 @@
  from signals import mix
 -from ssc_arith import SLOTS, VISIT_LAG
 +from ssc_arith import BLOCK, DELAY, SLOTS, VISIT_LAG
- from ssc_model import (CLOCK_FS, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
+ from ssc_model import (CLOCK_FS, LANES, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
                         first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, solve)
  
 @@ -14,6 +14,7 @@
@@ -123,7 +123,7 @@
  class Case:
      """A bench run: stimulus written by hand, expectations from the model."""
  
-@@ -139,6 +154,19 @@
+@@ -157,6 +172,19 @@
                  return edge
              edge += 1
  
@@ -145,13 +145,7 @@
          edge = first_pclk_edge_at(clock_edge_fs(cycle - 6))
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -1,13 +1,15 @@
- #!/usr/bin/env python3
- import argparse
-+import filecmp
- import math
- import sys
-+import tempfile
+@@ -7,9 +7,9 @@
  import time
  from pathlib import Path
  
@@ -164,7 +158,7 @@
  from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
  from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
  from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
-@@ -322,7 +324,9 @@
+@@ -329,7 +329,9 @@
          case.words(case.cycle(activation - 2) + 6, words[resume:], firsts=[0] * (4 - resume))
  
  
@@ -175,7 +169,7 @@
  
  
  def resets():
-@@ -335,9 +339,11 @@
+@@ -342,9 +344,11 @@
          configure(case, 0, channel, satellite, true_gain(satellite))
          case.send(case.cycle(300 + channel), channel, satellite, 5)
      case.read(case.cycle(1050), 0x000)
@@ -188,7 +182,7 @@
      fall = first_clock_edge_after(pclk_edge_fs(edge))
      case.at_edge(case.read(0, SAMPLE_COUNT), edge)
      case.at_edge(case.read(0, STATUS), edge + 9)
-@@ -349,8 +355,11 @@
+@@ -356,8 +360,11 @@
      for cycle in range(case.cycle((fall - case.c0) // SLOTS + 1), rise + 2, SLOTS):
          case.strobe(cycle, (1, -1))
      # the first strobe after the release comes long after the lanes would drain, and the software's first
@@ -201,18 +195,18 @@
      case.samples(0, RESETS_PERIODS - (c1 - case.c0) // SLOTS - 2, c0=c1)
      case.scenario.scan_windows.append((rise + 250, rise + 2000))
      cut_by_reset(case, fall, c1, signals[0])
-@@ -366,6 +375,7 @@
+@@ -373,6 +380,7 @@
      case.read(rise + 400, config_address(6))
      case.read(rise + 400, CONTROL)
      case.read(rise + 400, FORMAT_COUNT)
 +    case.read(rise + 400, RESIDUAL_LEVEL)
      for channel, satellite in zip(channels[:2], signals):
          configure(case, rise + 600, channel, satellite, true_gain(satellite))
-     configure(case, rise + 600, COUNTED, signals[2], true_gain(signals[2]))
-@@ -386,7 +396,10 @@
+     # on three lanes the channels of lane 2 move to lane 1, so that the east lane stays idle
+@@ -395,7 +403,10 @@
      for channel in channels:
          read_channel(case, case.cycle(1300, 0, c0=c1), channel)
-     counted_stamp(case, rise, signals[2])
+     counted_stamp(case, rise, counted, signals[2])
 -    rise = short_resets(case, case.cycle(1340, 0, c0=c1))
 +    case.read(case.cycle(1320, 0, c0=c1), RESIDUAL_LEVEL)
 +    case.at_landing(case.read(0, RESIDUAL_LEVEL), case.level_edge(0, c0=c1) + 1)
@@ -221,7 +215,7 @@
      set_after_reset(case, rise)
      interrupted_bursts(case, rise + 800)
      return case
-@@ -726,14 +739,21 @@
+@@ -738,14 +749,21 @@
      return case
  
  
@@ -245,7 +239,7 @@
      # a small scale clips the residual, which the strong channel at gain zero correlates past 21 bits; the
      # gains of both strong channels saturate at the first update
      case.write(0, CONTROL, control_word(scale=2, gain_shift=2))
-@@ -763,9 +783,21 @@
+@@ -775,9 +793,21 @@
          case.read(case.cycle(period), gain_address(8))
          case.read(case.cycle(period), gain_address(24))
      case.read(case.cycle(2590), SATURATION_COUNT)
@@ -264,10 +258,10 @@
 +    case.write(case.cycle(2600), CONTROL, control_word(cancel=0, scale=2, gain_shift=7))
 +
 +
- CONVERGING = 50
  # first landing edge of each sweep write, counted from the cycle of its channel's block-end visit
  SWEEP = (-6, -5, -4, -3, -2, 0, 1, 2, 3, 4, 5, 7)
-@@ -882,7 +914,7 @@
+ # the sweep's channels are activated at the visit of sample 1535, the last residual of the converging
+@@ -896,7 +926,7 @@
                         (False, gain_address(20), 0),
                         (False, FORMAT_COUNT, 0),
                         (False, 0x7FC, 0),
@@ -276,7 +270,7 @@
                         (False, config, 0)])
  
  
-@@ -915,9 +947,9 @@
+@@ -951,9 +981,9 @@
      case.write(case.cycle(450), FORMAT_COUNT, 0)
      case.read(case.cycle(450), FORMAT_COUNT)
      case.read(case.cycle(450), STROBE_ERROR_COUNT)
@@ -287,39 +281,7 @@
 +    case.write(case.cycle(520), 0x028, 0xFFFFFFFF)
      case.write(case.cycle(520), 0x000, 0xFFFFFFFF)
      case.write(case.cycle(520), SAMPLE_COUNT, 0xFFFFFFFF)
-     case.write(case.cycle(520), config_address(63), 0xFFFFFFFF)
-@@ -970,13 +1002,30 @@
-     parser = argparse.ArgumentParser(description="write the bench's vectors from the block model")
-     parser.add_argument("names", nargs="*", default=list(CASES))
-     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-+    parser.add_argument("--check", action="store_true", help="compare with the vectors in --out, and write nothing")
-     arguments = parser.parse_args()
-+    scratch = tempfile.TemporaryDirectory() if arguments.check else None
-+    folder = scratch.name if scratch else arguments.out
-     for name in arguments.names:
-         start = time.time()
-         case = CASES[name]()
--        block = case.build(arguments.out)
-+        block = case.build(folder)
-         print(f"{name}: {len(block.residuals)} residuals, {len(case.scenario.ops)} APB transfers, "
-               f"{len(case.scenario.beats)} beats, {case.scenario.end} cycles, {time.time() - start:.1f} s")
-+    if not scratch:
-+        return 0
-+
-+    differ = []
-+    for name in arguments.names:
-+        made, kept = Path(folder) / name, Path(arguments.out) / name
-+        files = sorted({path.name for path in made.iterdir()} | {path.name for path in kept.glob("*")})
-+        _, mismatch, errors = filecmp.cmpfiles(made, kept, files, shallow=False)
-+        differ += [f"{name}/{file}" for file in mismatch + errors]
-+    scratch.cleanup()
-+    for file in differ:
-+        print(f"differs from the model: {file}")
-+    print(f"{len(arguments.names)} cases checked, {len(differ)} files differ")
-+    return 1 if differ else 0
- 
- 
- if __name__ == "__main__":
+     last = case.channel_count - 1
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -1,9 +1,10 @@

@@ -3,7 +3,7 @@ from pathlib import Path
 
 from signals import mix
 from ssc_arith import SLOTS, VISIT_LAG
-from ssc_model import (CLOCK_FS, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
+from ssc_model import (CLOCK_FS, LANES, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
                        first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, solve)
 
 CONTROL = 0x004
@@ -44,10 +44,13 @@ def control_word(cancel=1, scale=5, gain_shift=8):
 class Case:
     """A bench run: stimulus written by hand, expectations from the model."""
 
+    # lanes of the block under test, set once by the generator
+    lanes = LANES
+
     def __init__(self, name, periods, seed=1, release=20, first_strobe=40, apb_release=2):
         self.name = name
         self.c0 = first_strobe
-        self.scenario = Scenario(name, end=first_strobe + SLOTS * periods + 40)
+        self.scenario = Scenario(name, end=first_strobe + SLOTS * periods + 40, lanes=self.lanes)
         self.scenario.core_resets.append((0, release))
         self.scenario.apb_resets.append((0, apb_release))
         self.random = random.Random(seed)
@@ -55,6 +58,21 @@ class Case:
         self.noise = 0.0
         # the end of a set that a reset of the tracking engine cut short, which the block drops
         self.words(release + 6, [0x0064_0001, 0], firsts=[0, 0])
+
+    # channels
+    @property
+    def channel_count(self):
+        return SLOTS * self.lanes
+
+    def lane_channel(self, lane, slot):
+        """The channel in a slot of a lane, where lane -1 is the east lane."""
+        return SLOTS * (lane % self.lanes) + slot
+
+    def by_lanes(self, four, three):
+        """A channel of the four-lane plan, or the one that takes its part on three lanes."""
+        if self.lanes not in (3, 4):
+            raise ValueError(f"{self.name}: no plan for {self.lanes} lanes")
+        return four if self.lanes == 4 else three
 
     # time
     def cycle(self, period, slot=0, c0=None):

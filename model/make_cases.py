@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import math
 import sys
+import tempfile
 import time
 from pathlib import Path
 
@@ -65,7 +67,7 @@ def workload():
     case = Case("workload", 2700, seed=11)
     case.noise = 1.0
     signals = []
-    for channel in range(64):
+    for channel in range(case.channel_count):
         family = channel % 4
         amplitude = 0.35 + 0.01 * (channel % 7)
         doppler = -4500 + 140 * channel
@@ -98,16 +100,16 @@ def workload():
 
     # register traffic
     case.read(case.cycle(1100), CONTROL)
-    for channel in range(0, 64, 5):
+    for channel in range(0, case.channel_count, 5):
         read_channel(case, case.cycle(1600), channel)
     case.write(case.cycle(1900), CONTROL, control_word(gain_shift=6))
-    for channel in range(2, 64, 9):
+    for channel in range(2, case.channel_count, 9):
         satellite = signals[channel]
         case.write(case.cycle(1950), gain_address(channel), gain_word(*true_gain(satellite)))
     case.read(case.cycle(2300), SATURATION_COUNT)
     case.read(case.cycle(2300), REPLACE_COUNT)
     case.read(case.cycle(2300), LATE_COUNT)
-    for channel in range(1, 64, 6):
+    for channel in range(1, case.channel_count, 6):
         read_channel(case, case.cycle(2350), channel)
 
     # most channels make their first update at the end of block 1, and the bench measures from the start of
@@ -174,8 +176,9 @@ def lateness():
     case.write(case.cycle(560), flags_address(41), 0x4)
     case.read(case.cycle(600), flags_address(41))
 
-    # the 8-edge rule at the limit from every slot of arrival, for slots 0, 5, 10 and 15
-    for number, channel in enumerate((0, 21, 58, 47)):
+    # the 8-edge rule at the limit from every slot of arrival, for slots 0, 5, 10 and 15, with slot 10 in
+    # lane 1 on three lanes because channel 42 holds a set of its own
+    for number, channel in enumerate((0, 21, case.by_lanes(58, 26), 47)):
         first = 640 + 66 * number
         signal = gps(channel % 32, 1.0, 400.0 * number)
         for offset in range(SLOTS):
@@ -214,17 +217,21 @@ def before_first_strobe(case):
             27: beidou(6, 1.5, 300.0, offset=1.3)}
     for channel, satellite in seen.items():
         configure(case, 0, channel, satellite, true_gain(satellite))
+    # Three lanes have three channels a slot, so the late sets of slots 8 and 7 move to slots 12 and 6,
+    # which follow the same rules.
     start = case.c0 - 400
-    plan = ((7, -1022), (39, -1021), (23, 32768 - 1022), (8, -1022), (56, -1023), (40, 32768 - 1022))
+    plan = ((7, -1022), (39, -1021), (23, 32768 - 1022), (8, -1022), (case.by_lanes(56, 44), -1023),
+            (40, 32768 - 1022))
     for number, (channel, stamp) in enumerate(plan):
         case.send(start + 8 * number, channel, seen.get(channel, gps(channel % 32)), stamp)
     # last beats at the edge before the one that samples the strobe, at the limit of slot 11 and one edge
     # beyond that of slot 14
-    for number, channel in enumerate((55, 27, 14)):
+    ending = (case.by_lanes(55, 38), 27, 14)
+    for number, channel in enumerate(ending):
         case.send(case.c0 - 4 + 4 * number, channel, seen.get(channel, gps(channel % 32)), -1022)
     for channel, _ in plan:
         case.read(case.cycle(100), flags_address(channel))
-    for channel in (55, 27, 14):
+    for channel in ending:
         case.read(case.cycle(100), flags_address(channel))
     case.read(case.cycle(100), LATE_COUNT)
     return list(seen.values())
@@ -253,7 +260,7 @@ def pending():
     case.read(case.cycle(1040), flags_address(40))
 
     # every other channel takes a set one period before its pending set falls due, and waits for it
-    others = [channel for channel in range(64) if channel not in (5, 40)]
+    others = [channel for channel in range(case.channel_count) if channel not in (5, 40)]
     for number, channel in enumerate(others):
         due = 400 + 3 * number + 1 - VISIT_LAG
         held = gps(channel % 32, 1.0, 50.0 * number)
@@ -262,14 +269,14 @@ def pending():
 
     # a set that follows a due set of its channel at once waits for that activation, and one that follows
     # a set that is not due, with another set between them, does not wait and replaces it
-    for number, channel in enumerate((1, 18, 35, 52)):
+    for number, channel in enumerate((1, 18, 35, case.lane_channel(-1, 4))):
         signal = gps(channel % 32, 1.5, 300.0 * number - 600, offset=0.4 * number)
         moved = gps(channel % 32, 1.5, 300.0 * number - 600, offset=0.4 * number, phase=1.0)
         configure(case, case.cycle(600), channel, signal, true_gain(signal))
         due = 740 + 30 * number + 1 - VISIT_LAG
         last = case.words(case.visit(due - 2, channel % SLOTS) - 3, signal.beats(channel, due))
         case.send(last + 1, channel, moved, due + 12)
-    for number, (channel, between) in enumerate(((2, 19), (50, 3))):
+    for number, (channel, between) in enumerate(((2, 19), (case.lane_channel(-1, 2), 3))):
         far = 900 + 40 * number
         start = case.cycle(860 + 10 * number, 3)
         case.words(start, gps(channel % 32).beats(channel, far))
@@ -330,7 +337,7 @@ def resets():
     case.noise = 0.7
     signals = [gps(1, 1.5, 2000.0, offset=0.2), beidou(7, 1.5, -900.0, offset=1.0), glonass(-3, 1.2, 300.0)]
     case.satellites = signals
-    channels = [6, 22, 55]
+    channels = [6, 22, case.lane_channel(-1, 7)]
     for channel, satellite in zip(channels, signals):
         configure(case, 0, channel, satellite, true_gain(satellite))
         case.send(case.cycle(300 + channel), channel, satellite, 5)
@@ -368,14 +375,16 @@ def resets():
     case.read(rise + 400, FORMAT_COUNT)
     for channel, satellite in zip(channels[:2], signals):
         configure(case, rise + 600, channel, satellite, true_gain(satellite))
-    configure(case, rise + 600, COUNTED, signals[2], true_gain(signals[2]))
+    # on three lanes the channels of lane 2 move to lane 1, so that the east lane stays idle
+    counted = case.by_lanes(40, 24)
+    configure(case, rise + 600, counted, signals[2], true_gain(signals[2]))
     case.send(rise + 3040, 22, signals[1], 3)
-    # lane 3 stays idle until residuals flow again, and then takes a register write that lands before
-    # its chain slot
+    # the east lane stays idle until residuals flow again, and then takes a register write that lands
+    # before its chain slot
     edge = first_pclk_edge_at(clock_edge_fs(case.cycle(1100, 0, c0=c1)))
     while any((clock - c1) % SLOTS not in (5, 6, 7) for clock in range(landing(edge)[0], landing(edge)[1] + 1)):
         edge += 1
-    case.at_edge(case.write(0, gain_address(55), 0), edge)
+    case.at_edge(case.write(0, gain_address(channels[2]), 0), edge)
 
     # presetn falls 1.25 pclk cycles after the request edge of a gain write, which lands before it
     edge = case.edge_clear_of(case.cycle(600, 0, c0=c1), 22 % SLOTS, c0=c1)
@@ -385,7 +394,7 @@ def resets():
     case.read(case.cycle(700, 0, c0=c1), gain_address(22))
     for channel in channels:
         read_channel(case, case.cycle(1300, 0, c0=c1), channel)
-    counted_stamp(case, rise, signals[2])
+    counted_stamp(case, rise, counted, signals[2])
     rise = short_resets(case, case.cycle(1340, 0, c0=c1))
     set_after_reset(case, rise)
     interrupted_bursts(case, rise + 800)
@@ -403,23 +412,20 @@ def cut_by_reset(case, fall, start, satellite):
 def due_before_first_strobe(case, rise):
     # Before the first strobe the lanes count as visiting sample -1023, so set A, stamped -1021, is due,
     # and the rest of set B of the same channel waits for A's activation at the visit of sample -1022.
-    channel = 35
+    channel = case.by_lanes(35, 19)
     case.send(rise + 30, channel, gps(3), -1021)
     case.send(rise + 80, channel, gps(3, phase=1.0), 900)
     case.read(rise + 500, flags_address(channel))
 
 
-COUNTED = 40
-
-
-def counted_stamp(case, rise, satellite):
+def counted_stamp(case, rise, channel, satellite):
     # stamped as the tracking engine does, by counting residual strobes from the first after the release
     case.scenario.beats.sort(key=lambda beat: beat.cycle)
     case.scenario.ops.sort(key=lambda op: op.earliest)
     probe = solve(case.scenario)
     strobes = [cycle for cycle, _, _ in probe.residuals if cycle > rise]
     count = 10
-    case.send(strobes[count] + 3, COUNTED, satellite, count + 150)
+    case.send(strobes[count] + 3, channel, satellite, count + 150)
 
 
 def short_resets(case, start):
@@ -506,15 +512,17 @@ def gating():
     case.send(case.cycle(200), 37, lane_two, 2)
     case.send(case.cycle(210), 9, outside, 2)
 
-    # lane 3 idle with a set pending, enabled before its activation
-    case.write(case.cycle(250), config_address(50), config_word(0, lane_three.system, lane_three.code_select))
-    case.send(case.cycle(300), 50, lane_three, 1150 - 1022)
-    case.write(case.cycle(320), gain_address(50), gain_word(*true_gain(lane_three)))
-    case.write(case.cycle(1100), config_address(50), config_word(1, lane_three.system, lane_three.code_select))
+    # a channel of the east lane idle with a set pending, enabled before its activation
+    waiting = case.lane_channel(-1, 2)
+    case.write(case.cycle(250), config_address(waiting), config_word(0, lane_three.system, lane_three.code_select))
+    case.send(case.cycle(300), waiting, lane_three, 1150 - 1022)
+    case.write(case.cycle(320), gain_address(waiting), gain_word(*true_gain(lane_three)))
+    case.write(case.cycle(1100), config_address(waiting), config_word(1, lane_three.system, lane_three.code_select))
     # a pending set on a channel disabled before its activation leaves it inactive
-    case.write(case.cycle(250), config_address(60), config_word(1, lane_three.system, lane_three.code_select))
-    case.send(case.cycle(310), 60, lane_three, 1180 - 1022)
-    case.write(case.cycle(1110), config_address(60), config_word(0, lane_three.system, lane_three.code_select))
+    dropped = case.lane_channel(-1, 12)
+    case.write(case.cycle(250), config_address(dropped), config_word(1, lane_three.system, lane_three.code_select))
+    case.send(case.cycle(310), dropped, lane_three, 1180 - 1022)
+    case.write(case.cycle(1110), config_address(dropped), config_word(0, lane_three.system, lane_three.code_select))
 
     # the last channel of lane 2 is disabled in mid-sample
     case.write(case.cycle(1060, 6), config_address(37), config_word(0, lane_two.system, lane_two.code_select))
@@ -526,7 +534,7 @@ def gating():
     case.send(case.cycle(1170), 37, lane_two, 1320 - 1022)
     case.write(case.cycle(1200), config_address(45), config_word(1, spare.system, spare.code_select))
     case.write(case.cycle(1200), config_address(37), config_word(1, lane_two.system, lane_two.code_select))
-    for channel in (37, 45, 50, 60):
+    for channel in (37, 45, waiting, dropped):
         read_channel(case, case.cycle(1450), channel)
     reassign(case, moved, renamed)
     cancel_in_set(case, cancelled)
@@ -551,7 +559,8 @@ def reassign(case, moved, renamed):
 def cancel_in_set(case, cancelled):
     # set C spans the landing of a write of enable 0, and set D starts 6 edges after its window, in each
     # lane. Channel 11 follows a signal, and the others show a kept set C in REPLACE_COUNT alone.
-    for lane, channel in enumerate((11, 27, 43, 59)):
+    for lane in range(case.lanes):
+        channel = case.lane_channel(lane, 11)
         signal = cancelled if lane == 0 else gps(channel % 32)
         configure(case, 0, channel, signal, true_gain(signal) if lane == 0 else None)
         edge = case.edge_clear_of(case.cycle(1230 + 10 * lane), channel % SLOTS)
@@ -576,8 +585,10 @@ BEFORE_LAST_BEAT = (1, 2)
 def replaced_at_cancel(case):
     # Set A is pending when set B of the same channel ends, and a write of enable 0 lands after B's last
     # beat, so B counts as a replacement, or before it, so B does not. Both sets' headers come before the
-    # write, so neither is left pending. Each case is read back alone.
-    plan = list(zip((20, 36, 52), AFTER_LAST_BEAT, (None,) * 3)) + list(zip((4, 23), (None,) * 2, BEFORE_LAST_BEAT))
+    # write, so neither is left pending. Each case is read back alone. Three lanes have no free channel in
+    # slot 4 for the third, which takes slot 8.
+    after = (20, 36, case.by_lanes(52, 40))
+    plan = list(zip(after, AFTER_LAST_BEAT, (None,) * 3)) + list(zip((4, 23), (None,) * 2, BEFORE_LAST_BEAT))
     for number, (channel, gap, lead) in enumerate(plan):
         period = 500 + 30 * number
         case.send(case.cycle(period), channel, gps(channel % 32), 30000)
@@ -605,7 +616,7 @@ def codes():
     plan = []
     counts = {"gps": 0, "beidou": 0, "glonass": 0, "other": 0}
     # every lane serves eight B1I, five C/A and three GLONASS channels, in slots that move from lane to lane
-    for channel in range(64):
+    for channel in range(case.channel_count):
         lane, slot = divmod(channel, SLOTS)
         role = (slot + 5 * lane) % SLOTS
         if role < 8:
@@ -652,14 +663,14 @@ def signs():
     wide = beidou(2, 2.0, 0.0, offset=0.8, chips_per_sample=0.95, chip_offset=2043.0)
     case.satellites = [fast, slow, wide]
     case.samples(0, 6000)
-    plan = ((12, fast), (28, slow), (61, wide))
+    plan = ((12, fast), (28, slow), (case.lane_channel(-1, 13), wide))
     for channel, satellite in plan:
         configure(case, 0, channel, satellite, true_gain(satellite))
     for index, (channel, satellite) in enumerate(plan):
         case.send(case.cycle(40 + 6 * index), channel, satellite, 72 - 1023)
     # every other channel follows a GLONASS signal that is not there, at gain zero, from the end of a code
     # period once all are enabled, and runs out of signs too
-    others = [channel for channel in range(64) if channel not in (12, 28, 61)]
+    others = [channel for channel in range(case.channel_count) if channel not in [number for number, _ in plan]]
     for number, channel in enumerate(others):
         absent = glonass(number % 14 - 7, 1.0, 0.0, chips_per_sample=0.998, chip_offset=494.5 - 0.3 * number)
         configure(case, 0, channel, absent)
@@ -678,10 +689,10 @@ def signs():
     case.read(underrun + 200, flags_address(12))
     case.read(underrun + 200, flags_address(28))
     sample = (underrun - case.c0) // SLOTS - VISIT_LAG
-    for channel in range(64):
+    for channel in range(case.channel_count):
         case.send(underrun + 300 + 4 * channel, channel, fast, sample - 100)
     case.write(underrun + 600, CONTROL, control_word() | 0xC)
-    for channel in range(64):
+    for channel in range(case.channel_count):
         case.write(underrun + 600, flags_address(channel), 0x4)
         case.read(underrun + 600, flags_address(channel))
     return case
@@ -710,18 +721,19 @@ def first_block():
     case.write(case.cycle(1023 + 512 + 300), config_address(47), config_word(0, replaced.system, replaced.code_select))
     case.write(case.cycle(1023 + 512 + 330), config_address(47), config_word(1, reassigned.system, 0))
     case.send(case.cycle(1023 + 512 + 340), 47, reassigned, 512 + 400)
-    # channel 60 runs from block 0 on, and the last update is made with gain_shift 0, which saturates the
-    # gains of these channels but not those of channels that follow no signal from zero gain
-    configure(case, 0, 60, steady, true_gain(steady))
-    case.send(case.cycle(500), 60, steady, 30)
-    idle = (3, 19, 35, 51)
+    # a channel of the east lane runs from block 0 on, and the last update is made with gain_shift 0, which
+    # saturates the gains of these channels but not those of channels that follow no signal from zero gain
+    east = case.lane_channel(-1, 12)
+    configure(case, 0, east, steady, true_gain(steady))
+    case.send(case.cycle(500), east, steady, 30)
+    idle = tuple(case.lane_channel(lane, 3) for lane in range(case.lanes))
     for number, channel in enumerate(idle):
         absent = glonass(number - 5, 1.0, 900.0 * number)
         configure(case, 0, channel, absent)
         case.send(case.cycle(520 + 4 * number), channel, absent, 60)
     case.write(case.cycle(1023 + 1027 + 60), CONTROL, control_word(gain_shift=0))
     for period in (1023 + 515 - 20, 1023 + 515 + 20, 1023 + 1027 + 20, 1023 + 1539 + 20):
-        for channel in (14, 30, 47, 60) + (idle if period > 1023 + 1539 else ()):
+        for channel in (14, 30, 47, east) + (idle if period > 1023 + 1539 else ()):
             case.read(case.cycle(period), gain_address(channel))
     return case
 
@@ -745,10 +757,10 @@ def saturation():
     case.send(case.cycle(320), 40, quadrature, 0)
     # every channel is marked late, and then a clear of underrun alone, or a control write with reserved
     # bits 2 and 3 set, leaves the mark
-    for channel in range(64):
+    for channel in range(case.channel_count):
         case.send(case.cycle(240) + 4 * channel, channel, weak, -900)
     case.write(case.cycle(260), CONTROL, control_word(scale=2, gain_shift=2) | 0xC)
-    for channel in range(64):
+    for channel in range(case.channel_count):
         case.write(case.cycle(260), flags_address(channel), 0x8)
         case.read(case.cycle(260), flags_address(channel))
     case.read(case.cycle(1100), SATURATION_COUNT)
@@ -766,7 +778,6 @@ def saturation():
     return case
 
 
-CONVERGING = 50
 # first landing edge of each sweep write, counted from the cycle of its channel's block-end visit
 SWEEP = (-6, -5, -4, -3, -2, 0, 1, 2, 3, 4, 5, 7)
 # the sweep's channels are activated at the visit of sample 1535, the last residual of the converging
@@ -794,7 +805,10 @@ def gain_write():
     for channel, _, block in targets:
         signals[channel] = gps(channel, 1.5, 500.0 * channel - 3000, offset=0.3 * block)
     # a channel that starts at gain zero and is left to the loop
-    signals[CONVERGING] = glonass(3, 1.5, -2500.0, offset=2.2)
+    converging = case.lane_channel(-1, 2)
+    if converging in signals:
+        raise ValueError(f"{case.name}: channel {converging} has two parts")
+    signals[converging] = glonass(3, 1.5, -2500.0, offset=2.2)
     sweep = sweep_targets(case, ends, set(signals))
     late = [satellite for _, _, satellite in sweep]
     case.satellites = list(signals.values())
@@ -802,11 +816,11 @@ def gain_write():
                                                         period, case.noise, case.random))
     starts = {}
     for channel, satellite in signals.items():
-        starts[channel] = (0, 0) if channel == CONVERGING else true_gain(satellite, satellite.offset + 0.6)
+        starts[channel] = (0, 0) if channel == converging else true_gain(satellite, satellite.offset + 0.6)
         configure(case, 0, channel, satellite, starts[channel])
         case.send(case.cycle(300 + 4 * channel), channel, satellite, 0)
     for period in (1023 + 514 + 20, 1023 + 1026 + 20, 1023 + 1538 + 20):
-        case.read(case.cycle(period), gain_address(CONVERGING))
+        case.read(case.cycle(period), gain_address(converging))
     for channel, edge, block in targets:
         # the write around the update keeps the top bytes, so that the replica of that visit is known
         gain_i, gain_q = starts[channel]
@@ -829,7 +843,7 @@ def sweep_targets(case, ends, used):
         edge = first_pclk_edge_at(clock_edge_fs(case.cycle(period - 2)))
         while True:
             slot = landing(edge)[0] - offset - case.cycle(period)
-            free = [slot + SLOTS * lane for lane in range(4) if slot + SLOTS * lane not in used]
+            free = [slot + SLOTS * lane for lane in range(case.lanes) if slot + SLOTS * lane not in used]
             if 0 <= slot < SLOTS and free:
                 channel = free[number % len(free)]
                 break
@@ -886,6 +900,27 @@ def back_to_back(case, cycle):
                        (False, config, 0)])
 
 
+def missing_channels(case):
+    # Registers and sets of the channels that a block with fewer lanes lacks: every access is refused and
+    # leaves the east lane's channels as they were, and every set counts as malformed.
+    missing = range(case.channel_count, 4 * SLOTS)
+    some = missing[::5]
+    for channel in missing:
+        case.write(case.cycle(20), config_address(channel), config_word(1, SYSTEM_GLONASS, 0x7FF))
+    for channel in some:
+        case.write(case.cycle(20), gain_address(channel), gain_word(0x7FFF, -0x8000))
+        case.write(case.cycle(20), flags_address(channel), 0xC)
+    for channel in missing:
+        case.read(case.cycle(20), config_address(channel))
+    for channel in some:
+        case.read(case.cycle(20), gain_address(channel))
+        case.read(case.cycle(20), flags_address(channel))
+        case.read(case.cycle(20), config_address(channel - SLOTS))
+        case.read(case.cycle(20), gain_address(channel - SLOTS))
+    for number, channel in enumerate(missing):
+        case.send(case.cycle(200) + 8 * number, channel, gps(channel % 32), 500)
+
+
 def errors():
     case = Case("errors", 2470, seed=22)
     case.noise = 0.6
@@ -895,6 +930,7 @@ def errors():
     case.strobe(case.cycle(200, 5), (3, 3))
     case.strobe(case.cycle(201, 15), (1, 1))
     configure(case, 0, 33, satellite, true_gain(satellite))
+    missing_channels(case)
     words = satellite.beats(33, 20)
     case.words(case.cycle(300), words[:2], lasts=[0, 1])
     case.words(case.cycle(310), words + [0x1234], lasts=[0, 0, 0, 0, 1])
@@ -920,12 +956,13 @@ def errors():
     case.write(case.cycle(520), 0x024, 0xFFFFFFFF)
     case.write(case.cycle(520), 0x000, 0xFFFFFFFF)
     case.write(case.cycle(520), SAMPLE_COUNT, 0xFFFFFFFF)
-    case.write(case.cycle(520), config_address(63), 0xFFFFFFFF)
-    case.write(case.cycle(520), gain_address(63), 0x80017FFF)
-    case.write(case.cycle(520), flags_address(63), 0xFFFFFFFF)
-    for address in (0x000, SAMPLE_COUNT, config_address(63), gain_address(63), flags_address(63)):
+    last = case.channel_count - 1
+    case.write(case.cycle(520), config_address(last), 0xFFFFFFFF)
+    case.write(case.cycle(520), gain_address(last), 0x80017FFF)
+    case.write(case.cycle(520), flags_address(last), 0xFFFFFFFF)
+    for address in (0x000, SAMPLE_COUNT, config_address(last), gain_address(last), flags_address(last)):
         case.read(case.cycle(560), address)
-    case.write(case.cycle(600), config_address(63), 0)
+    case.write(case.cycle(600), config_address(last), 0)
     back_to_back(case, case.cycle(610))
     case.read(case.cycle(1250), STROBE_ERROR_COUNT)
     case.read(case.cycle(1250), STATUS)
@@ -936,7 +973,7 @@ def errors():
     for system, flip in ((0, 0), (3, 0x3FF)):
         rounds.append([Satellite(system, ((channel * 389 + 117) % 1021 + 1) ^ flip, CARRIER[SYSTEM_CA], 0.0,
                                  chips_per_sample=0.5 + 0.007 * channel, chip_offset=13.0 * channel,
-                                 seed=500 + channel) for channel in range(64)])
+                                 seed=500 + channel) for channel in range(case.channel_count)])
     for channel, signal in enumerate(rounds[0]):
         configure(case, case.cycle(700), channel, signal,
                   (256 * (3 + channel % 3) + 17 * channel, -256 * (2 + channel % 4) - 5 * channel))
@@ -970,13 +1007,32 @@ def main():
     parser = argparse.ArgumentParser(description="write the bench's vectors from the block model")
     parser.add_argument("names", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--lanes", type=int, choices=(3, 4), default=Case.lanes, help="lanes of the block")
+    parser.add_argument("--check", action="store_true", help="compare with the vectors in --out, and write nothing")
     arguments = parser.parse_args()
+    Case.lanes = arguments.lanes
+    scratch = tempfile.TemporaryDirectory() if arguments.check else None
+    folder = scratch.name if scratch else arguments.out
     for name in arguments.names:
         start = time.time()
         case = CASES[name]()
-        block = case.build(arguments.out)
+        block = case.build(folder)
         print(f"{name}: {len(block.residuals)} residuals, {len(case.scenario.ops)} APB transfers, "
               f"{len(case.scenario.beats)} beats, {case.scenario.end} cycles, {time.time() - start:.1f} s")
+    if not scratch:
+        return 0
+
+    differ = []
+    for name in arguments.names:
+        made, kept = Path(folder) / name, Path(arguments.out) / name
+        files = sorted({path.name for path in made.iterdir()} | {path.name for path in kept.glob("*")})
+        _, mismatch, errors = filecmp.cmpfiles(made, kept, files, shallow=False)
+        differ += [f"{name}/{file}" for file in mismatch + errors]
+    scratch.cleanup()
+    for file in differ:
+        print(f"differs from the model: {file}")
+    print(f"{len(arguments.names)} cases checked, {len(differ)} files differ")
+    return 1 if differ else 0
 
 
 if __name__ == "__main__":

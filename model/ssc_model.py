@@ -17,6 +17,11 @@ CONTROL_RESET = {"cancel": 1, "scale": 5, "gain_shift": 8}
 COUNTERS = {0x010: "saturation", 0x014: "late", 0x018: "replace", 0x01C: "format", 0x020: "strobe_error"}
 
 
+def id_value(lanes):
+    """ID of the block with this many lanes, which stand in bits 15:8."""
+    return ID_VALUE & ~0xFF00 | lanes << 8
+
+
 def clock_edge_fs(edge):
     return (2 * edge + 1) * CLOCK_FS // 2
 
@@ -101,6 +106,7 @@ class Scenario:
     scan_windows: list = field(default_factory=list)
     # first sample of a block after whose start the bench measures when the new gains apply
     gain_apply: int = None
+    lanes: int = LANES
 
     def epochs(self):
         """(release cycle, first sample cycle or None, cycle of the next reset) of each core epoch."""
@@ -162,7 +168,8 @@ class Block:
 
     def __init__(self, scenario):
         self.scenario = scenario
-        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.lanes = scenario.lanes
+        self.channels = [Channel() for _ in range(SLOTS * self.lanes)]
         self.fields = {}
         self.residuals = []
         self.ready_windows = []
@@ -283,7 +290,7 @@ class Block:
             if self.c0 is not None and cycle >= self.c0:
                 period, slot = divmod(cycle - self.c0, SLOTS)
                 sample = period - VISIT_LAG
-                for lane in range(LANES):
+                for lane in range(self.lanes):
                     self._visit(lane * SLOTS + slot, sample, cycle)
                 if slot == 13:
                     self._subtract(period - DELAY + 1, cycle)
@@ -412,7 +419,7 @@ class Block:
             self.header_lag = lag
             self.set_held = False
             number = beat.data & 0x3F
-            self.set_channel = number if number < CHANNELS else None
+            self.set_channel = number if number < len(self.channels) else None
             return
         if self.framing == "drop":
             return
@@ -427,7 +434,7 @@ class Block:
         words = [item.data for item in self.collected]
         self.collected = []
         self.set_channel = None
-        if count != 4 or not beat.last or words[0] & 0x3F >= CHANNELS:
+        if count != 4 or not beat.last or words[0] & 0x3F >= len(self.channels):
             self.count("format", *window)
             self.framing = "drop"
             return
@@ -695,7 +702,7 @@ class Block:
         address = op.address & 0xFFC
         if address >= 0x400:
             number = (address - 0x400) >> 4
-            if number < CHANNELS and address & 0xC in (0, 4) and op.write and op.effect:
+            if number < len(self.channels) and address & 0xC in (0, 4) and op.write and op.effect:
                 self.ops_by_channel.setdefault(number, []).append(index)
         op.decoded = address
 
@@ -725,7 +732,7 @@ class Block:
         elif address >= 0x400:
             number = (address - 0x400) >> 4
             register = address & 0xC
-            if number >= CHANNELS:
+            if number >= len(self.channels):
                 return
             channel = self.channels[number]
             if register == 0:
@@ -781,13 +788,13 @@ class Block:
     def read_value(self, address, low, high, reader=None):
         """(value, mask of known bits) just before any edge low..high, or None if an edge matters. Writes of
         the reader's own chain are ordered by the chain, whatever their windows."""
-        parts = register_fields(address)
+        parts = register_fields(address, len(self.channels))
         if parts is None:
             return None
         value = mask = 0
         for key, shift, width in parts:
             if key is None:
-                value |= ID_VALUE
+                value |= id_value(self.lanes)
                 mask |= 0xFFFF_FFFF
                 continue
             current = None
@@ -813,7 +820,7 @@ class Block:
             if kinds <= {"inreset", "aborted", "refused"}:
                 op.slverr = 1
                 continue
-            if register_fields(op.decoded) is None:
+            if register_fields(op.decoded, len(self.channels)) is None:
                 op.slverr = 1
                 continue
             if op.write:
@@ -826,7 +833,7 @@ class Block:
             op.expect, op.mask = found
 
 
-def register_fields(address):
+def register_fields(address, channels=CHANNELS):
     address &= 0xFFC
     if address == 0x000:
         return [(None, 0, 32)]
@@ -841,7 +848,7 @@ def register_fields(address):
     if address < 0x400:
         return None
     number, register = (address - 0x400) >> 4, address & 0xC
-    if number >= CHANNELS or register == 0xC:
+    if number >= channels or register == 0xC:
         return None
     if register == 0:
         return [(("enable", number), 0, 1), (("system", number), 4, 2), (("code_select", number), 16, 11)]

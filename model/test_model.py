@@ -281,3 +281,33 @@ class Transfers(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class ThreeLaneCase(Case):
+    lanes = 3
+
+
+class ThreeLanes(unittest.TestCase):
+    def test_missing_channels(self):
+        case = ThreeLaneCase("three", 600)
+        signal = satellite()
+        case.satellites = [signal]
+        case.samples(0, 600)
+        identity = case.read(0, 0x000)
+        write = case.write(case.cycle(20), config_address(48), config_word(1, signal.system, signal.code_select))
+        refused = [case.read(case.cycle(20), address(48)) for address in (config_address, gain_address, flags_address)]
+        east = case.read(case.cycle(20), config_address(32))
+        case.send(case.cycle(100), 63, signal, 500)
+        case.send(case.cycle(110), 47, signal, 500)
+        count = case.read(case.cycle(200), FORMAT_COUNT)
+        pending = case.read(case.cycle(200), flags_address(47))
+        block = prepare(case)
+        self.assertEqual(len(block.channels), 48)
+        self.assertEqual(identity.expect, ID_VALUE - 0x100)
+        self.assertEqual([op.slverr for op in [write] + refused], [1] * 4)
+        self.assertEqual((east.slverr, east.expect), (0, 0))
+        self.assertEqual((count.expect, pending.expect), (1, 0x2))
+
+    def test_east_lane(self):
+        self.assertEqual([ThreeLaneCase("east", 1).lane_channel(-1, slot) for slot in (7, 13)], [39, 45])
+        self.assertEqual(Case("east", 1).lane_channel(-1, 7), 55)

@@ -1,6 +1,8 @@
 Release 1.4: the model gives STATUS bit 2 (level_ready), set at the edge where RESIDUAL_LEVEL takes a
 block's value and cleared by a write of 1 unless that write lands in the same edge, and revision 3 in ID.
-The saturation and resets cases gain the flag's reads and writes, and the model's tests cover it.
+The saturation and resets cases gain the flag's reads and writes, and the model's tests cover it. The
+saturation case also reads STATUS in the edge after block 0's update, so that a flag set one edge late
+fails, and its first strobe moves to the first cycle from which transfers can land at all of its level edges.
 
 diff -ruN a/model/ssc_model.py b/model/ssc_model.py
 --- a/model/ssc_model.py
@@ -14,7 +16,7 @@ diff -ruN a/model/ssc_model.py b/model/ssc_model.py
  CONTROL_RESET = {"cancel": 1, "scale": 5, "gain_shift": 8}
  COUNTERS = {0x010: "saturation", 0x014: "late", 0x018: "replace", 0x01C: "format", 0x020: "strobe_error"}
  
-@@ -201,6 +201,7 @@
+@@ -208,6 +208,7 @@
          self.set(("strobe_error",), 0, first, last)
          self.set(("sample_count",), 0, first, last)
          self.set(("residual_level",), 0, first, last)
@@ -22,7 +24,7 @@ diff -ruN a/model/ssc_model.py b/model/ssc_model.py
          for name in COUNTERS.values():
              self.set(("count", name), 0, first, last)
          self.control = dict(CONTROL_RESET)
-@@ -651,11 +652,13 @@
+@@ -658,11 +659,13 @@
          if clip_i or clip_q:
              self.count("saturation", cycle - 1, cycle + 8)
  
@@ -37,7 +39,7 @@ diff -ruN a/model/ssc_model.py b/model/ssc_model.py
  
      # gain apply
      def _in_apply_window(self, sample):
-@@ -733,10 +736,14 @@
+@@ -740,10 +743,14 @@
              for name, value in new.items():
                  self.set((name,), value, *window, tag=index)
          elif address == 0x008:
@@ -56,7 +58,7 @@ diff -ruN a/model/ssc_model.py b/model/ssc_model.py
          elif address in COUNTERS:
              name = COUNTERS[address]
              self.counts[name] = 0
-@@ -775,6 +782,10 @@
+@@ -782,6 +789,10 @@
                          setattr(channel, name, 0)
                          self.set((name, number), 0, *window, tag=index)
  
@@ -67,7 +69,7 @@ diff -ruN a/model/ssc_model.py b/model/ssc_model.py
      def _cancel(self, index, number, low, high):
          channel = self.channels[number]
          judged = channel.judged
-@@ -853,7 +864,7 @@
+@@ -860,7 +871,7 @@
      if address == 0x004:
          return [(("cancel",), 0, 1), (("scale",), 8, 4), (("gain_shift",), 16, 5)]
      if address == 0x008:
@@ -103,7 +105,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
  from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
  from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
-@@ -341,6 +341,8 @@
+@@ -346,6 +346,8 @@
      case.read(case.cycle(1050), 0x000)
      for period in (1500, 1560, 1780):
          case.read(case.cycle(period), RESIDUAL_LEVEL)
@@ -112,7 +114,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      # rst_n falls 1.25 cycles after a pclk request edge in mid-sample, and after two beats of a set
      edge = first_pclk_edge_at(clock_edge_fs(case.cycle(RESETS_FALL_PERIOD, 6)))
-@@ -399,7 +401,9 @@
+@@ -406,7 +408,9 @@
      case.read(case.cycle(1320, 0, c0=c1), RESIDUAL_LEVEL)
      case.at_landing(case.read(0, RESIDUAL_LEVEL), case.level_edge(0, c0=c1) + 1)
      case.read(case.cycle(1560, 0, c0=c1), RESIDUAL_LEVEL)
@@ -122,20 +124,26 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      set_after_reset(case, rise)
      interrupted_bursts(case, rise + 800)
      return case
-@@ -743,10 +747,10 @@
+@@ -753,11 +757,15 @@
  
  
  def saturation():
 -    # the first strobe is placed so that a read can land at the edges where RESIDUAL_LEVEL takes blocks 1 and 3
-+    # the first strobe is placed so that a transfer can land at the edges where RESIDUAL_LEVEL takes blocks 1 to 4
-     for first_strobe in range(40, 72):
+-    for first_strobe in range(40, 72):
++    # the first strobe is placed so that a transfer can land at the edges where RESIDUAL_LEVEL takes blocks 1 to 4,
++    # and at the edge after the one where it takes block 0
++    for first_strobe in range(40, 400):
          case = Case("saturation", SATURATION_PERIODS, seed=20, first_strobe=first_strobe)
 -        if all(request_landing_at(case.level_edge(block)) is not None for block in (1, 3)):
-+        if all(request_landing_at(case.level_edge(block)) is not None for block in (1, 2, 3, 4)):
++        if (all(request_landing_at(case.level_edge(block)) is not None for block in (1, 2, 3, 4))
++                and request_landing_at(case.level_edge(0) + 1) is not None):
              break
++    else:
++        raise ValueError("saturation: no first strobe lets transfers land at the level edges")
      case.noise = 0.4
      strong = gps(8, 5.0, 700.0, offset=0.0)
-@@ -784,6 +788,7 @@
+     weak = beidou(11, 1.0, 1300.0, offset=0.5)
+@@ -794,6 +802,7 @@
          case.read(case.cycle(period), gain_address(24))
      case.read(case.cycle(2590), SATURATION_COUNT)
      clipped_level(case)
@@ -143,15 +151,16 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return case
  
  
-@@ -798,6 +803,31 @@
+@@ -808,6 +817,32 @@
      case.write(case.cycle(2600), CONTROL, control_word(cancel=0, scale=2, gain_shift=7))
  
  
 +def level_ready(case):
-+    # STATUS.level_ready from block 0's end on: reads leave it, a write of 0 leaves it even straight after a
-+    # write with bit 2 set, and a write of 1 clears it
++    # STATUS.level_ready from block 0's end on: a read in the edge after the update sees it, reads leave it, a
++    # write of 0 leaves it even straight after a write with bit 2 set, and a write of 1 clears it
 +    case.read(case.cycle(1100), STATUS)
 +    first = case.level_edge(0)
++    case.at_landing(case.read(0, STATUS), first + 1)
 +    case.read(first + SLOTS * 40, STATUS)
 +    case.read(first + SLOTS * 40, STATUS)
 +    ignored = case.write(first + SLOTS * 80, 0x000, 0xFFFF_FFFF)
@@ -172,9 +181,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    case.read(case.level_edge(4) + SLOTS * 10, STATUS)
 +
 +
- CONVERGING = 50
  # first landing edge of each sweep write, counted from the cycle of its channel's block-end visit
  SWEEP = (-6, -5, -4, -3, -2, 0, 1, 2, 3, 4, 5, 7)
+ # the sweep's channels are activated at the visit of sample 1535, the last residual of the converging
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
