@@ -31,11 +31,15 @@ SIGNOFF_THREADS := 4
 SIGNOFF_PNR_THREADS := 8
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_THREADS) PNR_THREADS=$(SIGNOFF_PNR_THREADS)
 
-# Step $(1) runs $(2) into its log, prints one verdict line and keeps the verdict for the summary.
+# Step $(1) runs $(2) into its log, prints one verdict line and keeps the verdict for the summary. The
+# sign-off command can fail to start one of its own scripts while another of its threads still holds
+# the file open (ETXTBSY), which is no verdict on the design, so such a step runs once more.
 # With $(3) set, the sign-off command's last verdict line decides: SIGNOFF OPEN, from a run without
 # --release, is kept as OPEN (not signed off, and no failure), and any other line than PASS fails.
 SIGNOFF_STEP = start=$$(date +%s); log=$(SIGNOFF_STEPS_DIR)/$(1).log; line=; \
-	if $(2) > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	if $(2) > $$log 2>&1; then verdict=PASS; \
+	elif grep -q 'Text file busy' $$log && { echo "$(1): repeated once (Text file busy)"; $(2) > $$log 2>&1; }; then verdict=PASS; \
+	else verdict=FAIL; fi; \
 	$(if $(3),$(SIGNOFF_RUN_VERDICT)) \
 	echo $$verdict > $(SIGNOFF_STEPS_DIR)/$(1).verdict; \
 	printf '%-20s %s %6d s  %s\n%b' $(1) $$verdict $$(($$(date +%s) - start)) $$log "$$line"
