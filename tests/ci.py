@@ -42,6 +42,9 @@ FOUR_LANE = [
     ("eco3-function", ["make", "eco3-mutants"]),
     ("eco3-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco3/src/model", "-p", "test_*.py"]),
     ("eco3-cases", ["python3", "build/eco3/src/model/make_cases.py", "--check"]),
+    # Both legs would otherwise make release 1.4's patched copy at once. The derivative's copy, which this check
+    # also reads, is the first check of the other leg and is long made by now.
+    ("late-flag", ["make", "late-flag-check"]),
     ("synthesis", ["make", "synth"]),
     ("synthesis-sum", sum_check("build/synth/mica_ssc.v")),
     ("cells", ["make", "cells"]),
@@ -65,7 +68,6 @@ DERIVATIVE = [
     ("l3-bench-copy", ["make", "l3-bench-check"]),
     ("l3-function", ["signoff", "run", "signoff/mica_ssc_l3.toml", "--only", "lock,design,bench,mutants,coverage",
                      "-j", "4", "--out", "build/signoff/ci-l3-function"]),
-    ("late-flag", ["make", "late-flag-check"]),
     ("l3-synthesis", ["make", "l3-synth"]),
     ("l3-netlist", ["make", "l3-netlist-check"]),
     ("l3-placement", ["make", "l3-place"]),
@@ -88,7 +90,7 @@ NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "
          "synthesis-sum": "synthesis", "cells": "synthesis", "placement": "synthesis",
          "placement-sum": "placement", "floorplan": "placement", "scan": "placement",
          "slvt": "placement", "derate": "placement", "equivalence": "placement", "early": "placement",
-         "eco3-cases": "eco3-function", "l3-model": "l3-source", "l3-cases": "l3-source", "late-flag": "l3-source",
+         "eco3-cases": "eco3-function", "l3-model": "l3-source", "l3-cases": "l3-source", "late-flag": "eco3-function",
          "l3-netlist": "l3-synthesis", "l3-bench-copy": "l3-source", "l3-function": "l3-source",
          "l3-synthesis": "l3-source", "l3-placement": "l3-synthesis", "l3-floorplan": "l3-placement",
          "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement"}
