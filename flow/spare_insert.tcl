@@ -1,4 +1,7 @@
-read_db $::env(SPARE_START)
+# Without a start database the groups join the design in memory, as a hook of the flow does.
+if {[info exists ::env(SPARE_START)]} {
+  read_db $::env(SPARE_START)
+}
 source $::env(SPARE_PLAN)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -78,6 +81,10 @@ foreach cell $spare_cells {
 utl::info FLW 506 "[llength $removed] fill and decap cells taken out for [llength $spare_cells] spare cells"
 
 # spare cells, their tie nets and inputs
+set status PLACED
+if {[info exists ::env(SPARE_STATUS)]} {
+  set status $::env(SPARE_STATUS)
+}
 set added {}
 foreach cell $spare_cells {
   lassign $cell name master_name x y orient group
@@ -87,7 +94,7 @@ foreach cell $spare_cells {
   }
   $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
   lappend added $name
 }
 
@@ -140,17 +147,26 @@ if {$open_inputs || $driven_outputs} {
   utl::error FLW 512 "$open_inputs spare inputs left open, $driven_outputs spare outputs connected"
 }
 
+# A flop under dont_touch can stop the clock tree builder (ODB-0370), so a layout that still builds
+# its tree leaves the spare flops free.
+set free_flops [expr {[info exists ::env(SPARE_FREE_FLOPS)] && $::env(SPARE_FREE_FLOPS)}]
 foreach name $added {
-  [$block findInst $name] setDoNotTouch 1
+  set inst [$block findInst $name]
+  set pin_uses [lmap mterm [[$inst getMaster] getMTerms] {$mterm getSigType}]
+  if {$free_flops && "CLOCK" in $pin_uses} continue
+  $inst setDoNotTouch 1
 }
 
 # supplies, fill and the placement check
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
-# a prefix of their own keeps the new fill from taking the names of the cells taken out
-filler_placement -prefix FILLER_SPARE_ $::env(FILL_CELLS)
-global_connect
+# A prefix of their own keeps the new fill from taking the names of the cells taken out. A placement
+# without fill gets its fill later in the flow.
+if {![info exists ::env(SPARE_FILL)] || $::env(SPARE_FILL)} {
+  filler_placement -prefix FILLER_SPARE_ $::env(FILL_CELLS)
+  global_connect
+}
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -172,8 +188,12 @@ if {$moved || [dict size $after] != [dict size $before] + [llength $added]} {
 }
 utl::info FLW 515 "[llength $added] spare cells placed, [llength $new_nets] tie nets, no other cell moved"
 
-write_db $::env(SPARE_ODB)
-write_def $::env(SPARE_DEF)
+if {[info exists ::env(SPARE_ODB)]} {
+  write_db $::env(SPARE_ODB)
+}
+if {[info exists ::env(SPARE_DEF)]} {
+  write_def $::env(SPARE_DEF)
+}
 
 set handle [open $::env(SPARE_CELLS) w]
 foreach name $added {

@@ -32,7 +32,7 @@ MIX = {
 TIES = {"high": ("tiehi", "H"), "low": ("tielo", "L")}
 SPARE = re.compile(r"^spare_(g\d+)_(\w+)$")
 NOT_STANDARD = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-UNITS = ["west", "staging", "lane0", "lane1", "lane2", "lane3", "east", "control"]
+LANE = re.compile(r"^lane(\d+)$")
 LIMIT_UM = 25.0
 
 
@@ -50,16 +50,25 @@ def tie_net(group, level):
 
 class Units:
     """Unit of a point: the fence that holds it, or the west strip of the sample input and delay buffer, which
-    has no fence."""
+    has no fence. The units are listed west strip, staging, the lanes by number, the output unit and the register
+    block, then any other fence of the floorplan by name."""
 
     def __init__(self, path):
         plan = json.loads(Path(path).read_text())
         self.fences = {name: [tuple(box) for box in boxes] for name, boxes in sorted(plan["fences_um"].items())}
         self.west_edge = plan["column_x_um"][1]
         self.core = tuple(plan["core_um"])
-        missing = [unit for unit in UNITS if unit != "west" and unit not in self.fences]
+        lanes = sorted((int(match.group(1)), name) for name in self.fences for match in [LANE.match(name)] if match)
+        count = plan.get("lanes", len(lanes))
+        missing = [unit for unit in ("staging", "east", "control") if unit not in self.fences]
+        missing += [f"lane{lane}" for lane in range(count) if f"lane{lane}" not in self.fences]
         if missing:
             sys.exit(f"spare_list: {path} has no fence for {', '.join(missing)}")
+        if not lanes or [lane for lane, _ in lanes] != list(range(count)):
+            sys.exit(f"spare_list: {path} has lane fences {', '.join(name for _, name in lanes) or 'none'} "
+                     f"for {count} lanes")
+        named = ["west", "staging"] + [name for _, name in lanes] + ["east", "control"]
+        self.names = named + sorted(set(self.fences) - set(named))
 
     def of(self, x, y):
         for name, boxes in self.fences.items():
@@ -255,8 +264,8 @@ def main():
     outside = sorted(group_name(g) for g, unit in unit_of.items() if unit is None)
     if outside:
         fail(f"groups outside every unit: {', '.join(outside)}")
-    counts = {unit: sum(1 for u in unit_of.values() if u == unit) for unit in UNITS}
-    empty = [unit for unit in UNITS if not counts[unit]]
+    counts = {unit: sum(1 for u in unit_of.values() if u == unit) for unit in units.names}
+    empty = [unit for unit in units.names if not counts[unit]]
     if empty:
         fail(f"units without a group: {', '.join(empty)}")
 
@@ -287,8 +296,9 @@ def main():
         lines.append("used spares: none")
     lines.append("")
     lines.append(f"{'unit':10} {'groups':>6} {'cells':>6} {'used':>5} {'left':>5}")
-    by_unit = {unit: [cell_name(g, f) for g in groups if unit_of.get(g) == unit for f in groups[g]] for unit in UNITS}
-    for unit in UNITS:
+    by_unit = {unit: [cell_name(g, f) for g in groups if unit_of.get(g) == unit for f in groups[g]]
+               for unit in units.names}
+    for unit in units.names:
         names = by_unit[unit]
         taken = sum(1 for n in names if n in used)
         lines.append(f"{unit:10} {counts[unit]:6} {len(names):6} {taken:5} {len(names) - taken:5}")

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Plans spare cell groups on a routed layout: a grid over the standard-cell area, and at each grid point a compact
-cluster of free sites (fill, decap or empty) on which the wiring of the layout's nets on M1 and M2 crosses the
-fewest nets. Writes the cells, tie nets and input connections as Tcl data for the insertion script, and a report."""
+"""Plans spare cell groups on a placed or routed layout: a grid over the standard-cell area, and at each grid point a
+compact cluster of free sites (fill, decap or empty) on which the wiring of the layout's nets on M1 and M2, where it
+has any, crosses the fewest nets. Writes the cells, tie nets and input connections as Tcl data for the insertion
+script, and a report."""
 
 import argparse
 import bisect
@@ -11,7 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Def, placed_box, read_lef  # noqa: E402
-from spare_list import (LIMIT_UM, MIX, TIES, UNITS, Units, cell_name, group_name, input_pins,  # noqa: E402
+from spare_list import (LIMIT_UM, MIX, TIES, Units, cell_name, group_name, input_pins,  # noqa: E402
                         reach, standard_cells, tie_net)
 
 FREE = re.compile(r"^(FILLER|DECAP)")
@@ -344,7 +345,7 @@ def unit_targets(cells, units, design_units):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="the routed layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed or routed layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json with the fences")
     parser.add_argument("--tcl", required=True, help="the plan as Tcl data")
@@ -387,7 +388,7 @@ def main():
     for _, columns, rows in sorted(options):
         points = [nearest_free(sites, x, y) for x, y, _, _ in grid_points(core, columns, rows)]
         covered = {units.of(x * um, y * um) for x, y in points}
-        extra = [targets[unit] for unit in UNITS if unit not in covered and unit in targets]
+        extra = [targets[unit] for unit in units.names if unit not in covered and unit in targets]
         centres = {str(n): (x * um, y * um) for n, (x, y) in enumerate(points + extra)}
         estimate = reach(cells, centres)[0]
         if estimate <= args.target - args.radius / 3:
@@ -416,7 +417,7 @@ def main():
 
     # A group for every unit without one. It serves no grid point, so it is searched for over a wider
     # area of its unit.
-    for unit in UNITS:
+    for unit in units.names:
         if any(group.unit == unit for group in groups):
             continue
         if unit not in targets:
@@ -510,7 +511,7 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     # report
-    counts = {unit: sum(1 for g in groups if units.of(*centres[g.name]) == unit) for unit in UNITS}
+    counts = {unit: sum(1 for g in groups if units.of(*centres[g.name]) == unit) for unit in units.names}
     text = [
         f"spare plan for {args.def_file}",
         "",
@@ -529,7 +530,7 @@ def main():
     for repair in repairs:
         text.append(f"  reach repair at {repair}")
     text += ["", f"{'unit':10} groups"]
-    text += [f"{unit:10} {counts[unit]}" for unit in UNITS]
+    text += [f"{unit:10} {counts[unit]}" for unit in units.names]
     text += [
         "",
         f"reach {distance:.2f} um over {len(cells)} standard cells: farthest cell {farthest}, "
