@@ -43,6 +43,8 @@ $(SYNTH_NETLIST): $(call stamp,synth) $(PLATFORM)/grade.tcl
 EQUIV_NAME ?= $(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 EQUIV_DIR = $(realpath $(BUILD))/equiv/$(EQUIV_NAME)
 EQUIV_WALL_S ?= 3600
+# free: an unknown of the RTL is one free value; dont_care: it may be any value that serves
+EQUIV_GOLDEN_X ?= free
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -59,7 +61,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(EQUIV_GOLDEN_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
