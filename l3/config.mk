@@ -9,8 +9,8 @@ export DESIGN_NICKNAME = mica_ssc_l3
 export PLATFORM_DIR = $(abspath $(LAYOUT_DIR)/../platform/asap7)
 
 # Metal-ECO provisions from the first layout: the revision field's cells are kept from the floorplan
-# on, and spare groups take free sites of the legal placement ahead of the clock tree. The tree
-# builder stops on a spare flop under dont_touch, so the flops are only fixed in place.
+# on, and spare groups take free sites of the legal placement ahead of the clock tree. A spare flop
+# under dont_touch can stop the tree builder, so the flops are only fixed in place.
 export REVISION_CELLS = u_registers.u_revision.*
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/l3/revision_keep.tcl
 export DETAIL_PLACE_REPAIR_TCL := $(POST_DETAIL_PLACE_TCL)

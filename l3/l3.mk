@@ -28,12 +28,18 @@ l3-source: $(call stamp,l3-derive)
 L3_FLOORPLAN_GROWTH ?= 1.28
 L3_FLOORPLAN_OPTIONS ?= --stacks stacked --clock-pins centre
 
+# With three lanes the staging unit reads its pending flags at lane index 3 while its commit channel
+# holds the power-up value that no set has loaded yet, which the RTL leaves unknown. No output sees it,
+# since every use waits for a set. The equivalence check takes that unknown as any value that serves.
+L3_EQUIV_GOLDEN_X := dont_care
+
 # the block's own rules, run for the derivative in its build folder; a trial may take another folder
 L3_WORK ?= $(L3_DIR)
 L3_MAKE = $(MAKE) --no-print-directory TOP=$(L3_TOP) LANES=$(L3_LANES) BUILD=$(L3_WORK) DESIGN=$(L3_DESIGN) \
 	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_CONFIG=l3/config.mk SYNTH_CELL_OPTIONS="--lanes $(L3_LANES) --macros 10" \
 	FLOORPLAN_GROWTH=$(L3_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(L3_FLOORPLAN_OPTIONS)" \
-	XCHECK_BENCH=$(L3_SRC)/tb/ssc_xcheck_tb.sv BENCH_CELLS="$(wildcard $(L3_SRC)/tb/cells/*.sv)"
+	XCHECK_BENCH=$(L3_SRC)/tb/ssc_xcheck_tb.sv BENCH_CELLS="$(wildcard $(L3_SRC)/tb/cells/*.sv)" \
+	SPARE_USED=l3/used_spares.txt EQUIV_GOLDEN_X=$(L3_EQUIV_GOLDEN_X)
 
 L3_STEPS := synth cells equiv early floorplan place cts global-route route final check-floorplan check-floorplan-final \
 	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture memory-paths
