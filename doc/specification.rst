@@ -702,3 +702,96 @@ captures it. The set has priority over the clear, and a core reset clears the fl
 
 The bench checks the flag in its saturation and resets runs and the new ``ID`` in every run that reads it, with the
 vectors regenerated from the patched model.
+
+Release 1.5: three-lane derivative
+----------------------------------
+
+``mica_ssc_l3`` is the block with three lanes (48 channels) for a second SoC of the product line, as the
+requirements allow 3 to 4 lanes. Its function is release 1.4's, and its ports, port names, clocks, modes,
+constraints and targets are those of the four-lane block. It is laid out from synthesis on an outline of its own,
+with 10 macros (the delay memory and three two-port memories a lane).
+
+The RTL is not kept as a second copy. ``make l3-source`` applies the patches of releases 1.2, 1.3 and 1.4 in order to
+a copy of ``rtl/`` in ``build/l3/src``, and ``l3/derive.py`` then renames the top module and its file to
+``mica_ssc_l3`` and sets the top's ``LANES`` to 3. Every module below takes the lane count from the top. With three
+lanes the RTL behaves as follows (:doc:`interface` gives the four-lane rules, which are otherwise unchanged):
+
+- Channels are numbered 0 to 47, lane ``L`` serving channels ``16 L`` to ``16 L + 15``.
+- An APB access to the registers of channels 48 to 63 (offsets 0x700 to 0x7FC) is answered with ``apb_slverr`` and
+  has no effect, as an access to any other unused offset.
+- A stream set for channels 48 to 63 is discarded and counted in ``FORMAT_COUNT``, as a set with a bad channel
+  field.
+- ``ID`` reads 0x55C0_0303: the lane count in bits 15:8 and revision 3.
+- The residual is the sum of three lanes' replicas. The output slot, the latency of 1,025 sample periods and the
+  gain apply are unchanged, and the bench measures all three.
+
+The derivative's make targets pass the lane count to every tool that takes it: synthesis and the equivalence
+reference get ``LANES`` = 3, the case generator ``--lanes 3``, and the synthesis step fails unless the netlist holds
+exactly lanes 0 to 2 and 10 macros. Its cases (``tests/cases/l3``) come from release 1.4's model with three lanes.
+The generator moves each channel that a case places in lane 3 to the same slot of lane 2 (the GLONASS reset on
+channel 55 becomes 39, the B1I sign window on 61 becomes 45), so that every case keeps its scenario. The errors case
+adds accesses and stream sets for channels 48 to 63, and the workload runs all 48 channels. The bench is the locked
+bench with the bench patches of releases 1.2 to 1.4, with the module name and the case folder substituted, and CI
+fails if it differs in anything else.
+
+The first synthesis of three lanes (``make l3-synth``, release 1.4's RTL) is compared below with the same RTL at four
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Four lanes, cells
+     - Four lanes, registers
+     - Three lanes, cells
+     - Three lanes, registers
+   * - Lanes, each
+     - 11,562 to 11,932
+     - 2,598 to 2,653
+     - 11,540 to 11,865
+     - 2,598 to 2,653
+   * - Staging
+     - 4,151
+     - 649
+     - 3,889
+     - 628
+   * - Registers, APB interface and reset synchronizers
+     - 1,032
+     - 277
+     - 1,037
+     - 277
+   * - Sample input, delay buffer and output
+     - 1,322
+     - 348
+     - 1,329
+     - 347
+   * - Top-level logic
+     - 482
+     - 0
+     - 453
+     - 0
+   * - Total
+     - 54,201
+     - 11,831
+     - 41,943
+     - 9,156
+
+The floorplan generator derives the outline from the derivative's own netlist at a growth of 1.28: 6,785 um2 of cells
+with scan twins, 3,695 um2 of macros and halos, and 54% of the free area give a 2:1 die of 202.50 x 101.25 um
+(20,503 um2). The lane columns are 58.00, 61.61 and 65.72 um wide, and the north band for staging and the registers
+runs from y = 92.07 um to the core's top edge. Each lane keeps its three memories stacked at the west side of its
+column, pins facing east. The stack takes 86.2 um of the 99.09 um core height, so its rows north and south are about
+6.5 um high. The arrangement with RAM2 moved to the north end of each column was tried at placement and rejected: it
+left the parameter word half a column from the lane state (-70 ps after the tree) and overflowed the first routes
+on 530 edges (run l3-1).
+
+The pins keep the four-lane block's sequence on every edge. The stream and APB groups lie over the staging and
+register regions as on four lanes, but the clock pins stand at the centre of the lane columns (x = 108.8 um), so that
+the trunk drops straight onto its spine; the four-lane rule would put them at lane 1's west edge, a third of the way
+along three lanes. The hand-off's pin check holds the derivative's pin order to the four-lane block's sequence.
+
+The metal-ECO provisions of release 1.3 are part of the derivative's first layout. The revision cells are kept from
+the floorplan on, and each open twin is placed beside its tie before the clock tree. At the end of placement,
+``l3/spare_place.tcl`` plans spare groups with release 1.3's cell mix on free sites of the legal placement and fixes
+them in place, unchained, with an empty list of used spares: 50 groups of 14 cells on an 8 by 6 grid, every standard
+cell within 22.92 um of a group. The spare and revision checks run on the final DEF, each with a copy that must fail.
