@@ -80,6 +80,9 @@ DERIVATIVE = [
 
 LEGS = [FOUR_LANE, DERIVATIVE]
 
+# The constraints of both legs read the four-lane block's run-time platform, so it is made once before the legs.
+FIRST = [("platform", ["make", "grade"])]
+
 # The sign-off command can fail to start one of its own bench scripts while another of its threads still
 # holds the file open (ETXTBSY). That is no verdict on the design, so such a run is repeated once.
 TRANSIENT = "Text file busy"
@@ -133,12 +136,14 @@ def run_leg(checks, only, outcome):
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     only = set(sys.argv[1:])
-    known = {name for leg in LEGS for name, _ in leg}
+    known = {name for leg in [FIRST] + LEGS for name, _ in leg}
     if only - known:
         print(f"unknown check: {', '.join(sorted(only - known))}")
         return 1
     outcome = {}
     start = time.time()
+
+    run_leg(FIRST, only, outcome)
 
     # A leg that stops on an error in this script leaves its checks without a verdict, which counts as failed.
     legs = [threading.Thread(target=run_leg, args=(leg, only, outcome)) for leg in LEGS]
@@ -146,7 +151,7 @@ def main():
         leg.start()
     for leg in legs:
         leg.join()
-    expected = [name for leg in LEGS for name, _ in leg if not only or name in only]
+    expected = [name for leg in [FIRST] + LEGS for name, _ in leg if not only or name in only]
     for name in expected:
         if name not in outcome:
             outcome[name] = False
