@@ -260,3 +260,25 @@ record beside this table.
      - 0
      - every layout rebuilt bit for bit
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`l3-1`
+     - 48c3a81, flow f3f6393
+     - release 1.5's three-lane derivative: three floorplans (stacked memories with the clock pins at lane 1's west
+       edge or at the centre, and RAM2 apart) through global route; stacked with centred clock pins taken
+     - +26.8, -70.4 after the tree with RAM2 apart, +26.1
+     - 0
+     - +6.1, +9.2, +6.3 (global route)
+     - 0 after global routing in all three (first routes 949, 1,808 and 1,002 tracks)
+     - not routed
+     - 41,943 synthesized cells
+     - 202.50 x 101.25 (20,503 um2)
+   * - :doc:`l3-2`
+     - 15f2a0f
+     - the derivative to GDS with its spare groups and revision cells, and its sign-off: 28 checks passed, record
+       written by the run with --record; the project's checks, spare and revision checks passed
+     - +38.2
+     - 0
+     - +6.8 (FF), +16.0 (SS)
+     - 0
+     - 0
+     - 52,458 placed cells
+     - 202.50 x 101.25 (20,503 um2)

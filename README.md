@@ -15,6 +15,38 @@ logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) ma
 [runs/eco-2.png](runs/eco-2.png) the spare groups and revision cells of release 1.3, and
 [runs/eco-3.png](runs/eco-3.png) the spare cells that release 1.4 used and the nets that it rerouted.
 
+## Release 1.5
+
+Release 1.5 adds `mica_ssc_l3`, a derivative with three lanes (48 channels) for a second SoC of the product line, on
+an outline of its own with 10 macros. Its function is release 1.4's, with the same ports, clocks, modes,
+constraints and targets, and `ID` reads 0x55C0_0303. Its RTL is made from `rtl/` by a script (`make l3-source`:
+the patches of releases 1.2 to 1.4, then the top renamed with `LANES` = 3), and it is laid out from synthesis in
+`build/l3` by the block's own rules with the settings in [l3/](l3/). The four-lane block and its releases build as
+before.
+
+![three-lane derivative](runs/l3.png)
+
+| Product | Lanes, channels | Macros | Die | Setup, hold | Power, IR drop | Sign-off |
+|---|---|---|---|---|---|---|
+| `mica_ssc`, release 1.4 | 4, 64 | 13 | 228.96 x 114.48 um (26,211 um2) | +61.3 ps, +4.8 ps | 116.15 mW, 1.25% | SIGNOFF PASS (eco-3, release-8) |
+| `mica_ssc_l3`, release 1.5 | 3, 48 | 10 | 202.50 x 101.25 um (20,503 um2) | +38.2 ps, +6.8 ps | 89.95 mW, 1.23% | SIGNOFF PASS on the layout of l3-2 (28 checks; `record` then written) |
+
+- The outline comes from the derivative's own netlist (41,943 cells at synthesis). Each lane keeps its three memories
+  stacked, which leaves rows of about 6.5 um north and south of each stack; moving RAM2 to the north end of each
+  column was tried at placement and lost 70 ps and the first routes ([runs/l3-1.rst](runs/l3-1.rst)). The clock
+  pins stand at the centre of the lane columns, and the pins keep the four-lane block's sequence on every edge.
+- Spare groups (50 of 14 cells, reach 22.92 um) and the revision field's tie pairs are part of the first layout, with
+  an empty list of used spares, so that the derivative can take metal-only changes as release 1.4 did.
+- The derivative's cases come from release 1.4's model with three lanes, with each lane-3 channel of a case moved to
+  lane 2, and include accesses and stream sets for channels 48 to 63. Its bench is the locked bench with the bench
+  patches, only the module name and the case folder substituted, which CI checks.
+- Release 1.4's model now reads `STATUS` on the edge after an update, and a copy of the RTL with the flag set one
+  edge late fails both benches (`make late-flag-check`).
+- `make signoff` is one make of the step graph: the derivative's chain runs beside the four-lane chain, each sign-off
+  run and hand-off beside the next layout, with at most two sign-off runs at once. Route-5's netlist and placement
+  and release 1.3's spare plan are checked against `flow/release_sums.md5` before any long step, and CI checks the
+  first two on every landing.
+
 ## Release 1.4
 
 Release 1.4 adds `STATUS.level_ready` (bit 2, write 1 to clear), set at every edge where `RESIDUAL_LEVEL` takes a
