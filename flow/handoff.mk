@@ -272,12 +272,15 @@ HANDOFF_MASKS_VIEW := masks.txt "mask list" "flow/mask_list.py: the GDS layers w
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SPARES) $(HANDOFF_PIN_SEQUENCE) $(HANDOFF_CHAINS) $(HANDOFF_MASKS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
 		$(HANDOFF_CHECKS) $(HANDOFF_PORT_TABLES) $(HANDOFF_PLACETEST)/placetest.log flow/check_pin_order.py \
-		tests/handoff/swapped_pins.py flow/handoff_manifest.py
+		tests/handoff/swapped_pins.py tests/handoff/swapped_sequence.py flow/handoff_manifest.py
 	python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) --pins $(HANDOFF_DIR)/pin_order.csv \
 		$(if $(HANDOFF_PIN_SEQUENCE),--sequence $(HANDOFF_PIN_SEQUENCE)) > $(HANDOFF_WORK)/pin_order.txt \
 		|| { cat $(HANDOFF_WORK)/pin_order.txt; exit 1; }
 	python3 tests/handoff/swapped_pins.py --pins $(HANDOFF_DIR)/pin_order.csv --out $(HANDOFF_WORK)/swapped_pins.csv \
 		-- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP)
+	$(if $(HANDOFF_PIN_SEQUENCE),python3 tests/handoff/swapped_sequence.py --sequence $(HANDOFF_PIN_SEQUENCE) \
+		--out $(HANDOFF_WORK)/swapped_sequence.csv -- python3 flow/check_pin_order.py --lef $(HANDOFF_LEF) --macro $(TOP) \
+		--pins $(HANDOFF_DIR)/pin_order.csv)
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_DIR)/spares.txt)
 	$(if $(HANDOFF_CHAINS),cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/scan_chains.txt)
 	$(if $(HANDOFF_MASKS),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/masks.txt)

@@ -67,3 +67,20 @@ mica_ssc_eco3,setup_slack_ns,0.061331
 mica_ssc_eco3,synth_cells,54201
 mica_ssc_eco3,timed_endpoints,49323
 mica_ssc_eco3,wire_length_um,438402
+mica_ssc_l3,bench_cycles,43280
+mica_ssc_l3,bench_cycles_per_residual,16
+mica_ssc_l3,bench_gain_apply_samples,3
+mica_ssc_l3,bench_latency_samples,1025
+mica_ssc_l3,cell_area_um2,8366.66
+mica_ssc_l3,core_area_um2,19851.7
+mica_ssc_l3,die_area_um2,20503.1
+mica_ssc_l3,excepted_endpoints,6830
+mica_ssc_l3,exceptions,16
+mica_ssc_l3,hold_slack_ns,0.006806
+mica_ssc_l3,max_delays_ns,10.9546
+mica_ssc_l3,period_ns,0.9546
+mica_ssc_l3,power_mw,89.9508
+mica_ssc_l3,setup_slack_ns,0.038176
+mica_ssc_l3,synth_cells,41943
+mica_ssc_l3,timed_endpoints,38171
+mica_ssc_l3,wire_length_um,315914
