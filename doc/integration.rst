@@ -70,6 +70,42 @@ chain 13 now has 739 flops, since the new register (``spare_g55_flop0``) stands 
 ``replace_count[8]``; the other chains keep 738. The views are at most 1.0 ps (SS) and 0.8 ps (FF) optimistic
 against flat timing, as in release 1.3, and their port slacks moved by at most 0.1 ps from release 1.3's.
 
+Three-lane derivative
+---------------------
+
+``mica_ssc_l3`` (release 1.5) is a second block of the product line with three lanes. It is a hard macro of its own,
+not a setting of ``mica_ssc``: the LEF macro, the Liberty cell, the GDS top and the netlist's module are all named
+``mica_ssc_l3``. Its ports, port names, clocks, modes, cycle rules and constraints are those of ``mica_ssc``, so
+:doc:`interface` and the sections below hold for it except for what this section lists. Its views come from ``make
+l3-handoff`` (``build/l3/handoff``; runs l3-2 and release-9).
+
+For software:
+
+- 48 channels (0 to 47). An access to the registers of channels 48 to 63 (0x700 to 0x7FC) completes with
+  ``apb_slverr`` and has no effect, and a stream set for those channels is discarded and counted in ``FORMAT_COUNT``.
+- ``ID`` reads 0x55C0_0303 (three lanes, revision 3). ``STATUS.level_ready`` is as in release 1.4.
+
+For the layout:
+
+- The outline is 202.50 x 101.25 um (20,503 um2), again a whole number of rows and sites, with 10 macros inside (the
+  delay memory and three two-port memories a lane).
+- The pins keep ``mica_ssc``'s order, edges, layers and sizes on every edge, at new places: the north edge from
+  x = 20.41 to 201.08 um (``prm_valid`` at 52.43, the stream ending at 87.42, ``clk`` at 108.25, ``pclk`` at 147.47,
+  the APB group from 148.76), the south edge from 4.86 to 197.68 um (``scan_en`` at 100.76), the east edge from
+  y = 38.56 to 54.59 um and the west edge from 19.12 to 27.13 um. The clock pins stand at the centre of the lane
+  columns rather than a third of the way along the block. ``pin_order.csv`` gives every place, and the hand-off's
+  pin check holds its sequence on every edge to ``mica_ssc``'s.
+- The supply pins are 46 stripes of ``VDD`` and 47 of ``VSS`` on M9, 0.8 um wide at a pitch of 4.32 um as in
+  ``mica_ssc``, from y = 1.071 to 100.179 um.
+- At the workload the block draws 89.95 mW, of which the memories' stated power is 64.89 mW. Its own static drop is
+  1.23% (8.6 mV) on ``VDD`` and 1.01% (7.1 mV) on ``VSS`` (run l3-2). Both rest on the memories' typical-only views
+  and are estimates.
+- The Liberty views are at most 1.0 ps (SS) and 0.9 ps (FF) optimistic against flat timing, and the placement test
+  placed the abstract and routed to its 213 signal pins.
+- ``spares.txt`` lists 50 spare groups of 14 cells, of release 1.3's cell mix, with every standard cell within
+  22.92 um of a group, and no spare in use. The revision field's tie pairs stand in the register block, so the
+  derivative takes metal-only changes as ``mica_ssc`` did in release 1.4.
+
 Views
 -----
 

@@ -270,21 +270,35 @@ spare list, and the release run (release-7). For release 1.4: the function as RT
 metal-only ECO from release 1.3's spare cells and its sign-off (eco-3: SIGNOFF PASS, 29 checks) within bounds counted
 before the first routed trial, the used spare list in the three spare checks with a failing copy, the revision check
 at revision 3, the mask list, the leaf clock and path reports before and after, the patch's mutant draw and release
-1.3's checks on its layout, and the release run (release-8).
+1.3's checks on its layout, and the release run (release-8). For release 1.5: the derivative's RTL by script, its
+cases by lane with the bench-copy check, synthesis with the lane and macro check, the floorplan trials (l3-1), the
+layout with spare groups and revision cells from the first placement and its sign-off (l3-2: SIGNOFF PASS, 28
+checks), the project's checks, spare and revision checks and hand-off on it, the late-flag read in release 1.4's
+model with its failing copy on both benches, the hand-off's view descriptions in variables, the release run as one
+make of its step graph with the sum gates, and CI's derivative leg.
 
 Open:
+
+- Release 1.5's derivative keeps six mutant survivors. Five are the four-lane block's (5, 13, 15, 100 and 107 of its
+  draw); survivor 103, the east lane's chain register loading in every slot, is new with three lanes and has no
+  test that shows it (runs/l3-2.rst).
+- With three lanes the staging unit reads its pending flags at lane index 3 while its commit channel still holds a
+  power-up value; the RTL leaves that read unknown, and no output sees it. The equivalence check of the derivative
+  takes that unknown as any value that serves (`dont_care`), which the four-lane check does not need.
+- The derivative's hold is +6.8 ps at FF, between two registers of lane 1, with the stream and sample inputs at
+  +7.4 ps.
+- The floorplan trials of l3-1 were judged on the flow's own estimates at global route, and the memory path figures
+  on placement estimates; only the chosen floorplan was routed and signed off.
 
 - Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
   flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
   96 of that draw, in the register block's counters and decode and the output unit's slot) have no better test yet.
-- The bench cannot tell the flag set one edge late: its runs land transfers on an update edge, not on the edge after.
 - The bounds' slew estimate gave its buffer term to a net that routed at 54.6 ps and missed the read value's old
   term (62.5 ps at four loads in the second trial), which took the buffer; the count held (runs/eco-3.rst).
 - The register block's spare group has 6 cells left (two `NAND2x1`, an `XOR2x2`, an `SDFHx1` and its ties).
 - Release 1.4's scripts repeat some code that the release run used as it stands: the used-list readers of
   `flow/spare_list.py` and `tests/scan/scan_bench.py`, and the set-up lines of `flow/leaf_clock.tcl` and
-  `flow/change_paths.tcl`. The hand-off's view descriptions sit inside make conditionals, so a comma in one breaks
-  every hand-off (release 1.4's first release run was stopped for that); they would be safer as variables.
+  `flow/change_paths.tcl`. Release 1.5 leaves them as they are, so that no four-lane input changes without need.
 
 - Release 1.3's own mutant draw lands one mutant on the patch's lines; a draw keeps only whole units, and the top
   cannot be kept, so its other mutants fall on unchanged lines.
@@ -353,13 +367,17 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order, each view read back and the Liberty views compared with flat timing. |
 | `make handoff-picture` | A picture of the abstract in the placement test's top (`runs/placetest-6.png` for release 1.1). |
 | `make power-classes` | Cells, area and workload power by class from a sign-off run (`POWER_RUN=build/signoff/NAME`). |
-| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the layouts of releases 1.2, 1.3 and 1.4. |
+| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the layouts of releases 1.2, 1.3 and 1.4, and beside them the derivative from synthesis with `signoff/mica_ssc_l3.toml`, in one make of the step graph with the logs in `build/signoff/steps`. `L3_SIGNOFF_FLAGS=` runs the derivative's step without `--release`. |
 | `make eco-source` | The patched copy of the RTL, model, bench and vectors in `build/eco/src`. |
 | `make eco-synth`, `make eco-final` | The patched RTL's netlist, and the ECO on route-5 to `build/eco/layout/6_final.{def,v,gds}`. |
 | `make eco-check-floorplan`, `make eco-check-clock-layers`, `make eco-cases-check` | The floorplan, scan and clock-layer checks on the ECO layout, and the patched vectors against the patched model. |
 | `make eco3-final`, `make eco3-bounds` | Release 1.4: the change list mapped onto release 1.3's spare cells, routed with every other net held, to `build/eco3/layout/6_final.{def,v,gds}`; the frozen bounds term by term. |
 | `make eco3-check-spares eco3-check-revision eco3-masks eco3-leaf eco3-paths eco3-mutants eco3-handoff` | Release 1.4's spare checks with the used list and their failing copy, the revision check, the mask list, the leaf clock and path reports before and after, the patch's mutant draw, and its hand-off. |
-| `make signoff SIGNOFF_FLAGS=--release` | The release run: route-5 and its sign-off, checks and hand-off, then each ECO layout in turn (releases 1.2, 1.3 and 1.4) with its sign-off configuration, checks and hand-off, each command at the release bars. |
+| `make l3-source`, `make l3-synth`, `make l3-netlist-check` | The derivative's RTL, model, bench and cases in `build/l3/src`; its synthesis with the lane and macro check, and the check's failing copies. |
+| `make l3-place`, `make l3-final`, `make l3-global-route`, `make l3-memory-paths` | The derivative's layout in `build/l3/layout` by the block's rules; `L3_WORK=` and `L3_FLOORPLAN_OPTIONS=` give a trial its own folder and floorplan. |
+| `make l3-check-floorplan l3-scan-sim l3-equiv l3-check-spares l3-check-revision l3-handoff` | The block's checks on the derivative, its spare and revision checks with their failing copies, and its hand-off in `build/l3/handoff`. |
+| `make l3-cases-check`, `make l3-bench-check`, `make late-flag-check` | Both case sets against their generators, the derivative's bench against the locked bench with the patches, and the late-flag copy failing both benches. |
+| `make signoff SIGNOFF_FLAGS=--release` | The release run: route-5 and its sign-off, checks and hand-off, then each ECO layout in turn (releases 1.2, 1.3 and 1.4) with its sign-off configuration, checks and hand-off, and the derivative with its own, each command at the release bars. |
 
 Only `signoff run` ending in SIGNOFF PASS signs a layout off: `signoff/mica_ssc.toml` for route-5 (release 1.1),
 `signoff/mica_ssc_eco1.toml` for release 1.2, `signoff/mica_ssc_eco2.toml` for release 1.3 and
