@@ -9,7 +9,7 @@ Ports
 -----
 
 All ports except the APB group are synchronous to ``clk``. ``LANES`` is the top-level parameter (4, or 3), and the
-block serves ``16 * LANES`` channels.
+block serves ``16 * LANES`` channels. ``mica_ssc`` has four lanes, and the derivative ``mica_ssc_l3`` three.
 
 .. list-table::
    :header-rows: 1
