@@ -282,3 +282,15 @@ record beside this table.
      - 0
      - 52,458 placed cells
      - 202.50 x 101.25 (20,503 um2)
+   * - :doc:`release-9`
+     - 52794d7
+     - release 1.5: make signoff from a clean clone with the release bars, one make of the step graph in 85 minutes:
+       SIGNOFF PASS for route-5, the layouts of releases 1.2, 1.3 and 1.4 and the derivative, every own check on each,
+       and all five hand-offs
+     - +38.2 (derivative), four-lane as release-8
+     - 0
+     - +6.8 (FF), +16.0 (SS) (derivative)
+     - as l3-2 and eco-3
+     - 0
+     - every four-lane layout rebuilt bit for bit, the derivative's final DEF equal to l3-2's
+     - 202.50 x 101.25 (20,503 um2) and 228.96 x 114.48 (26,211 um2)

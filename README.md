@@ -5,7 +5,8 @@ BeiDou B1I or GLONASS L1OF signal that the tracking engine has locked, from its 
 gain, and subtracts the sum from the delayed 4-bit I/Q sample stream, so that acquisition and tracking see the weak
 signals beneath. Four replica lanes serve 64 channels at 65.472 MS/s, the residual leaves as 8-bit I/Q exactly 1,025
 sample periods after its input, and a prompt correlator per channel re-estimates each gain every 512 samples. The
-block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macros.
+block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macros. Release 1.5 adds `mica_ssc_l3`, a derivative with three lanes
+(48 channels) and 10 macros on an outline of its own.
 
 ![routed block](runs/routed.png)
 
@@ -29,7 +30,7 @@ before.
 | Product | Lanes, channels | Macros | Die | Setup, hold | Power, IR drop | Sign-off |
 |---|---|---|---|---|---|---|
 | `mica_ssc`, release 1.4 | 4, 64 | 13 | 228.96 x 114.48 um (26,211 um2) | +61.3 ps, +4.8 ps | 116.15 mW, 1.25% | SIGNOFF PASS (eco-3, release-8) |
-| `mica_ssc_l3`, release 1.5 | 3, 48 | 10 | 202.50 x 101.25 um (20,503 um2) | +38.2 ps, +6.8 ps | 89.95 mW, 1.23% | SIGNOFF PASS on the layout of l3-2 (28 checks; `record` then written) |
+| `mica_ssc_l3`, release 1.5 | 3, 48 | 10 | 202.50 x 101.25 um (20,503 um2) | +38.2 ps, +6.8 ps | 89.95 mW, 1.23% | SIGNOFF PASS (l3-2, 28 checks; release-9 at the release bars) |
 
 - The outline comes from the derivative's own netlist (41,943 cells at synthesis). Each lane keeps its three memories
   stacked, which leaves rows of about 6.5 um north and south of each stack; moving RAM2 to the north end of each
@@ -46,6 +47,12 @@ before.
   run and hand-off beside the next layout, with at most two sign-off runs at once. Route-5's netlist and placement
   and release 1.3's spare plan are checked against `flow/release_sums.md5` before any long step, and CI checks the
   first two on every landing.
+
+Release 1.5 is commit 52794d7. `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of it with an empty build
+folder and no home folder of its own (run release-9, [runs/release-9.rst](runs/release-9.rst)): all 62 steps passed in
+85 minutes, with **SIGNOFF PASS** at the release bars for route-5, releases 1.2, 1.3 and 1.4 and the derivative, every
+four-lane layout rebuilt bit for bit and the derivative's final DEF equal to l3-2's. The figures in this section and
+in the derivative's column below come from l3-2 and release-9, which gave the same figures.
 
 ## Release 1.4
 
@@ -225,26 +232,28 @@ The requirements' exit criteria and the runs that show them:
 ## Targets and results
 
 Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
-the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only ECO layout on release 1.3 (eco-3).
+the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only ECO layout on release 1.3 (eco-3,
+release-8); release 1.5's three-lane derivative is a layout of its own from synthesis (l3-2, release-9). Its column
+holds the derivative's own limits, which are the four-lane block's targets with its own size and die goal.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps | +61.3 ps |
-| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) | +4.8 ps (FF), +22.7 ps (SS) |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified | as specified |
-| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps | no pin over (58.1 ps worst); the changed leaf clock net 32.5 ps |
-| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 | 1,025 |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods |
-| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline | the same outline |
-| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) | die 54.3%; columns 53.4 to 55.5% (as release 1.3; no cell added) |
-| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% | 8.3% |
-| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW | 1.25% (8.8 mV) at 116.15 mW |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught |
-| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | at most 1.0 ps optimistic (0.8 at FF); abstract LEF and pin order byte-identical to release 1.3's |
-| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5, `mica_ssc_l3` |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps | +61.3 ps | +38.2 ps |
+| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) | +4.8 ps (FF), +22.7 ps (SS) | +6.8 ps (FF), +16.0 ps (SS) |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified | as specified | as specified |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps | no pin over (58.1 ps worst); the changed leaf clock net 32.5 ps | no pin over; clock slew 27.3 ps |
+| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 | 1,025 | 1,025 |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods |
+| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline | the same outline | 20,503 um2 (202.50 x 101.25 um; its own goal 19,000 to 22,600 um2) |
+| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) | die 54.3%; columns 53.4 to 55.5% (as release 1.3; no cell added) | die 53.4%; columns 52.0 to 54.1% (placed, with the spare groups) |
+| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% | 8.3% | 5.0% |
+| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW | 1.25% (8.8 mV) at 116.15 mW | 1.23% (8.6 mV) at 89.95 mW |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 | 133 nets on M6/M7 |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught | 90% and 85% (27/30, 17/20); 99.6% and 98.6% |
+| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | at most 1.0 ps optimistic (0.8 at FF); abstract LEF and pin order byte-identical to release 1.3's | at most 1.0 ps optimistic (0.9 at FF); pin order in the four-lane sequence |
+| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 | 41,943 synthesized (the limit's ceiling is 84,000), 52,458 placed cells |
 
 Release 1.3 adds the spare list and its reach check with a failing copy (`make eco2-check-spares`), the revision
 check with a folded copy (`make eco2-check-revision`), the metal-only trial (`make eco2-trial`) and the revision
@@ -275,7 +284,7 @@ cases by lane with the bench-copy check, synthesis with the lane and macro check
 layout with spare groups and revision cells from the first placement and its sign-off (l3-2: SIGNOFF PASS, 28
 checks), the project's checks, spare and revision checks and hand-off on it, the late-flag read in release 1.4's
 model with its failing copy on both benches, the hand-off's view descriptions in variables, the release run as one
-make of its step graph with the sum gates, and CI's derivative leg.
+make of its step graph with the sum gates, CI's derivative leg, and the release run (release-9).
 
 Open:
 
