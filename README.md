@@ -298,6 +298,8 @@ Open:
   +7.4 ps.
 - The floorplan trials of l3-1 were judged on the flow's own estimates at global route, and the memory path figures
   on placement estimates; only the chosen floorplan was routed and signed off.
+- `tests/handoff/swapped_sequence.py` repeats the pin-copy part of `tests/handoff/swapped_pins.py`. They were not
+  joined after the release run, because the second serves every hand-off of that run.
 
 - Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
   flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
