@@ -298,6 +298,8 @@ Open:
   +7.4 ps.
 - The floorplan trials of l3-1 were judged on the flow's own estimates at global route, and the memory path figures
   on placement estimates; only the chosen floorplan was routed and signed off.
+- CI takes about 23 minutes with its two legs side by side (38 checks on a clean clone of 3f1244f, no home folder,
+  quiet machine), three over the aim of 20; the four-lane leg is the longer.
 - `tests/handoff/swapped_sequence.py` repeats the pin-copy part of `tests/handoff/swapped_pins.py`. They were not
   joined after the release run, because the second serves every hand-off of that run.
 
