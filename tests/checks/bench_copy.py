@@ -15,61 +15,25 @@ from bad_input import run_check  # noqa: E402
 
 DUT = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+dut\s*\()", re.M)
 FOLDER = re.compile(r'^(\s*folder\s*=\s*\{")([^"]*)(",\s*test\};)', re.M)
-HUNK = re.compile(r"^@@ -\d+(?:,(\d+))? \+\d+(?:,(\d+))? @@")
 
-
-def file_sections(patch):
-    """The patch's sections as (target path, text), hunks counted so that no body line is taken for a header."""
-    lines = patch.read_text().splitlines(keepends=True)
-    sections = []
-    index = 0
-    while index < len(lines):
-        if not (lines[index].startswith("--- ") and index + 1 < len(lines) and lines[index + 1].startswith("+++ ")):
-            index += 1
-            continue
-        target = lines[index + 1][4:].split("\t")[0].strip()
-        target = target[2:] if target.startswith("b/") else target
-        start = index
-        index += 2
-        while index < len(lines) and (hunk := HUNK.match(lines[index])):
-            old = int(hunk[1]) if hunk[1] is not None else 1
-            new = int(hunk[2]) if hunk[2] is not None else 1
-            index += 1
-            while (old or new) and index < len(lines):
-                mark = lines[index][:1]
-                if mark == " ":
-                    old, new = old - 1, new - 1
-                elif mark == "-":
-                    old -= 1
-                elif mark == "+":
-                    new -= 1
-                elif mark != "\\":
-                    sys.exit(f"bench_copy: {patch} line {index + 1}: hunk ends early")
-                index += 1
-            if index < len(lines) and lines[index].startswith("\\"):
-                index += 1
-        sections.append((target, "".join(lines[start:index])))
-    return sections
-
-
-def reference(bench, patches, work):
+def reference(bench, cases, patches, work):
+    """The locked bench with the patches applied whole, beside a copy of the locked cases that they also
+    change, as the releases' patched copies are made."""
     if work.exists():
         shutil.rmtree(work)
     target = work / "tb" / bench.name
     target.parent.mkdir(parents=True)
     shutil.copyfile(bench, target)
+    shutil.copytree(cases, work / "tests" / "cases")
     relative = f"tb/{bench.name}"
     for patch in patches:
-        hunks = "".join(text for path, text in file_sections(patch) if path == relative)
-        if not hunks:
+        if f"+++ b/{relative}" not in patch.read_text():
             sys.exit(f"bench_copy: {patch} holds no hunk for {relative}")
-        part = work / f"{patch.stem}.{bench.name}.patch"
-        part.write_text(hunks)
-        with open(part) as source:
+        with open(patch) as source:
             result = subprocess.run(["patch", "-d", str(work), "-p1", "--forward", "--no-backup-if-mismatch",
                                      "--reject-file=-", "-s"], stdin=source, capture_output=True, text=True)
         if result.returncode:
-            sys.exit(f"bench_copy: the {relative} hunks of {patch} do not apply\n{result.stdout}{result.stderr}")
+            sys.exit(f"bench_copy: {patch} does not apply to the locked bench and cases\n{result.stdout}{result.stderr}")
     return target.read_text()
 
 
@@ -108,6 +72,7 @@ def change(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", type=Path, required=True, help="the locked bench")
+    parser.add_argument("--locked-cases", type=Path, default=Path("tests/cases"), help="the locked cases")
     parser.add_argument("--patch", type=Path, action="append", required=True, help="a bench patch, in release order")
     parser.add_argument("--top", required=True, help="module name of the derived DUT")
     parser.add_argument("--cases", required=True, help="case folder of the derived bench")
@@ -116,7 +81,7 @@ def main():
     parser.add_argument("--changed", type=Path, help="write a changed copy here, and expect the check to fail on it")
     args = parser.parse_args()
 
-    expected = substitute(reference(args.bench, args.patch, args.work), args.top, args.cases)
+    expected = substitute(reference(args.bench, args.locked_cases, args.patch, args.work), args.top, args.cases)
     (args.work / "expected.sv").write_text(expected)
     if not args.copy.is_file():
         sys.exit(f"bench_copy: no bench at {args.copy}")
@@ -128,8 +93,8 @@ def main():
         args.changed.parent.mkdir(parents=True, exist_ok=True)
         changed, line = change(copy)
         args.changed.write_text(changed)
-        check = [sys.executable, __file__, "--bench", str(args.bench), "--top", args.top, "--cases", args.cases,
-                 "--work", str(args.work)] + [item for patch in args.patch for item in ("--patch", str(patch))]
+        check = [sys.executable, __file__, "--bench", str(args.bench), "--locked-cases", str(args.locked_cases),
+                 "--top", args.top, "--cases", args.cases, "--work", str(args.work)] + [item for patch in args.patch for item in ("--patch", str(patch))]
         result, lines = run_check(check, ["--copy", str(args.changed)])
         if result.returncode == 0:
             sys.exit(f"bench_copy: the check passed the changed copy {args.changed}")
