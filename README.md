@@ -300,8 +300,10 @@ Open:
   on placement estimates; only the chosen floorplan was routed and signed off.
 - CI takes about 23 minutes with its two legs side by side (38 checks on a clean clone of 3f1244f, no home folder,
   quiet machine), three over the aim of 20; the four-lane leg is the longer.
-- `tests/handoff/swapped_sequence.py` repeats the pin-copy part of `tests/handoff/swapped_pins.py`. They were not
-  joined after the release run, because the second serves every hand-off of that run.
+- `tests/handoff/swapped_sequence.py` repeats the pin-copy part of `tests/handoff/swapped_pins.py`, the constraint
+  file's stem is derived twice (`flow/checks.mk` and `flow/handoff.mk`), and `tests/checks/late_flag.py` moves a
+  design's files into its copy as `eco/eco_design.py` does. They were not joined after the release run, because
+  those scripts served it.
 
 - Release 1.4's own mutant draw puts 3 of its 50 mutants on the patch's lines, all on `level_update`, and none on the
   flag register or its read in the register block; the bench checks those directly. Its 5 survivors (7, 24, 91, 95,
