@@ -86,6 +86,9 @@ include tools/tools.mk
 # release 1.5, a three-lane derivative laid out from synthesis
 -include l3/l3.mk
 
+# release 1.6, a faster speed grade of the four-lane block laid out from synthesis
+-include hs/hs.mk
+
 # the checks of every landing; prints one line a check and 'N passed, N failed'
 ci:
 	python3 tests/ci.py

@@ -168,6 +168,8 @@ def main():
                         help="lane memories in one stack, or RAM2 apart at the north end; auto splits a stack taller than the core")
     parser.add_argument("--clock-pins", choices=("column", "centre"), default="column",
                         help="clock pins at the west edge of the middle lane column, or at the centre of the lane columns")
+    parser.add_argument("--pins-from",
+                        help="pin order table of another layout of the same ports: its die and its pin positions are kept")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--make", required=True, help="make fragment with DIE_AREA and CORE_AREA")
     parser.add_argument("--pins", required=True, help="pin order table (CSV)")
@@ -247,7 +249,16 @@ def main():
     core_needed = cell_area / args.utilization + blocked
     die_h = ((a + 1) * 2 * m + math.sqrt(((a + 1) * 2 * m) ** 2 - 4 * a * (4 * m * m - core_needed))) / (2 * a)
     core_h = snap_up(die_h - 2 * m, ROW_HEIGHT)
-    while True:
+    kept_pins = read_kept_pins(args.pins_from, ports) if args.pins_from else None
+    if kept_pins:
+        # another layout's die: its north pins lie on the top edge and its east pins on the right edge
+        die_h = max(pin["y_um"] for pin in kept_pins if pin["edge"] == "north")
+        die_w = max(pin["x_um"] for pin in kept_pins if pin["edge"] == "east")
+        core_h = snap_down(die_h - 2 * m, ROW_HEIGHT)
+        core_w = snap_down(die_w - 2 * m, SITE_WIDTH)
+        core_x0, core_y0 = m, m
+        core_x1, core_y1 = round(core_x0 + core_w, 4), round(core_y0 + core_h, 4)
+    while not kept_pins:
         die_h = round(core_h + 2 * m, 3)
         die_w = round(a * die_h, 3)
         core_x0, core_y0 = m, m
@@ -380,8 +391,8 @@ def main():
     # pins
     regions = dict(fences)
     clock_x = column_x[lane_count // 2] if args.clock_pins == "column" else (column_x[0] + column_x[-1]) / 2
-    pins = place_pins(ports, die_w, die_h, core_x0, core_x1, clock_x, delay_y, delay_h, halo,
-                      (core_x0,) + regions["staging"][0][1:], regions["control"][0], (east_y0 + east_y1) / 2)
+    pins = kept_pins or place_pins(ports, die_w, die_h, core_x0, core_x1, clock_x, delay_y, delay_h, halo,
+                                   (core_x0,) + regions["staging"][0][1:], regions["control"][0], (east_y0 + east_y1) / 2)
 
     write_tcl(args, placements, halos, fences, pins, die_w, die_h, core_x0, core_y0, core_x1, core_y1)
     write_make(args.make, die_w, die_h, core_x0, core_y0, core_x1, core_y1)
@@ -431,6 +442,19 @@ def main():
     if stack_split:
         print("core lower than the stack with margins: RAM2 moved to the north end of each column's east side")
     return 0
+
+
+def read_kept_pins(path, ports):
+    """Another layout's pins, which must be the netlist's ports with the same directions."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    pins = [{"pin": row["pin"], "direction": row["direction"], "edge": row["edge"], "layer": row["layer"],
+             "x_um": float(row["x_um"]), "y_um": float(row["y_um"])} for row in rows]
+    kept = sorted((pin["pin"], pin["direction"]) for pin in pins)
+    if kept != sorted(ports):
+        differ = sorted(set(kept) ^ set(ports))
+        sys.exit(f"floorplan: {path} does not hold the netlist's ports: {differ[:6]}")
+    return pins
 
 
 def place_pins(ports, die_w, die_h, core_x0, core_x1, middle, delay_y, delay_h, halo,

@@ -16,6 +16,9 @@ $(eval $(call STAMP_RULE,l3-derive,l3/derive.py))
 
 # the patched copy of release 1.4, then the derivative step on it
 l3-source: $(call stamp,l3-derive)
+	@# a changed derivative step starts again from a fresh patched copy
+	@if [ -f $(L3_DIR)/derived ] && [ $(call stamp,l3-derive) -nt $(L3_DIR)/derived ]; then \
+		rm -f $(L3_DESIGN) $(L3_DIR)/derived; fi
 	@$(L3_SOURCE_MAKE) eco-source
 	@if [ ! -f $(L3_DIR)/derived ] || [ $(L3_DESIGN) -nt $(L3_DIR)/derived ] || [ $(call stamp,l3-derive) -nt $(L3_DIR)/derived ]; then \
 		echo "python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES)"; \

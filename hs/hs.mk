@@ -1,0 +1,89 @@
+# Release 1.6 adds mica_ssc_hs, a faster speed grade of the four-lane block at 1178.496 MHz. Its RTL
+# is release 1.4's patched copy with the top renamed, and its layout runs the block's rules again from
+# synthesis with the build folder, names, constraints and settings below.
+HS_TOP := mica_ssc_hs
+HS_LANES := 4
+HS_MACROS := 13
+# the grade's core period, as the specification's limits give it (848.54 ps, rounded down)
+HS_PERIOD_NS := 0.8485
+HS_DIR := $(BUILD)/hs
+HS_SRC := $(HS_DIR)/src
+HS_DESIGN := $(HS_SRC)/design.json
+HS_CASES := tests/cases/hs
+HS_BENCH := hs/tb/ssc_tb.sv
+HS_SDC_FUNC := constraints/$(HS_TOP).func.sdc
+HS_SDC_SHIFT := constraints/$(HS_TOP).shift.sdc
+HS_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=hs ECO_DIR=$(HS_DIR) ECO_PATCHES="$(ECO3_PATCHES)" \
+	ECO_ADDED_RTL="$(ECO3_ADDED_RTL)"
+HS_DERIVE = python3 l3/derive.py --copy $(HS_SRC) --top $(HS_TOP) --lanes $(HS_LANES) --cases $(HS_CASES) \
+	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC)
+
+.PHONY: hs-source hs-sdc-check
+
+$(eval $(call STAMP_RULE,hs-derive,l3/derive.py))
+
+# the patched copy of release 1.4, then the grade's step on it
+hs-source: $(call stamp,hs-derive)
+	@# a changed derivative step starts again from a fresh patched copy
+	@if [ -f $(HS_DIR)/derived ] && [ $(call stamp,hs-derive) -nt $(HS_DIR)/derived ]; then \
+		rm -f $(HS_DESIGN) $(HS_DIR)/derived; fi
+	@$(HS_SOURCE_MAKE) eco-source
+	@if [ ! -f $(HS_DIR)/derived ] || [ $(HS_DESIGN) -nt $(HS_DIR)/derived ] || [ $(call stamp,hs-derive) -nt $(HS_DIR)/derived ]; then \
+		echo "$(HS_DERIVE)"; \
+		$(HS_DERIVE) || { rm -f $(HS_DESIGN); exit 1; }; \
+		touch $(HS_DIR)/derived; \
+	fi
+
+# The grade's constraints are the four-lane block's with the grade's period and port budgets; the
+# committed files must be what the generator gives.
+HS_GRADE_SDC = python3 hs/grade_sdc.py --func constraints/$(TOP).func.sdc --shift constraints/$(TOP).shift.sdc \
+	--out-func $(HS_SDC_FUNC) --out-shift $(HS_SDC_SHIFT)
+
+hs-sdc-check:
+	$(HS_GRADE_SDC) --check
+
+# Settings of the grade's layout. Everything else is the four-lane block's.
+HS_FLOORPLAN_GROWTH ?= 1.28
+# release 1.4's outline and pin positions, which the grade's cells fill to the utilization target
+HS_KEPT_PINS := hs/release_1_4_pins.csv
+HS_FLOORPLAN_OPTIONS ?= --pins-from $(HS_KEPT_PINS)
+
+# the block's own rules, run for the grade in its build folder; a trial may take another folder
+HS_WORK ?= $(HS_DIR)
+HS_MAKE = $(MAKE) --no-print-directory TOP=$(HS_TOP) LANES=$(HS_LANES) BUILD=$(HS_WORK) DESIGN=$(HS_DESIGN) \
+	SDC_FUNC=$(HS_SDC_FUNC) SDC_SHIFT=$(HS_SDC_SHIFT) FLOW_CONFIG=hs/config.mk \
+	SYNTH_CELL_OPTIONS="--lanes $(HS_LANES) --macros $(HS_MACROS)" \
+	FLOORPLAN_GROWTH=$(HS_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(HS_FLOORPLAN_OPTIONS)" \
+	XCHECK_BENCH=$(HS_SRC)/tb/ssc_xcheck_tb.sv BENCH_CELLS="$(wildcard $(HS_SRC)/tb/cells/*.sv)" \
+	SPARE_USED=hs/used_spares.txt
+
+HS_STEPS := synth cells equiv early floorplan place cts global-route route final check-floorplan check-floorplan-final \
+	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck picture placed-picture memory-paths
+
+.PHONY: $(addprefix hs-,$(HS_STEPS))
+
+# A trial on a copy made earlier may leave the source step out (HS_SOURCE_STEP=).
+HS_SOURCE_STEP ?= hs-source
+
+$(addprefix hs-,$(HS_STEPS)): hs-%: $(HS_SOURCE_STEP)
+	$(HS_MAKE) $*
+
+# The synthesized netlist's lanes and macros, as the synthesis step checks them, then copies with one
+# macro fewer and with a cell in a fifth lane, where the check must fail.
+HS_NETLIST := $(HS_WORK)/synth/$(HS_TOP).v
+HS_CELL_CHECK = python3 flow/netlist_cells.py --lanes $(HS_LANES) --macros $(HS_MACROS)
+
+.PHONY: hs-netlist-check
+hs-netlist-check: hs-synth
+	$(HS_CELL_CHECK) $(HS_NETLIST) | tail -3
+	python3 tests/checks/lane_count.py --netlist $(HS_NETLIST) --out $(HS_WORK)/checks/lane_count.v --lanes $(HS_LANES) \
+		-- $(HS_CELL_CHECK)
+
+# the grade's cases, period, spare and revision checks, hand-off, CI and release steps
+-include hs/cases.mk hs/period.mk hs/spares.mk hs/handoff.mk hs/ci.mk hs/release.mk
+
+# The kept pin table is a source of the grade's floorplan.
+ifeq ($(TOP),$(HS_TOP))
+$(eval $(call STAMP_RULE,hs-kept-pins,$(HS_KEPT_PINS)))
+$(LAYOUT_DIR)/floorplan.tcl: $(call stamp,hs-kept-pins)
+endif
