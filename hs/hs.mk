@@ -87,3 +87,21 @@ ifeq ($(TOP),$(HS_TOP))
 $(eval $(call STAMP_RULE,hs-kept-pins,$(HS_KEPT_PINS)))
 $(LAYOUT_DIR)/floorplan.tcl: $(call stamp,hs-kept-pins)
 endif
+
+# Closure plan: release 1.4's routed netlist and parasitics timed with the grade's constraints, and
+# the failing endpoints grouped by the units that they run between (runs/hs-1.rst).
+HS_PATHS_DIR := $(HS_DIR)/paths
+HS_PATHS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+HS_PATHS_NETLIST ?= $(BUILD)/eco3/handoff/$(TOP).v
+HS_PATHS_SPEF ?= $(BUILD)/eco3/handoff/$(TOP).spef
+HS_PATHS_TOP ?= $(TOP)
+
+.PHONY: hs-paths
+hs-paths: $(PLATFORM)/grade.tcl flow/grade_paths.tcl flow/path_classes.py
+	@mkdir -p $(HS_PATHS_DIR)
+	env GRADE_TCL=$(realpath $(PLATFORM))/grade.tcl GRADE_PATHS_LIBERTY="$(HS_PATHS_LIBERTY)" \
+		GRADE_PATHS_NETLIST=$(HS_PATHS_NETLIST) GRADE_PATHS_TOP=$(HS_PATHS_TOP) GRADE_PATHS_SDC=$(HS_SDC_FUNC) \
+		GRADE_PATHS_SPEF=$(HS_PATHS_SPEF) GRADE_PATHS_COUNT=20000 \
+		sta -no_init -no_splash -exit -threads $(THREADS) flow/grade_paths.tcl > $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt 2>&1
+	python3 flow/path_classes.py $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt --depth 3 | tee $(HS_PATHS_DIR)/$(HS_PATHS_TOP).classes.txt

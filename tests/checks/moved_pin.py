@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Writes a copy of an abstract LEF with one pin moved along its edge, then runs a compare on it that must fail."""
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--pin", default="clk")
+    parser.add_argument("--step", type=float, default=1.008, help="move in um along x")
+    parser.add_argument("command", nargs=argparse.REMAINDER, help="-- compare command, which takes the copy as its last argument")
+    args = parser.parse_args()
+
+    lines = args.lef.read_text().splitlines(keepends=True)
+    inside, moved = False, 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words == ["PIN", args.pin]:
+            inside = True
+        elif inside and words == ["END", args.pin]:
+            inside = False
+        elif inside and words and words[0] == "RECT":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[index] = f"{indent}RECT  {x0 + args.step:g} {y0:g} {x1 + args.step:g} {y1:g} ;\n"
+            moved += 1
+    if not moved:
+        sys.exit(f"moved_pin: no shape of pin {args.pin} in {args.lef}")
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("".join(lines))
+
+    command = [word for word in args.command if word != "--"]
+    result = subprocess.run(command + [str(args.out)], capture_output=True, text=True)
+    print(result.stdout.strip())
+    if result.returncode == 0:
+        sys.exit(f"moved_pin: the copy with {args.pin} moved by {args.step} um passed")
+    if f"pin {args.pin}:" not in result.stdout:
+        sys.exit(f"moved_pin: the compare failed for another reason\n{result.stderr.strip()}")
+    print(f"moved_pin: the copy with {args.pin} moved by {args.step} um fails, as it should")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
