@@ -49,10 +49,11 @@ SIGNOFF_RUN_VERDICT = line="$$(grep -h '^SIGNOFF ' $$log | tail -1)"; \
 
 # A gate is a step that stops the run when it fails: no step after it starts.
 SIGNOFF_GATE = $(call SIGNOFF_STEP,$(1),$(2)); \
-	[ $$verdict = PASS ] || { echo "$(1): a released four-lane layout would not be rebuilt as released"; exit 1; }
+	[ $$verdict = PASS ] || { echo "$(1): a released layout would not be rebuilt as released"; exit 1; }
 
-# Route-5's synthesized netlist and placed DEF, and release 1.3's spare plan, against the sums of the
-# release runs. A file without a line there fails.
+# Files of the released layouts against the sums of the release runs, each checked as its layout ends,
+# so that a shared script that moves one stops the run before its sign-off. A file without a line there
+# fails.
 SIGNOFF_SUMS := flow/release_sums.md5
 SIGNOFF_SUM_CHECK = ( for file in $(1); do \
 	sum=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(SIGNOFF_SUMS)); \
@@ -70,17 +71,17 @@ signoff_queue = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,
 # sign-off command, the project's own checks and the hand-off; then apply release 1.2's ECO to
 # route-5's database, release 1.3's to release 1.2's and release 1.4's to release 1.3's, and do the same
 # for each ECO layout with its own configuration. Every step runs and prints its verdict, also after a
-# step before it failed, and the target fails if any step failed. Only the two sum gates stop the run.
-SIGNOFF_STEPS := place place-sums final signoff-run $(SIGNOFF_CHECKS) handoff \
-	eco-layout eco-signoff-run $(addprefix eco-,$(SIGNOFF_CHECKS)) eco-handoff \
-	eco2-plan eco2-plan-sums eco2-layout eco2-signoff-run $(addprefix eco2-,$(SIGNOFF_CHECKS)) \
+# step before it failed, and the target fails if any step failed. Only the sum gates stop the run.
+SIGNOFF_STEPS := place place-sums final final-sums signoff-run $(SIGNOFF_CHECKS) handoff \
+	eco-layout eco-layout-sums eco-signoff-run $(addprefix eco-,$(SIGNOFF_CHECKS)) eco-handoff \
+	eco2-plan eco2-plan-sums eco2-layout eco2-layout-sums eco2-signoff-run $(addprefix eco2-,$(SIGNOFF_CHECKS)) \
 	eco2-check-spares eco2-check-revision eco2-trial eco2-mutants eco2-handoff \
-	eco3-layout eco3-signoff-run $(addprefix eco3-,$(SIGNOFF_CHECKS)) \
+	eco3-layout eco3-layout-sums eco3-signoff-run $(addprefix eco3-,$(SIGNOFF_CHECKS)) \
 	eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-leaf eco3-paths eco3-mutants eco3-handoff
 
 # The steps run in a make of their own with one job for each chain or queue of steps below: the two
-# layout chains, the two sign-off queues, the two hand-off queues and the two check queues. The
-# graph, not make's job count, then decides which steps run together.
+# layout chains with their sum gates, the two sign-off queues, the two hand-off queues and the two
+# check queues. The graph, not make's job count, then decides which steps run together.
 SIGNOFF_STEP_JOBS := 8
 
 .PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
@@ -116,10 +117,16 @@ step-place-sums: step-place
 step-final: step-place-sums
 	@$(call SIGNOFF_STEP,final,$(SIGNOFF_MAKE) final)
 
-step-eco-layout: step-final
+step-final-sums: step-final
+	@$(call SIGNOFF_GATE,final-sums,$(call SIGNOFF_SUM_CHECK,$(LAYOUT_DIR)/6_final.def))
+
+step-eco-layout: step-final-sums
 	@$(call SIGNOFF_STEP,eco-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) eco-final)
 
-step-eco2-plan: step-eco-layout
+step-eco-layout-sums: step-eco-layout
+	@$(call SIGNOFF_GATE,eco-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO_FINAL_DEF)))
+
+step-eco2-plan: step-eco-layout-sums
 	@$(call SIGNOFF_STEP,eco2-plan,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) eco2-plan)
 
 step-eco2-plan-sums: step-eco2-plan
@@ -128,41 +135,47 @@ step-eco2-plan-sums: step-eco2-plan
 step-eco2-layout: step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,eco2-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) -o $(ECO2_SPARE_PLAN) eco2-final)
 
-step-eco3-layout: step-eco2-layout
+step-eco2-layout-sums: step-eco2-layout
+	@$(call SIGNOFF_GATE,eco2-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO2_LAYOUT)/6_final.def))
+
+step-eco3-layout: step-eco2-layout-sums
 	@$(call SIGNOFF_STEP,eco3-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco3-final)
+
+step-eco3-layout-sums: step-eco3-layout
+	@$(call SIGNOFF_GATE,eco3-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO3_LAYOUT)/6_final.def))
 
 # sign-off runs, each once its layout is built and the sums have passed
 
-step-signoff-run: step-final step-eco2-plan-sums
+step-signoff-run: step-final-sums step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,signoff-run,$(SIGNOFF_RUN),verdict)
 
-step-eco-signoff-run: step-eco-layout step-eco2-plan-sums
+step-eco-signoff-run: step-eco-layout-sums step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,eco-signoff-run,$(ECO_SIGNOFF_RUN),verdict)
 
-step-eco2-signoff-run: step-eco2-layout
+step-eco2-signoff-run: step-eco2-layout-sums
 	@$(call SIGNOFF_STEP,eco2-signoff-run,$(ECO2_SIGNOFF_RUN),verdict)
 
-step-eco3-signoff-run: step-eco3-layout
+step-eco3-signoff-run: step-eco3-layout-sums
 	@$(call SIGNOFF_STEP,eco3-signoff-run,$(ECO3_SIGNOFF_RUN),verdict)
 
 # the project's checks on each layout
 
-$(addprefix step-,$(SIGNOFF_CHECKS)): step-%: step-final
+$(addprefix step-,$(SIGNOFF_CHECKS)): step-%: step-final-sums
 	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(SIGNOFF_CHECK_SETTINGS) $*)
 
-$(addprefix step-eco-,$(SIGNOFF_CHECKS)): step-eco-%: step-eco-layout
+$(addprefix step-eco-,$(SIGNOFF_CHECKS)): step-eco-%: step-eco-layout-sums
 	@$(call SIGNOFF_STEP,eco-$*,$(SIGNOFF_MAKE) eco-check-step CHECK=$(call signoff_eco_check,$*))
 
-$(addprefix step-eco2-,$(SIGNOFF_CHECKS)): step-eco2-%: step-eco2-layout
+$(addprefix step-eco2-,$(SIGNOFF_CHECKS)): step-eco2-%: step-eco2-layout-sums
 	@$(call SIGNOFF_STEP,eco2-$*,$(SIGNOFF_MAKE) eco2-step CHECK=$(call signoff_eco_check,$*))
 
-$(addprefix step-eco3-,$(SIGNOFF_CHECKS)): step-eco3-%: step-eco3-layout
+$(addprefix step-eco3-,$(SIGNOFF_CHECKS)): step-eco3-%: step-eco3-layout-sums
 	@$(call SIGNOFF_STEP,eco3-$*,$(SIGNOFF_MAKE) eco3-step CHECK=$(call signoff_eco_check,$*))
 
-$(addprefix step-,eco2-check-spares eco2-check-revision eco2-trial eco2-mutants): step-%: step-eco2-layout
+$(addprefix step-,eco2-check-spares eco2-check-revision eco2-trial eco2-mutants): step-%: step-eco2-layout-sums
 	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $*)
 
-$(addprefix step-,eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-mutants): step-%: step-eco3-layout
+$(addprefix step-,eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-mutants): step-%: step-eco3-layout-sums
 	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) $*)
 
 # the leaf clock and path comparisons read the parasitics of both sign-off runs
@@ -171,16 +184,16 @@ $(addprefix step-,eco3-leaf eco3-paths): step-%: step-eco2-signoff-run step-eco3
 
 # hand-offs; the spare and mask lists that they carry are made by the checks
 
-step-handoff: step-final step-eco2-plan-sums
+step-handoff: step-final-sums step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) handoff)
 
-step-eco-handoff: step-eco-layout step-eco2-plan-sums
+step-eco-handoff: step-eco-layout-sums step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,eco-handoff,$(SIGNOFF_MAKE) eco-handoff-step)
 
-step-eco2-handoff: step-eco2-layout step-eco2-check-spares
+step-eco2-handoff: step-eco2-layout-sums step-eco2-check-spares
 	@$(call SIGNOFF_STEP,eco2-handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco2-handoff)
 
-step-eco3-handoff: step-eco3-layout step-eco3-check-spares step-eco3-masks
+step-eco3-handoff: step-eco3-layout-sums step-eco3-check-spares step-eco3-masks
 	@$(call SIGNOFF_STEP,eco3-handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) eco3-handoff)
 
 # The machine has 15 cores. A sign-off run takes 6 of them (-j 6) and fails any check whose tool times

@@ -15,7 +15,7 @@ l3-check-step:
 	$(L3_MAKE) $(L3_AS_BUILT) $(L3_CHECK_SETTINGS) $(CHECK)
 
 # the derivative's steps in make signoff
-L3_SIGNOFF_STEPS := l3-final l3-signoff-run $(addprefix l3-,$(SIGNOFF_CHECKS)) l3-check-spares l3-check-revision l3-handoff
+L3_SIGNOFF_STEPS := l3-final l3-final-sums l3-signoff-run $(addprefix l3-,$(SIGNOFF_CHECKS)) l3-check-spares l3-check-revision l3-handoff
 SIGNOFF_STEPS += $(L3_SIGNOFF_STEPS)
 
 .PHONY: $(addprefix step-,$(L3_SIGNOFF_STEPS))
@@ -26,17 +26,20 @@ signoff-steps: $(addprefix step-,$(L3_SIGNOFF_STEPS))
 step-l3-final:
 	@$(call SIGNOFF_STEP,l3-final,$(SIGNOFF_MAKE) l3-place l3-final)
 
-step-l3-signoff-run: step-l3-final step-eco2-plan-sums
+step-l3-final-sums: step-l3-final
+	@$(call SIGNOFF_GATE,l3-final-sums,$(call SIGNOFF_SUM_CHECK,$(L3_DIR)/synth/$(L3_TOP).v $(L3_DIR)/layout/6_final.def))
+
+step-l3-signoff-run: step-l3-final-sums step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,l3-signoff-run,$(L3_SIGNOFF_RUN),verdict)
 
-$(addprefix step-l3-,$(SIGNOFF_CHECKS)): step-l3-%: step-l3-final
+$(addprefix step-l3-,$(SIGNOFF_CHECKS)): step-l3-%: step-l3-final-sums
 	@$(call SIGNOFF_STEP,l3-$*,$(SIGNOFF_MAKE) l3-check-step CHECK=$*)
 
-$(addprefix step-,l3-check-spares l3-check-revision): step-%: step-l3-final
+$(addprefix step-,l3-check-spares l3-check-revision): step-%: step-l3-final-sums
 	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $*)
 
 # the spare list that goes with the views is made by the spare check
-step-l3-handoff: step-l3-final step-l3-check-spares step-eco2-plan-sums
+step-l3-handoff: step-l3-final-sums step-l3-check-spares step-eco2-plan-sums
 	@$(call SIGNOFF_STEP,l3-handoff,$(SIGNOFF_MAKE) l3-handoff)
 
 # The sign-off run joins the queue without route-5's longer run, between releases 1.2 and 1.4, so that

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Runs the checks of every landing and prints one verdict line a check. The four-lane block and the three-lane
-derivative are two legs that run at the same time, each check of a leg after the one before it."""
+"""Runs the checks of every landing and prints one verdict line a check. The four-lane block, the three-lane
+derivative and the speed grade are three legs that run at the same time, each check of a leg after the one before
+it."""
 import os
 import subprocess
 import sys
@@ -11,12 +12,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-# Both legs take the thread counts of the release runs, so that the placement that CI compares with the release
-# sums is built as released. The two placements overlap for a few minutes at most.
-LEG_THREADS = {"THREADS": "4", "PNR_THREADS": "8"}
+# The four-lane block and the derivative take the thread counts of the release runs, so that what CI compares with
+# the release sums is built as released. The grade's placement is compared with no sum and takes 4 router threads.
+# Most checks run 4 threads (synthesis, sign-off runs at -j 4), so the three legs hold about 12 of the machine's 15
+# cores, and only the two 8-thread placements go beyond that for a few minutes.
+RELEASE_THREADS = {"THREADS": "4", "PNR_THREADS": "8"}
+GRADE_THREADS = {"THREADS": "4", "PNR_THREADS": "4"}
 
-# Route-5's synthesized netlist and placed DEF against the sums of its release runs, so that a shared script
-# that moves a four-lane build fails here and not in the release run.
+# Route-5's synthesized netlist and placed DEF and the derivative's synthesized netlist against the sums of their
+# release runs, so that a shared script that moves a released build fails here and not in the release run.
 RELEASE_SUMS = "flow/release_sums.md5"
 
 
@@ -69,6 +73,7 @@ DERIVATIVE = [
     ("l3-function", ["signoff", "run", "signoff/mica_ssc_l3.toml", "--only", "lock,design,bench,mutants,coverage",
                      "-j", "4", "--out", "build/signoff/ci-l3-function"]),
     ("l3-synthesis", ["make", "l3-synth"]),
+    ("l3-synthesis-sum", sum_check("build/l3/synth/mica_ssc_l3.v")),
     ("l3-netlist", ["make", "l3-netlist-check"]),
     ("l3-placement", ["make", "l3-place"]),
     ("l3-floorplan", ["make", "l3-check-floorplan"]),
@@ -78,16 +83,42 @@ DERIVATIVE = [
                   "-j", "4", "--out", "build/signoff/ci-l3-early"]),
 ]
 
-LEGS = [FOUR_LANE, DERIVATIVE]
+# The period check reads the sources that the grade has after placement. The stage reports run to the routed
+# layout, and the hand-off's constraints and views come with the release run.
+HS_PERIOD_SOURCES = "timer design cases synthesis bench"
 
-# The constraints of both legs read the four-lane block's run-time platform, so it is made once before the legs.
+# The kept pin table is compared with the four-lane floorplan's pin order, which the four-lane leg writes in its
+# placement, so that check waits for it and comes last.
+GRADE = [
+    ("hs-source", ["make", "hs-source"]),
+    ("hs-cases", ["make", "hs-cases-check"]),
+    ("hs-bench-copy", ["make", "hs-bench-check"]),
+    ("hs-constraints", ["make", "hs-sdc-check"]),
+    ("hs-function", ["signoff", "run", "signoff/mica_ssc_hs.toml", "--only", "lock,design,bench,mutants,coverage",
+                     "-j", "4", "--out", "build/signoff/ci-hs-function"]),
+    ("hs-synthesis", ["make", "hs-synth"]),
+    ("hs-netlist", ["make", "hs-netlist-check"]),
+    ("hs-placement", ["make", "hs-place"]),
+    ("hs-floorplan", ["make", "hs-check-floorplan"]),
+    ("hs-scan", ["make", "hs-scan-sim", "hs-scan-sim-broken"]),
+    ("hs-equivalence", ["make", "hs-equiv", "EQUIV_NETLIST=build/hs/layout/3_place.v"]),
+    ("hs-early", ["signoff", "run", "signoff/mica_ssc_hs.toml", "--early", "build/hs/layout/3_place.def",
+                  "-j", "4", "--out", "build/signoff/ci-hs-early"]),
+    ("hs-period", ["make", "hs-period-check", f"HS_PERIOD_SOURCES={HS_PERIOD_SOURCES}"]),
+    ("hs-pins", ["make", "hs-pins-check"]),
+]
+
+LEGS = [(FOUR_LANE, RELEASE_THREADS), (DERIVATIVE, RELEASE_THREADS), (GRADE, GRADE_THREADS)]
+
+# The constraints of every leg read the four-lane block's run-time platform, so it is made once before the legs.
 FIRST = [("platform", ["make", "grade"])]
 
 # The sign-off command can fail to start one of its own bench scripts while another of its threads still
 # holds the file open (ETXTBSY). That is no verdict on the design, so such a run is repeated once.
 TRANSIENT = "Text file busy"
 
-# a later check that needs an earlier one's result is not run when that one failed
+# A later check that needs an earlier one's result is not run when that one failed. Where the earlier one is in
+# another leg, the later one waits for it.
 NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source",
          "eco2-function": "eco-source", "eco3-function": "eco-source", "eco3-model": "eco3-function",
          "synthesis-sum": "synthesis", "cells": "synthesis", "placement": "synthesis",
@@ -96,9 +127,15 @@ NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "
          "eco3-cases": "eco3-function", "l3-model": "l3-source", "l3-cases": "l3-source", "late-flag": "eco3-function",
          "l3-netlist": "l3-synthesis", "l3-bench-copy": "l3-source", "l3-function": "l3-source",
          "l3-synthesis": "l3-source", "l3-placement": "l3-synthesis", "l3-floorplan": "l3-placement",
-         "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement"}
+         "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement",
+         "l3-synthesis-sum": "l3-synthesis",
+         "hs-cases": "hs-source", "hs-function": "hs-source", "hs-synthesis": "hs-source",
+         "hs-netlist": "hs-synthesis", "hs-placement": "hs-synthesis", "hs-floorplan": "hs-placement",
+         "hs-scan": "hs-placement", "hs-equivalence": "hs-placement", "hs-early": "hs-placement",
+         "hs-period": "hs-synthesis", "hs-pins": "placement"}
 
 report = threading.Lock()
+finished = {name: threading.Event() for leg, _ in [(FIRST, None)] + LEGS for name, _ in leg}
 
 
 def say(text):
@@ -106,52 +143,65 @@ def say(text):
         print(text, flush=True)
 
 
-def run_leg(checks, only, outcome):
-    environment = dict(os.environ, **LEG_THREADS)
-    for name, command in checks:
-        if only and name not in only:
-            continue
-        log = LOGS / f"{name}.log"
-        if outcome.get(NEEDS.get(name), True) is False:
-            outcome[name] = False
-            say(f"FAIL  {name:15s} not run: {NEEDS[name]} failed")
-            continue
-        start = time.time()
-        for attempt in range(2):
-            with open(log, "w") as out:
-                status = subprocess.run(command, cwd=ROOT, env=environment, stdout=out,
-                                        stderr=subprocess.STDOUT).returncode
-            if status == 0 or TRANSIENT not in log.read_text(errors="replace"):
-                break
-            say(f"note  {name:15s} repeated: the sign-off command could not start its own script ({TRANSIENT})")
-        outcome[name] = status == 0
-        lines = log.read_text(errors="replace").strip().splitlines()
-        last = lines[-1][:100] if lines else "(no output)"
-        verdict = f"{'PASS' if status == 0 else 'FAIL'}  {name:15s} {time.time() - start:6.0f} s  {last}"
-        if status != 0:
-            verdict += "\n" + "\n".join("      " + line for line in lines[-15:])
-        say(verdict)
+def run_leg(checks, threads, only, outcome):
+    try:
+        for name, command in checks:
+            if not only or name in only:
+                run_check(name, command, threads, only, outcome)
+            finished[name].set()
+    finally:
+        # a leg that stops on an error in this script must not hold up a check of another leg that waits for it
+        for name, _ in checks:
+            finished[name].set()
+
+
+def run_check(name, command, threads, only, outcome):
+    environment = dict(os.environ, **threads)
+    needed = NEEDS.get(name)
+    if needed and (not only or needed in only):
+        finished[needed].wait()
+    log = LOGS / f"{name}.log"
+    if outcome.get(needed, True) is False:
+        outcome[name] = False
+        say(f"FAIL  {name:15s} not run: {needed} failed")
+        return
+
+    start = time.time()
+    for attempt in range(2):
+        with open(log, "w") as out:
+            status = subprocess.run(command, cwd=ROOT, env=environment, stdout=out,
+                                    stderr=subprocess.STDOUT).returncode
+        if status == 0 or TRANSIENT not in log.read_text(errors="replace"):
+            break
+        say(f"note  {name:15s} repeated: the sign-off command could not start its own script ({TRANSIENT})")
+    outcome[name] = status == 0
+    lines = log.read_text(errors="replace").strip().splitlines()
+    last = lines[-1][:100] if lines else "(no output)"
+    verdict = f"{'PASS' if status == 0 else 'FAIL'}  {name:15s} {time.time() - start:6.0f} s  {last}"
+    if status != 0:
+        verdict += "\n" + "\n".join("      " + line for line in lines[-15:])
+    say(verdict)
 
 
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     only = set(sys.argv[1:])
-    known = {name for leg in [FIRST] + LEGS for name, _ in leg}
+    known = {name for leg, _ in [(FIRST, None)] + LEGS for name, _ in leg}
     if only - known:
         print(f"unknown check: {', '.join(sorted(only - known))}")
         return 1
     outcome = {}
     start = time.time()
 
-    run_leg(FIRST, only, outcome)
+    run_leg(FIRST, RELEASE_THREADS, only, outcome)
 
     # A leg that stops on an error in this script leaves its checks without a verdict, which counts as failed.
-    legs = [threading.Thread(target=run_leg, args=(leg, only, outcome)) for leg in LEGS]
+    legs = [threading.Thread(target=run_leg, args=(leg, threads, only, outcome)) for leg, threads in LEGS]
     for leg in legs:
         leg.start()
     for leg in legs:
         leg.join()
-    expected = [name for leg in [FIRST] + LEGS for name, _ in leg if not only or name in only]
+    expected = [name for leg, _ in [(FIRST, None)] + LEGS for name, _ in leg if not only or name in only]
     for name in expected:
         if name not in outcome:
             outcome[name] = False
