@@ -14,6 +14,9 @@ LIB_DIR = $(realpath $(PLATFORM))/lib/NLDM
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
+# the synthesis log's line with the clock period that it mapped for, read by the grade's period check
+SYNTH_CLOCK_LINE := \[FLOW-040\].* the clock of (?P<ps>[0-9.]+) ps
+
 synth: $(SYNTH_NETLIST)
 
 $(eval $(call STAMP_RULE,synth,tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(DESIGN) $(RTL_FILES)))
