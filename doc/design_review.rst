@@ -515,6 +515,55 @@ four-lane rule would put them a third of the way along three lanes.
        the edge is reached), and both case sets are regenerated from it.
      - ``make late-flag-check``: both benches pass on their RTL and fail on a copy with the flag set one edge late.
 
+The work order for release 1.6 (``mica_ssc_hs``, the four-lane block at 848.5 ps laid out from synthesis) was
+reviewed the same way before it was filed. Five faults were shown, and the order was written with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-26
+     - Serious
+     - The release sums held route-5's netlist and placed DEF and release 1.3's spare plan only, while the grade's
+       levers sit in shared scripts, so a released layout could move with CI passing and every sign-off passing.
+     - Grade settings in ``hs/`` or new options whose defaults keep today's outputs. The final DEFs of route-5 and
+       releases 1.2 to 1.4 and the derivative's netlist and final DEF are gated in the release recipe as each layout
+       ends, and CI compares the derivative's netlist with its sum.
+     - The sum gates of ``make signoff`` (a copy with one byte changed stops the run) and CI's
+       ``l3-synthesis-sum``; the release run release-10.
+   * - RR-27
+     - Serious
+     - A sixth layout from synthesis brings the release run to about two hours, three layouts or sign-off runs at
+       once risk the machine's memory, and the work does not fit a six-hour landing with every proof in it.
+     - At most two layouts and two sign-off runs at once: the grade's layout waits for the derivative's, its
+       sign-off run joins a queue. The derivative's two equivalence proofs of RR-29 are left to a later release.
+     - The release run's record with its wall time (release-10).
+   * - RR-28
+     - Serious
+     - A text check for 954.6 in the grade's inputs either fails on locked or shared files that are overridden
+       (the locked bench's fallback period, the model's default) or is narrowed to a literal and misses the
+       four-state bench's fixed half period.
+     - The check reads the values that each tool uses, names a tool that cannot take the period with its reason,
+       and fails on the grade's constraints at 954.6 ps.
+     - ``make hs-period-check`` and its failing copy.
+   * - RR-29
+     - Serious
+     - Showing that the derivative's any-value setting for RTL unknowns still fails on a netlist with one gate
+       changed proves nothing when the gate lies outside the unknown reads' fan-out.
+     - The changed gate must lie in the fan-out of the named unknown reads, and survivor 103 must be proved
+       without the blanket setting. Left to a later release (RR-27).
+     - Not covered in this release.
+   * - RR-30
+     - Serious
+     - A case folder of the grade outside ``tests/cases/`` would leave the project's test inputs in two trees.
+     - The bench reads ``tests/cases/hs``, and the generator writes there.
+     - The lock check and the grade's bench runs.
+
 Raised without a failing case
 -----------------------------
 

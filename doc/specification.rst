@@ -795,3 +795,103 @@ the floorplan on, and each open twin is placed beside its tie before the clock t
 ``l3/spare_place.tcl`` plans spare groups with release 1.3's cell mix on free sites of the legal placement and fixes
 them in place, unchained, with an empty list of used spares: 50 groups of 14 cells on an 8 by 6 grid, every standard
 cell within 22.92 um of a group. The spare and revision checks run on the final DEF, each with a copy that must fail.
+
+Release 1.6: speed grade at 1178.496 MHz
+----------------------------------------
+
+``mica_ssc_hs`` is the four-lane block for a third SoC of the product line, whose front end samples at 73.656 MS/s
+(72 x 1.023 MHz, nine eighths of 65.472 MS/s). Sixteen core cycles a sample then need a core clock of 1178.496 MHz, a
+period of 848.54 ps, which the grade's limits round down to 848.5 ps. Its function is release 1.4's (64 channels, 13
+macros, ``ID`` 0x55C0_0403), and its ports, clocks, modes and targets are those of the four-lane block apart from the
+period and what follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mica_ssc``
+     - ``mica_ssc_hs``
+   * - ``clk`` in ``func``
+     - 954.6 ps
+     - 848.5 ps
+   * - ``smp_*`` input budget
+     - 380 ps
+     - 338 ps
+   * - ``prm_*`` input and output budget
+     - 475 ps
+     - 423 ps
+   * - ``res_*`` output budget
+     - 430 ps
+     - 383 ps
+   * - Memory power for drop analysis, 256x32 and 64x64
+     - 1.0 and 1.2 mW
+     - 1.125 and 1.35 mW
+
+The budgets keep their share of the period (eight ninths, rounded up to the next picosecond), and the scan ports in
+``func`` take the sample and residual budgets as on four lanes. ``pclk``, the APB budgets, the shift mode, the
+derates, the uncertainties and the exceptions are unchanged. ``constraints/mica_ssc_hs.func.sdc`` and
+``mica_ssc_hs.shift.sdc`` are generated from the four-lane files by ``hs/grade_sdc.py``, and CI fails when the
+committed files differ from what it writes.
+
+As for the derivative, the RTL is not kept as a second copy. ``make hs-source`` applies the patches of releases 1.2
+to 1.4 to a copy in ``build/hs/src``, and ``l3/derive.py`` renames the top and sets the period in the design JSON
+and in the four-state bench. The period reaches every tool from there or from the constraints: synthesis maps for the
+constraints' period, the layout's stages and the hand-off time with them, and the case generator writes the grade's
+vectors with ``--period-ps``. ``make hs-period-check`` reads the period as each tool takes it (the timer on the
+grade's constraints, the design JSON, the cases' clock header, the synthesis log, the stage reports, the hand-off's
+constraints) and fails on a copy of the constraints at 954.6 ps. Two places cannot hold 848.5 ps and are named by the
+check: the four-state bench keeps a half period of 424 ps at its 1 ps precision, which does not matter to a
+zero-delay run, and the Liberty views carry no period at all.
+
+The first synthesis at the grade's period (``make hs-synth``) is compared below with release 1.4's RTL at 954.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 954.6 ps, cells
+     - 954.6 ps, registers
+     - 848.5 ps, cells
+     - 848.5 ps, registers
+   * - Lanes, each
+     - 11,562 to 11,932
+     - 2,598 to 2,653
+     - 11,546 to 11,860
+     - 2,598 to 2,653
+   * - Staging
+     - 4,151
+     - 649
+     - 4,126
+     - 649
+   * - Registers, APB interface and reset synchronizers
+     - 1,032
+     - 277
+     - 1,020
+     - 277
+   * - Sample input, delay buffer and output
+     - 1,322
+     - 348
+     - 1,306
+     - 348
+   * - Top-level logic
+     - 482
+     - 0
+     - 534
+     - 0
+   * - Total
+     - 54,201
+     - 11,831
+     - 54,002
+     - 11,831
+
+Synthesis at the shorter period gives about the same cell area (10,982.7 against 10,979.8 um2 in its report)
+with 199 fewer cells, since the deep compares and adders are mapped to other, faster structures. Its estimate meets
+848 ps with 3 ps to spare, as release 1.4's met 955 ps.
+
+The grade keeps release 1.4's outline (228.96 x 114.48 um) and every pin position, so that it drops into the same
+place of an SoC floorplan. The floorplan generator takes the die and the pins from release 1.4's pin table
+(``--pins-from hs/release_1_4_pins.csv``) and derives the lane columns, fences and memory stacks from the grade's
+own netlist: 11,198 um2 of cells at a growth of 1.28 fill 54.1% of the free area. At placement the die holds 54.8%
+(target 54 +- 1). The hand-off compares the grade's abstract view with release 1.4's, outline and every pin shape,
+and fails on a copy with ``clk`` moved by one track. The metal-ECO provisions of release 1.3 are part of the first
+layout as for the derivative (``hs/config.mk``).
