@@ -83,7 +83,8 @@ include tools/tools.mk
 -include tools/level.mk
 -include tools/l3.mk
 
-# release 1.5, a three-lane derivative laid out from synthesis
+# release 1.5, a three-lane derivative laid out from synthesis, with the rules of every block so laid out
+-include flow/derivative.mk
 -include l3/l3.mk
 
 # release 1.6, a faster speed grade of the four-lane block laid out from synthesis

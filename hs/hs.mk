@@ -79,8 +79,12 @@ hs-netlist-check: hs-synth
 	python3 tests/checks/lane_count.py --netlist $(HS_NETLIST) --out $(HS_WORK)/checks/lane_count.v --lanes $(HS_LANES) \
 		-- $(HS_CELL_CHECK)
 
-# the grade's cases, period, spare and revision checks, hand-off, CI and release steps
--include hs/cases.mk hs/period.mk hs/spares.mk hs/handoff.mk hs/ci.mk hs/release.mk
+# spare groups, revision field, checks, hand-off and sign-off steps as for every block laid out from
+# synthesis, then the grade's cases, period check, abstract check, CI and release steps
+HS_SPARE_USED := hs/used_spares.txt
+HS_REVISION := 3
+$(eval $(call DERIVATIVE_RULES,hs,HS,hs-final))
+-include hs/cases.mk hs/period.mk hs/handoff.mk hs/ci.mk hs/release.mk
 
 # The kept pin table is a source of the grade's floorplan.
 ifeq ($(TOP),$(HS_TOP))

@@ -66,5 +66,9 @@ l3-netlist-check: l3-synth
 	python3 tests/checks/lane_count.py --netlist $(L3_NETLIST) --out $(L3_WORK)/checks/lane_count.v --lanes $(L3_LANES) \
 		-- $(L3_CELL_CHECK)
 
-# the derivative's cases, spare and revision checks, hand-off, CI and release steps
--include l3/cases.mk l3/spares.mk l3/handoff.mk l3/ci.mk l3/release.mk
+# spare groups, revision field, checks, hand-off and sign-off steps as for every block laid out from
+# synthesis, then the derivative's cases, CI and release steps
+L3_SPARE_USED := l3/used_spares.txt
+L3_REVISION := 3
+$(eval $(call DERIVATIVE_RULES,l3,L3,l3-final-sums))
+-include l3/cases.mk l3/ci.mk l3/release.mk
