@@ -85,15 +85,15 @@
      if address < 0x400:
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -2,7 +2,7 @@
- from pathlib import Path
+@@ -3,7 +3,7 @@
  
+ import ssc_model
  from signals import mix
 -from ssc_arith import SLOTS, VISIT_LAG
 +from ssc_arith import BLOCK, DELAY, SLOTS, VISIT_LAG
- from ssc_model import (CLOCK_FS, LANES, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
-                        first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, solve)
- 
+ from ssc_model import (LANES, PCLK_FS, PCLK_OFFSET_FS, TOOK, ApbOp, Beat, Scenario, core_reset_fs,
+                        first_clock_edge_after, first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, served_after,
+                        solve)
 @@ -14,6 +14,7 @@
  REPLACE_COUNT = 0x018
  FORMAT_COUNT = 0x01C
@@ -102,8 +102,8 @@
  FIRST_TRANSFER = 80
  
  
-@@ -41,6 +42,20 @@
-     return cancel | scale << 8 | gain_shift << 16
+@@ -52,6 +53,20 @@
+     return first_clock_edge_after(pclk_edge_fs(op.latest + max(TOOK[timing][1] for timing in op.timings)))
  
  
 +# The interface lets a transfer land at any clk edge from the third to the fifth after its request edge. A read
@@ -156,8 +156,8 @@
 +                   STATUS, STROBE_ERROR_COUNT, Case, config_address, config_word, control_word, flags_address,
 +                   gain_address, gain_word, request_landing_at)
  from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
- from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
- from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
+ from ssc_arith import BLOCK, DELAY, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
+ from ssc_model import (APB_SPACING, CLOCK_FS, arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at,
 @@ -329,7 +329,9 @@
          case.words(case.cycle(activation - 2) + 6, words[resume:], firsts=[0] * (4 - resume))
  
@@ -169,9 +169,9 @@
  
  
  def resets():
-@@ -342,9 +344,11 @@
-         configure(case, 0, channel, satellite, true_gain(satellite))
+@@ -434,9 +436,11 @@
          case.send(case.cycle(300 + channel), channel, satellite, 5)
+         set_up(case, setup, channel, case.cycle(300 + channel), 5)
      case.read(case.cycle(1050), 0x000)
 +    for period in (1500, 1560, 1780):
 +        case.read(case.cycle(period), RESIDUAL_LEVEL)
@@ -195,14 +195,14 @@
      case.samples(0, RESETS_PERIODS - (c1 - case.c0) // SLOTS - 2, c0=c1)
      case.scenario.scan_windows.append((rise + 250, rise + 2000))
      cut_by_reset(case, fall, c1, signals[0])
-@@ -373,6 +380,7 @@
+@@ -466,6 +473,7 @@
      case.read(rise + 400, config_address(6))
      case.read(rise + 400, CONTROL)
      case.read(rise + 400, FORMAT_COUNT)
 +    case.read(rise + 400, RESIDUAL_LEVEL)
-     for channel, satellite in zip(channels[:2], signals):
-         configure(case, rise + 600, channel, satellite, true_gain(satellite))
-     # on three lanes the channels of lane 2 move to lane 1, so that the east lane stays idle
+     first = [op for op in case.scenario.ops if op.earliest in (rise + 300, rise + 400)]
+     scan = case.scenario.scan_windows[-1]
+     case.require("the first accesses after the release land in scan mode",
 @@ -395,7 +403,10 @@
      for channel in channels:
          read_channel(case, case.cycle(1300, 0, c0=c1), channel)

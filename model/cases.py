@@ -1,10 +1,12 @@
 import random
 from pathlib import Path
 
+import ssc_model
 from signals import mix
 from ssc_arith import SLOTS, VISIT_LAG
-from ssc_model import (CLOCK_FS, LANES, PCLK_FS, PCLK_OFFSET_FS, ApbOp, Beat, Scenario, first_clock_edge_after,
-                       first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, solve)
+from ssc_model import (LANES, PCLK_FS, PCLK_OFFSET_FS, TOOK, ApbOp, Beat, Scenario, core_reset_fs,
+                       first_clock_edge_after, first_pclk_edge_at, clock_edge_fs, landing, pclk_edge_fs, served_after,
+                       solve)
 
 CONTROL = 0x004
 STATUS = 0x008
@@ -41,6 +43,15 @@ def control_word(cancel=1, scale=5, gain_shift=8):
     return cancel | scale << 8 | gain_shift << 16
 
 
+class ScenarioError(ValueError):
+    """A case whose scenario does not hold at the clock period, named by the condition that fails."""
+
+
+def completed(op):
+    """The clk edge by which a placed transfer has completed on APB, whatever its class."""
+    return first_clock_edge_after(pclk_edge_fs(op.latest + max(TOOK[timing][1] for timing in op.timings)))
+
+
 class Case:
     """A bench run: stimulus written by hand, expectations from the model."""
 
@@ -50,12 +61,18 @@ class Case:
     def __init__(self, name, periods, seed=1, release=20, first_strobe=40, apb_release=2):
         self.name = name
         self.c0 = first_strobe
+        self.periods = periods
         self.scenario = Scenario(name, end=first_strobe + SLOTS * periods + 40, lanes=self.lanes)
         self.scenario.core_resets.append((0, release))
         self.scenario.apb_resets.append((0, apb_release))
         self.random = random.Random(seed)
         self.satellites = []
         self.noise = 0.0
+        # no transfer before the first request edge from which both interfaces serve every access
+        served = max(served_after(core_reset_fs(release)), pclk_edge_fs(apb_release + 3))
+        self.first_transfer = max(FIRST_TRANSFER, first_clock_edge_after(served - PCLK_FS))
+        self.conditions = []
+        self.deadlines = []
         # the end of a set that a reset of the tracking engine cut short, which the block drops
         self.words(release + 6, [0x0064_0001, 0], firsts=[0, 0])
 
@@ -101,6 +118,13 @@ class Case:
             value = source(period) if source else mix(self.satellites, period, self.noise, self.random)
             self.strobe(self.cycle(period, 0, c0), value)
 
+    def extend(self, periods):
+        """Lengthen the run to `periods` sample periods, with samples for those added."""
+        if periods > self.periods:
+            self.samples(self.periods, periods - self.periods)
+            self.periods = periods
+            self.scenario.end = self.cycle(periods) + 40
+
     # stream
     def beat(self, cycle, first, last, data):
         self.scenario.beats.append(Beat(cycle, first, last, data))
@@ -118,12 +142,12 @@ class Case:
 
     # registers
     def write(self, cycle, address, data, **options):
-        op = ApbOp(True, address, data, max(cycle, FIRST_TRANSFER), **options)
+        op = ApbOp(True, address, data, max(cycle, self.first_transfer), **options)
         self.scenario.ops.append(op)
         return op
 
     def read(self, cycle, address, **options):
-        op = ApbOp(False, address, 0, max(cycle, FIRST_TRANSFER), **options)
+        op = ApbOp(False, address, 0, max(cycle, self.first_transfer), **options)
         self.scenario.ops.append(op)
         return op
 
@@ -164,11 +188,46 @@ class Case:
             edge += 1
         return edge, landing(edge)
 
-    # output
-    def build(self, folder):
+    # conditions
+    def require(self, condition, holds):
+        """A condition that the scenario needs, which holds(block) tests on the model's run."""
+        self.conditions.append((condition, holds))
+
+    def require_landed(self, ops, cycle, condition):
+        """A condition that transfers have landed before clk edge `cycle`."""
+        self.deadlines.append((list(ops), cycle, condition))
+
+    def overrun(self):
+        """Cycles by which the placed transfers miss their deadlines, and by which the stimulus misses the end."""
+        late = max((op.window_edges[1] + 1 - cycle for ops, cycle, _ in self.deadlines for op in ops), default=0)
+        last = max([completed(op) for op in self.scenario.ops] + [beat.cycle for beat in self.scenario.beats]
+                   + list(self.scenario.strobes))
+        return max(late, 0), max(last + 1 - self.scenario.end, 0)
+
+    def check(self, block):
+        failed = []
+        for ops, cycle, condition in self.deadlines:
+            late = [op for op in ops if op.window_edges[1] >= cycle]
+            if late:
+                failed.append(f"{condition} (the transfer from pclk edge {late[0].edge} lands up to clk edge "
+                              f"{late[0].window_edges[1]}, where {cycle - 1} is the latest)")
+        beyond = self.overrun()[1]
+        if beyond:
+            failed.append(f"the stimulus ends within the run ({beyond} cycles past clk edge {self.scenario.end})")
+        failed += [condition for condition, holds in self.conditions if not holds(block)]
+        if failed:
+            more = f"; and {len(failed) - 3} more" if len(failed) > 3 else ""
+            raise ScenarioError(f"{self.name}: condition not met: " + "; ".join(failed[:3]) + more)
+
+    def solve(self):
         self.scenario.beats.sort(key=lambda beat: beat.cycle)
         self.scenario.ops.sort(key=lambda op: op.earliest)
-        block = solve(self.scenario)
+        return solve(self.scenario)
+
+    # output
+    def build(self, folder):
+        block = self.solve()
+        self.check(block)
         write_case(Path(folder) / self.name, self.scenario, block)
         return block
 
@@ -178,7 +237,7 @@ HEADER = "# generated by model/make_cases.py from the block model; do not edit\n
 
 def write_case(folder, scenario, block):
     folder.mkdir(parents=True, exist_ok=True)
-    lines = [HEADER, f"clock {CLOCK_FS} {PCLK_FS} {PCLK_OFFSET_FS}\n", f"end {scenario.end}\n"]
+    lines = [HEADER, f"clock {ssc_model.CLOCK_FS} {PCLK_FS} {PCLK_OFFSET_FS}\n", f"end {scenario.end}\n"]
     for fall, rise in scenario.core_resets:
         lines.append(f"core {fall} {rise}\n")
     for fall, rise in scenario.apb_resets:

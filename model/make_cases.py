@@ -11,9 +11,9 @@ from cases import (CONTROL, FORMAT_COUNT, LATE_COUNT, REPLACE_COUNT, SAMPLE_COUN
                    STROBE_ERROR_COUNT, Case, config_address, config_word, control_word, flags_address, gain_address,
                    gain_word)
 from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
-from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
-from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
-                       schedule, solve)
+from ssc_arith import BLOCK, DELAY, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
+from ssc_model import (APB_SPACING, CLOCK_FS, arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at,
+                       landing, pclk_edge_fs, schedule, set_clock_period, solve)
 
 CA_DELAYS = [5, 6, 7, 8, 17, 18, 139, 140, 141, 251, 252, 254, 255, 256, 257, 258, 469, 470, 471, 472, 473, 474,
              509, 512, 513, 514, 515, 516, 859, 860, 861, 862]
@@ -53,9 +53,89 @@ def other(index, amplitude=1.0, doppler=0.0, **options):
 
 
 def configure(case, cycle, channel, satellite, gain=None):
-    case.write(cycle, config_address(channel), config_word(1, satellite.system, satellite.code_select))
+    ops = [case.write(cycle, config_address(channel), config_word(1, satellite.system, satellite.code_select))]
     if gain is not None:
-        case.write(cycle, gain_address(channel), gain_word(*gain))
+        ops.append(case.write(cycle, gain_address(channel), gain_word(*gain)))
+    return ops
+
+
+def set_up(case, ops, channel, arrival, stamp, c0=None):
+    """Conditions: the configuration that configure() wrote lands before the set arrives at clk edge `arrival`,
+    because the jump-ahead reads it, and the gain lands before the set applies."""
+    case.require_landed(ops[:1], arrival, f"channel {channel} is configured before its set arrives")
+    case.require_landed(ops[1:], case.visit(stamp - 1, channel % SLOTS, c0), f"channel {channel} is set up before "
+                        "its set applies")
+
+
+def block_end(case, block, slot=0, c0=None):
+    """The visit at which a channel in this slot adds the last residual of a block and updates its gain."""
+    return case.visit(BLOCK * (block + 1) + 2, slot, c0)
+
+
+def latest_period(case, period, count, cycle):
+    """The latest period from `period` back from which `count` transfers, at the usual spacing on an idle
+    APB, all land before clk edge `cycle`."""
+    while landing(first_pclk_edge_at(clock_edge_fs(case.cycle(period))) + APB_SPACING * (count - 1))[1] >= cycle:
+        period -= 1
+    return period
+
+
+def in_time(case, ops, cycle):
+    """Move the transfers earlier by whole sample periods until, as the schedule places them, they land before
+    clk edge `cycle`."""
+    while True:
+        place(case)
+        late = max(landing(op.latest)[1] for op in ops) + 1 - cycle
+        if late <= 0:
+            return
+        for op in ops:
+            op.earliest -= SLOTS * -(-late // SLOTS)
+            if op.earliest < case.first_transfer:
+                raise ValueError(f"{case.name}: no room for the transfers that must land before clk edge {cycle}")
+
+
+def with_room(make, attempts=8):
+    """The case that make() gives, its first strobe moved on and its run lengthened by whole sample periods
+    until its transfers land in time and its stimulus ends within the run. The same APB traffic takes more
+    core cycles at a shorter clock period."""
+    case = make()
+    for _ in range(attempts):
+        case.solve()
+        early, late = case.overrun()
+        if not early and not late:
+            break
+        case = make(first_strobe=case.c0 + SLOTS * -(-early // SLOTS), periods=case.periods + -(-late // SLOTS))
+    return case
+
+
+def with_delay(make, attempts=8):
+    """The case that make(delay) gives, its delay in sample periods raised until its transfers land in time.
+    The model may move a transfer that the schedule alone placed in time."""
+    delay = 0
+    for _ in range(attempts):
+        case = make(delay)
+        case.solve()
+        early = case.overrun()[0]
+        if not early:
+            break
+        delay += -(-early // SLOTS)
+    return case
+
+
+def period_after(case, period, ops, offsets):
+    """The first period from `period` on such that each transfer, as the schedule places it, lands before the clk
+    edge at its offset into that period."""
+    place(case)
+    needed = [-(-(landing(op.latest)[1] + 1 - offset - case.c0) // SLOTS) for op, offset in zip(ops, offsets)]
+    return max([period] + needed)
+
+
+def marked_late(case, channels, op, after):
+    """Condition: every channel's late flag is set from `after` on, before the transfer lands."""
+    def holds(block):
+        marks = [block.change(("late", channel), 1, after) for channel in channels]
+        return all(mark is not None and mark[1] < op.window_edges[0] for mark in marks)
+    return holds
 
 
 def read_channel(case, cycle, channel):
@@ -85,13 +165,13 @@ def workload():
     case.samples(0, 2700)
 
     case.write(0, CONTROL, control_word(gain_shift=5))
-    for channel, satellite in enumerate(signals):
-        configure(case, 0, channel, satellite)
+    setup = [configure(case, 0, channel, satellite) for channel, satellite in enumerate(signals)]
     for channel, satellite in enumerate(signals):
         gain = true_gain(satellite) if channel % 2 == 0 else (0, 0)
-        case.write(case.cycle(400), gain_address(channel), gain_word(*gain))
+        setup[channel].append(case.write(case.cycle(400), gain_address(channel), gain_word(*gain)))
     for channel, satellite in enumerate(signals):
         case.send(case.cycle(420 + 6 * channel, 3), channel, satellite, 2 * channel)
+        set_up(case, setup[channel], channel, case.cycle(420 + 6 * channel, 3), 2 * channel)
 
     # parameter updates while the residuals flow
     for channel, satellite in enumerate(signals):
@@ -102,10 +182,12 @@ def workload():
     case.read(case.cycle(1100), CONTROL)
     for channel in range(0, case.channel_count, 5):
         read_channel(case, case.cycle(1600), channel)
-    case.write(case.cycle(1900), CONTROL, control_word(gain_shift=6))
+    changes = [case.write(case.cycle(1900), CONTROL, control_word(gain_shift=6))]
     for channel in range(2, case.channel_count, 9):
         satellite = signals[channel]
-        case.write(case.cycle(1950), gain_address(channel), gain_word(*true_gain(satellite)))
+        changes.append(case.write(case.cycle(1950), gain_address(channel), gain_word(*true_gain(satellite))))
+    case.require_landed(changes, block_end(case, 1), "the gain shift and gains written after block 0 land before "
+                        "the updates at the end of block 1")
     case.read(case.cycle(2300), SATURATION_COUNT)
     case.read(case.cycle(2300), REPLACE_COUNT)
     case.read(case.cycle(2300), LATE_COUNT)
@@ -122,14 +204,15 @@ def impulse():
     case = Case("impulse", 1400, seed=12)
     impulses = {60: (5, -3), 61: (-8, 7), 300: (7, 7), 301: (-8, -8), 302: (1, -1)}
     case.samples(0, 1400, source=lambda period: impulses.get(period, (0, 0)))
-    case.read(0, 0x000)
-    case.read(0, CONTROL)
-    case.read(0, STATUS)
-    case.read(0, SAMPLE_COUNT)
+    first = [case.read(0, address) for address in (0x000, CONTROL, STATUS, SAMPLE_COUNT)]
+    case.require("the reads of the reset values are served", lambda block: all(set(op.timings) == {"normal"}
+                                                                                for op in first))
     case.read(case.cycle(200), SAMPLE_COUNT)
     case.read(case.cycle(300), SATURATION_COUNT)
     # scale and cancel take effect from the sample whose subtraction follows the write
-    case.write(case.cycle(1200), CONTROL, control_word(cancel=0, scale=0))
+    switch = case.write(case.cycle(1200), CONTROL, control_word(cancel=0, scale=0))
+    case.require_landed([switch], case.cycle(300 + DELAY - 1), "scale and cancel change before the second "
+                        "impulse is subtracted")
     case.read(case.cycle(1250), CONTROL)
     case.read(case.cycle(1390), SATURATION_COUNT)
     return case
@@ -149,21 +232,22 @@ def lateness():
     early = before_first_strobe(case)
     case.satellites = [on_time, late, paused, dropped] + early
     case.samples(0, 1500)
-    configure(case, 0, 3, on_time, true_gain(on_time))
-    configure(case, 0, 24, late, true_gain(late))
-    configure(case, 0, 12, paused, true_gain(paused))
-    configure(case, 0, 29, dropped, true_gain(dropped))
-    configure(case, 0, 41, gps(9))
+    setup = {3: configure(case, 0, 3, on_time, true_gain(on_time)), 24: configure(case, 0, 24, late, true_gain(late)),
+             12: configure(case, 0, 12, paused, true_gain(paused)),
+             29: configure(case, 0, 29, dropped, true_gain(dropped)), 41: configure(case, 0, 41, gps(9))}
 
     # at the limit and one cycle beyond it
     stamp = 40
     limit = case.on_time_limit(stamp, 3)
     case.send(limit - 3, 3, on_time, stamp)
+    set_up(case, setup[3], 3, limit - 3, stamp)
     limit = case.on_time_limit(stamp, 24)
     case.send(limit + 1 - 3, 24, late, stamp)
+    set_up(case, setup[24], 24, limit + 1 - 3, stamp)
 
     # a pending set for channel 41, left alone by a late set, and stamps half the counter range ahead
     case.send(case.cycle(300), 41, gps(9), 1800)
+    set_up(case, setup[41], 41, case.cycle(300), 1800)
     base = case.cycle(400)
     for offset, (channel, ahead) in enumerate(((41, 32768), (42, 32767), (43, 32768))):
         last = base + 8 * offset + 3
@@ -202,6 +286,7 @@ def lateness():
         limit = case.on_time_limit(stamp, channel)
         case.words(limit - 60, words[:3], lasts=[0, 0, 0])
         case.words(limit + beyond, words[3:], firsts=[0])
+        set_up(case, setup[channel], channel, limit - 60, stamp)
     case.read(case.cycle(1320), LATE_COUNT)
     for channel in (12, 29):
         case.read(case.cycle(1320), flags_address(channel))
@@ -215,8 +300,9 @@ def before_first_strobe(case):
     # beyond. The channels that apply a set follow signals that are there.
     seen = {39: glonass(1, 1.5, 700.0, offset=0.5), 8: gps(15, 1.5, -1200.0, offset=-0.8),
             27: beidou(6, 1.5, 300.0, offset=1.3)}
+    setup = {}
     for channel, satellite in seen.items():
-        configure(case, 0, channel, satellite, true_gain(satellite))
+        setup[channel] = configure(case, 0, channel, satellite, true_gain(satellite))
     # Three lanes have three channels a slot, so the late sets of slots 8 and 7 move to slots 12 and 6,
     # which follow the same rules.
     start = case.c0 - 400
@@ -224,11 +310,15 @@ def before_first_strobe(case):
             (40, 32768 - 1022))
     for number, (channel, stamp) in enumerate(plan):
         case.send(start + 8 * number, channel, seen.get(channel, gps(channel % 32)), stamp)
+        if channel in setup:
+            set_up(case, setup[channel], channel, start + 8 * number, stamp)
     # last beats at the edge before the one that samples the strobe, at the limit of slot 11 and one edge
     # beyond that of slot 14
     ending = (case.by_lanes(55, 38), 27, 14)
     for number, channel in enumerate(ending):
         case.send(case.c0 - 4 + 4 * number, channel, seen.get(channel, gps(channel % 32)), -1022)
+        if channel in setup:
+            set_up(case, setup[channel], channel, case.c0 - 4 + 4 * number, -1022)
     for channel, _ in plan:
         case.read(case.cycle(100), flags_address(channel))
     for channel in ending:
@@ -245,8 +335,8 @@ def pending():
     applied = glonass(2, 2.0, -1700.0, offset=-0.4)
     case.satellites = [second, applied]
     case.samples(0, 1700)
-    configure(case, 0, 5, first, true_gain(second))
-    configure(case, 0, 40, applied, true_gain(applied))
+    set_up(case, configure(case, 0, 5, first, true_gain(second)), 5, case.cycle(200), 30)
+    set_up(case, configure(case, 0, 40, applied, true_gain(applied)), 40, case.cycle(10 + 1016, 12), 10)
 
     # set A is replaced by set B while pending
     case.send(case.cycle(200), 5, first, 30)
@@ -272,8 +362,9 @@ def pending():
     for number, channel in enumerate((1, 18, 35, case.lane_channel(-1, 4))):
         signal = gps(channel % 32, 1.5, 300.0 * number - 600, offset=0.4 * number)
         moved = gps(channel % 32, 1.5, 300.0 * number - 600, offset=0.4 * number, phase=1.0)
-        configure(case, case.cycle(600), channel, signal, true_gain(signal))
+        setup = configure(case, case.cycle(600), channel, signal, true_gain(signal))
         due = 740 + 30 * number + 1 - VISIT_LAG
+        set_up(case, setup, channel, case.visit(due - 2, channel % SLOTS) - 3, due)
         last = case.words(case.visit(due - 2, channel % SLOTS) - 3, signal.beats(channel, due))
         case.send(last + 1, channel, moved, due + 12)
     for number, (channel, between) in enumerate(((2, 19), (case.lane_channel(-1, 2), 3))):
@@ -339,8 +430,9 @@ def resets():
     case.satellites = signals
     channels = [6, 22, case.lane_channel(-1, 7)]
     for channel, satellite in zip(channels, signals):
-        configure(case, 0, channel, satellite, true_gain(satellite))
+        setup = configure(case, 0, channel, satellite, true_gain(satellite))
         case.send(case.cycle(300 + channel), channel, satellite, 5)
+        set_up(case, setup, channel, case.cycle(300 + channel), 5)
     case.read(case.cycle(1050), 0x000)
 
     # rst_n falls 1.25 cycles after a pclk request edge in mid-sample, and after two beats of a set
@@ -351,6 +443,7 @@ def resets():
     # the transfer after that has its request edge first after the release
     rise = first_clock_edge_after(pclk_edge_fs(edge + 17))
     case.scenario.core_resets.append((fall, rise))
+    case.require("rst_n falls in mid-sample", lambda block: (fall - case.c0) % SLOTS)
     case.at_edge(case.read(0, 0x000), edge + 18)
     case.samples(0, (fall - case.c0) // SLOTS + 1)
     for cycle in range(case.cycle((fall - case.c0) // SLOTS + 1), rise + 2, SLOTS):
@@ -373,12 +466,19 @@ def resets():
     case.read(rise + 400, config_address(6))
     case.read(rise + 400, CONTROL)
     case.read(rise + 400, FORMAT_COUNT)
-    for channel, satellite in zip(channels[:2], signals):
-        configure(case, rise + 600, channel, satellite, true_gain(satellite))
+    first = [op for op in case.scenario.ops if op.earliest in (rise + 300, rise + 400)]
+    scan = case.scenario.scan_windows[-1]
+    case.require("the first accesses after the release land in scan mode",
+                 lambda block: all(scan[0] <= op.window_edges[0] and op.window_edges[1] <= scan[1] for op in first))
+    setup = [configure(case, rise + 600, channel, satellite, true_gain(satellite))
+             for channel, satellite in zip(channels[:2], signals)]
     # on three lanes the channels of lane 2 move to lane 1, so that the east lane stays idle
     counted = case.by_lanes(40, 24)
-    configure(case, rise + 600, counted, signals[2], true_gain(signals[2]))
+    setup.append(configure(case, rise + 600, counted, signals[2], true_gain(signals[2])))
     case.send(rise + 3040, 22, signals[1], 3)
+    set_up(case, setup[1], 22, rise + 3040, 3, c0=c1)
+    # the counted set comes after the tenth residual strobe
+    set_up(case, setup[2], counted, case.cycle(DELAY, 0, c0=c1), 10 + 150, c0=c1)
     # the east lane stays idle until residuals flow again, and then takes a register write that lands
     # before its chain slot
     edge = first_pclk_edge_at(clock_edge_fs(case.cycle(1100, 0, c0=c1)))
@@ -507,33 +607,47 @@ def gating():
     cancelled = gps(11, 1.5, 1700.0, offset=1.9)
     case.satellites = [lane_two, spare, outside, lane_three, moved, renamed, cancelled]
     case.samples(0, 1600)
-    configure(case, 0, 37, lane_two, true_gain(lane_two))
-    configure(case, 0, 9, outside, true_gain(outside))
+    set_up(case, configure(case, 0, 37, lane_two, true_gain(lane_two)), 37, case.cycle(200), 2)
+    set_up(case, configure(case, 0, 9, outside, true_gain(outside)), 9, case.cycle(210), 2)
     case.send(case.cycle(200), 37, lane_two, 2)
     case.send(case.cycle(210), 9, outside, 2)
 
     # a channel of the east lane idle with a set pending, enabled before its activation
     waiting = case.lane_channel(-1, 2)
-    case.write(case.cycle(250), config_address(waiting), config_word(0, lane_three.system, lane_three.code_select))
+    setup = [case.write(case.cycle(250), config_address(waiting),
+                        config_word(0, lane_three.system, lane_three.code_select))]
     case.send(case.cycle(300), waiting, lane_three, 1150 - 1022)
-    case.write(case.cycle(320), gain_address(waiting), gain_word(*true_gain(lane_three)))
-    case.write(case.cycle(1100), config_address(waiting), config_word(1, lane_three.system, lane_three.code_select))
+    setup.append(case.write(case.cycle(320), gain_address(waiting), gain_word(*true_gain(lane_three))))
+    set_up(case, setup, waiting, case.cycle(300), 1150 - 1022)
+    enable = case.write(case.cycle(1100), config_address(waiting),
+                        config_word(1, lane_three.system, lane_three.code_select))
+    case.require_landed([enable], case.visit(1150 - 1023, waiting % SLOTS), f"channel {waiting} is enabled before "
+                        "its pending set applies")
     # a pending set on a channel disabled before its activation leaves it inactive
     dropped = case.lane_channel(-1, 12)
-    case.write(case.cycle(250), config_address(dropped), config_word(1, lane_three.system, lane_three.code_select))
+    setup = case.write(case.cycle(250), config_address(dropped),
+                       config_word(1, lane_three.system, lane_three.code_select))
     case.send(case.cycle(310), dropped, lane_three, 1180 - 1022)
-    case.write(case.cycle(1110), config_address(dropped), config_word(0, lane_three.system, lane_three.code_select))
+    set_up(case, [setup], dropped, case.cycle(310), 1180 - 1022)
+    disable = case.write(case.cycle(1110), config_address(dropped),
+                         config_word(0, lane_three.system, lane_three.code_select))
+    case.require_landed([disable], case.visit(1180 - 1023, dropped % SLOTS), f"channel {dropped} is disabled "
+                        "before its pending set applies")
 
     # the last channel of lane 2 is disabled in mid-sample
     case.write(case.cycle(1060, 6), config_address(37), config_word(0, lane_two.system, lane_two.code_select))
     case.read(case.cycle(1070), flags_address(37))
     # the idle lane then takes a gain and a set, and the channels are enabled again
     case.write(case.cycle(1130), gain_address(45), gain_word(*true_gain(spare)))
-    case.write(case.cycle(1140), config_address(45), config_word(0, spare.system, spare.code_select))
+    setup = case.write(case.cycle(1140), config_address(45), config_word(0, spare.system, spare.code_select))
     case.send(case.cycle(1160), 45, spare, 1300 - 1022)
+    set_up(case, [setup], 45, case.cycle(1160), 1300 - 1022)
     case.send(case.cycle(1170), 37, lane_two, 1320 - 1022)
-    case.write(case.cycle(1200), config_address(45), config_word(1, spare.system, spare.code_select))
-    case.write(case.cycle(1200), config_address(37), config_word(1, lane_two.system, lane_two.code_select))
+    for channel, satellite, stamp in ((45, spare, 1300 - 1022), (37, lane_two, 1320 - 1022)):
+        enable = case.write(case.cycle(1200), config_address(channel), config_word(1, satellite.system,
+                                                                                    satellite.code_select))
+        case.require_landed([enable], case.visit(stamp - 1, channel % SLOTS), f"channel {channel} is enabled again "
+                            "before its set applies")
     for channel in (37, 45, waiting, dropped):
         read_channel(case, case.cycle(1450), channel)
     reassign(case, moved, renamed)
@@ -544,15 +658,16 @@ def gating():
 
 def reassign(case, moved, renamed):
     # a GPS channel with a set pending far ahead is given a GLONASS signal and enabled again
-    configure(case, 0, 26, moved, true_gain(moved))
+    set_up(case, configure(case, 0, 26, moved, true_gain(moved)), 26, case.cycle(400), 0)
     case.send(case.cycle(400), 26, moved, 0)
     case.send(case.cycle(1040), 26, moved, 1400 - VISIT_LAG + 1)
-    case.write(case.cycle(1100), config_address(26), config_word(0, renamed.system, renamed.code_select))
-    case.write(case.cycle(1100), gain_address(26), gain_word(*true_gain(renamed)))
+    change = case.write(case.cycle(1100), config_address(26), config_word(0, renamed.system, renamed.code_select))
+    gain = case.write(case.cycle(1100), gain_address(26), gain_word(*true_gain(renamed)))
     case.read(case.cycle(1150), flags_address(26))
-    case.write(case.cycle(1290), config_address(26), config_word(1, renamed.system, renamed.code_select))
+    enable = case.write(case.cycle(1290), config_address(26), config_word(1, renamed.system, renamed.code_select))
     case.read(case.cycle(1420), flags_address(26))
     case.send(case.cycle(1425), 26, renamed, 1480 - VISIT_LAG + 1)
+    set_up(case, [change, gain, enable], 26, case.cycle(1425), 1480 - VISIT_LAG + 1)
     case.read(case.cycle(1500), flags_address(26))
 
 
@@ -562,15 +677,19 @@ def cancel_in_set(case, cancelled):
     for lane in range(case.lanes):
         channel = case.lane_channel(lane, 11)
         signal = cancelled if lane == 0 else gps(channel % 32)
-        configure(case, 0, channel, signal, true_gain(signal) if lane == 0 else None)
+        setup = configure(case, 0, channel, signal, true_gain(signal) if lane == 0 else None)
         edge = case.edge_clear_of(case.cycle(1230 + 10 * lane), channel % SLOTS)
         case.at_edge(case.write(0, config_address(channel), config_word(0, signal.system, signal.code_select)), edge)
         low, high = landing(edge)
         words = signal.beats(channel, 1400 - VISIT_LAG + 1)
         case.words(low - 4, words[:3], lasts=[0, 0, 0])
         case.words(high + 1, words[3:], firsts=[0])
+        set_up(case, setup, channel, low - 4, 1400 - VISIT_LAG + 1)
         case.send(high + 5, channel, signal, 1450 - VISIT_LAG + 1)
-        case.write(case.cycle(1300), config_address(channel), config_word(1, signal.system, signal.code_select))
+        enable = case.write(case.cycle(1300), config_address(channel), config_word(1, signal.system,
+                                                                                    signal.code_select))
+        case.require_landed([enable], case.visit(1450 - VISIT_LAG, channel % SLOTS), f"channel {channel} is enabled "
+                            "again before set D applies")
         case.read(case.cycle(1310), flags_address(channel))
         case.read(case.cycle(1500), flags_address(channel))
     case.read(case.cycle(1310), REPLACE_COUNT)
@@ -610,8 +729,8 @@ def replaced_at_cancel(case):
 B1I_LANE_TAPS = ([8, 1, 10, 3, 12, 5, 14, 7], [8, 9, 2, 11, 4, 13, 6, 15])
 
 
-def codes():
-    case = Case("codes", 1450, seed=17)
+def codes(first_strobe=40, periods=1450):
+    case = Case("codes", periods, seed=17, first_strobe=first_strobe)
     case.noise = 0.4
     plan = []
     counts = {"gps": 0, "beidou": 0, "glonass": 0, "other": 0}
@@ -641,10 +760,10 @@ def codes():
                               chips_per_sample=0.2 + 0.04 * number, chip_offset=1023 - 30 - 13 * number)
         plan.append((channel, satellite))
     case.satellites = [satellite for _, satellite in plan]
-    case.samples(0, 1450)
+    case.samples(0, periods)
+    setup = [configure(case, 0, channel, satellite, true_gain(satellite)) for channel, satellite in plan]
     for channel, satellite in plan:
-        configure(case, 0, channel, satellite, true_gain(satellite))
-    for channel, satellite in plan:
+        set_up(case, setup[channel], channel, case.cycle(650 + 5 * channel), 0)
         words = satellite.beats(channel, 0)
         index = words[1] >> 16 & 0x7FF
         length = len(satellite.chips)
@@ -655,46 +774,50 @@ def codes():
     return case
 
 
-def signs():
-    case = Case("signs", 6000, seed=18)
+def signs(first_strobe=40, periods=6000):
+    case = Case("signs", periods, seed=18, first_strobe=first_strobe)
     case.noise = 0.3
     fast = glonass(5, 2.0, 0.0, offset=0.3, chips_per_sample=0.998, chip_offset=436.0)
     slow = gps(4, 2.0, 0.0, offset=-0.5, chips_per_sample=0.9, chip_offset=1021.0)
     wide = beidou(2, 2.0, 0.0, offset=0.8, chips_per_sample=0.95, chip_offset=2043.0)
     case.satellites = [fast, slow, wide]
-    case.samples(0, 6000)
+    case.samples(0, periods)
     plan = ((12, fast), (28, slow), (case.lane_channel(-1, 13), wide))
-    for channel, satellite in plan:
-        configure(case, 0, channel, satellite, true_gain(satellite))
+    setup = [configure(case, 0, channel, satellite, true_gain(satellite)) for channel, satellite in plan]
     for index, (channel, satellite) in enumerate(plan):
         case.send(case.cycle(40 + 6 * index), channel, satellite, 72 - 1023)
+        set_up(case, setup[index], channel, case.cycle(40 + 6 * index), 72 - 1023)
     # every other channel follows a GLONASS signal that is not there, at gain zero, from the end of a code
     # period once all are enabled, and runs out of signs too
     others = [channel for channel in range(case.channel_count) if channel not in [number for number, _ in plan]]
     for number, channel in enumerate(others):
         absent = glonass(number % 14 - 7, 1.0, 0.0, chips_per_sample=0.998, chip_offset=494.5 - 0.3 * number)
-        configure(case, 0, channel, absent)
+        setup = configure(case, 0, channel, absent)
         case.send(case.cycle(460) + 4 * number, channel, absent, 520 - 1022)
+        set_up(case, setup, channel, case.cycle(460) + 4 * number, 520 - 1022)
     for period in range(400, 4400, 400):
         for channel, _ in plan:
             case.read(case.cycle(period), flags_address(channel))
 
     # once every window has run out, clear late alone on each channel; a control write with reserved bits 2
     # and 3 set clears nothing
-    case.scenario.beats.sort(key=lambda beat: beat.cycle)
-    case.scenario.ops.sort(key=lambda op: op.earliest)
-    probe = solve(case.scenario)
-    underrun = max(next(first for first, _, value, _ in probe.fields[("underrun", channel)] if value == 1)
-                   for channel in [12] + others)
+    running_out = [12] + others
+    case.require(f"every window but those of channels 28 and {plan[2][0]} runs out of signs",
+                 lambda block: all(block.change(("underrun", channel), 1) for channel in running_out))
+    probe = case.solve()
+    found = [probe.change(("underrun", channel), 1) for channel in running_out]
+    underrun = max((window[0] for window in found if window), default=case.scenario.end)
     case.read(underrun + 200, flags_address(12))
     case.read(underrun + 200, flags_address(28))
     sample = (underrun - case.c0) // SLOTS - VISIT_LAG
     for channel in range(case.channel_count):
         case.send(underrun + 300 + 4 * channel, channel, fast, sample - 100)
-    case.write(underrun + 600, CONTROL, control_word() | 0xC)
+    control = case.write(underrun + 600, CONTROL, control_word() | 0xC)
     for channel in range(case.channel_count):
         case.write(underrun + 600, flags_address(channel), 0x4)
         case.read(underrun + 600, flags_address(channel))
+    case.require("every channel is marked late before the control write and the clears of late",
+                 marked_late(case, range(case.channel_count), control, underrun))
     return case
 
 
@@ -710,31 +833,38 @@ def first_block():
     case.samples(0, 2650)
     case.write(0, CONTROL, control_word(gain_shift=5))
     # channel 14 starts with zero gain in the middle of block 0, so block 0 makes no update
-    configure(case, 0, 14, early)
+    set_up(case, configure(case, 0, 14, early), 14, case.cycle(300), 200)
     case.send(case.cycle(300), 14, early, 200)
     # channel 30 starts in the middle of block 1
-    configure(case, 0, 30, mid)
+    set_up(case, configure(case, 0, 30, mid), 30, case.cycle(1200), 512 + 190)
     case.send(case.cycle(1200), 30, mid, 512 + 190)
     # channel 47 follows a signal that is not there, is disabled in mid-block and given another signal
-    configure(case, 0, 47, replaced, true_gain(replaced))
+    set_up(case, configure(case, 0, 47, replaced, true_gain(replaced)), 47, case.cycle(400), 100)
     case.send(case.cycle(400), 47, replaced, 100)
     case.write(case.cycle(1023 + 512 + 300), config_address(47), config_word(0, replaced.system, replaced.code_select))
-    case.write(case.cycle(1023 + 512 + 330), config_address(47), config_word(1, reassigned.system, 0))
+    enable = case.write(case.cycle(1023 + 512 + 330), config_address(47), config_word(1, reassigned.system, 0))
     case.send(case.cycle(1023 + 512 + 340), 47, reassigned, 512 + 400)
+    set_up(case, [enable], 47, case.cycle(1023 + 512 + 340), 512 + 400)
     # a channel of the east lane runs from block 0 on, and the last update is made with gain_shift 0, which
     # saturates the gains of these channels but not those of channels that follow no signal from zero gain
     east = case.lane_channel(-1, 12)
-    configure(case, 0, east, steady, true_gain(steady))
+    set_up(case, configure(case, 0, east, steady, true_gain(steady)), east, case.cycle(500), 30)
     case.send(case.cycle(500), east, steady, 30)
     idle = tuple(case.lane_channel(lane, 3) for lane in range(case.lanes))
     for number, channel in enumerate(idle):
         absent = glonass(number - 5, 1.0, 900.0 * number)
-        configure(case, 0, channel, absent)
+        set_up(case, configure(case, 0, channel, absent), channel, case.cycle(520 + 4 * number), 60)
         case.send(case.cycle(520 + 4 * number), channel, absent, 60)
-    case.write(case.cycle(1023 + 1027 + 60), CONTROL, control_word(gain_shift=0))
-    for period in (1023 + 515 - 20, 1023 + 515 + 20, 1023 + 1027 + 20, 1023 + 1539 + 20):
-        for channel in (14, 30, 47, east) + (idle if period > 1023 + 1539 else ()):
-            case.read(case.cycle(period), gain_address(channel))
+    last = case.write(case.cycle(1023 + 1027 + 60), CONTROL, control_word(gain_shift=0))
+    case.require_landed([last], block_end(case, 2), "gain shift 0 is set before the update at the end of block 2")
+    # the first reads land before block 0's update, so at a shorter period they may start earlier
+    first = latest_period(case, 1023 + 515 - 20, 4, block_end(case, 0))
+    for period in (first, 1023 + 515 + 20, 1023 + 1027 + 20, 1023 + 1539 + 20):
+        reads = [case.read(case.cycle(period), gain_address(channel))
+                 for channel in (14, 30, 47, east) + (idle if period > 1023 + 1539 else ())]
+        if period == first:
+            case.require_landed(reads, block_end(case, 0), "the first gain reads land before the update at the end "
+                                "of block 0")
     return case
 
 
@@ -749,28 +879,31 @@ def saturation():
     # a small scale clips the residual, which the strong channel at gain zero correlates past 21 bits; the
     # gains of both strong channels saturate at the first update
     case.write(0, CONTROL, control_word(scale=2, gain_shift=2))
-    configure(case, 0, 8, strong)
-    case.send(case.cycle(300), 8, strong, 0)
-    configure(case, 0, 24, weak)
-    case.send(case.cycle(310), 24, weak, 0)
-    configure(case, 0, 40, quadrature)
-    case.send(case.cycle(320), 40, quadrature, 0)
+    for channel, satellite, period in ((8, strong, 300), (24, weak, 310), (40, quadrature, 320)):
+        set_up(case, configure(case, 0, channel, satellite), channel, case.cycle(period), 0)
+        case.send(case.cycle(period), channel, satellite, 0)
     # every channel is marked late, and then a clear of underrun alone, or a control write with reserved
     # bits 2 and 3 set, leaves the mark
     for channel in range(case.channel_count):
         case.send(case.cycle(240) + 4 * channel, channel, weak, -900)
-    case.write(case.cycle(260), CONTROL, control_word(scale=2, gain_shift=2) | 0xC)
+    control = case.write(case.cycle(260), CONTROL, control_word(scale=2, gain_shift=2) | 0xC)
+    case.require("every channel is marked late before the control write and the clears of underrun",
+                 marked_late(case, range(case.channel_count), control, 0))
     for channel in range(case.channel_count):
         case.write(case.cycle(260), flags_address(channel), 0x8)
         case.read(case.cycle(260), flags_address(channel))
     case.read(case.cycle(1100), SATURATION_COUNT)
     case.read(case.cycle(1100), SATURATION_COUNT)
-    for period in (1023 + 515 - 20, 1023 + 515 + 20):
-        for channel in (8, 24, 40):
-            case.read(case.cycle(period), gain_address(channel))
+    before = latest_period(case, 1023 + 515 - 20, 3, block_end(case, 0))
+    for period in (before, 1023 + 515 + 20):
+        reads = [case.read(case.cycle(period), gain_address(channel)) for channel in (8, 24, 40)]
+        if period == before:
+            case.require_landed(reads, block_end(case, 0), "the first gain reads land before the update at the end "
+                                "of block 0")
     case.write(case.cycle(1600), SATURATION_COUNT, 0)
     # then the gains settle with a longer loop
-    case.write(case.cycle(1620), CONTROL, control_word(scale=2, gain_shift=7))
+    settle = case.write(case.cycle(1620), CONTROL, control_word(scale=2, gain_shift=7))
+    case.require_landed([settle], block_end(case, 1), "gain shift 7 is set before the update at the end of block 1")
     for period in (1023 + 1027 + 20, 1023 + 1539 + 20):
         case.read(case.cycle(period), gain_address(8))
         case.read(case.cycle(period), gain_address(24))
@@ -784,6 +917,21 @@ SWEEP = (-6, -5, -4, -3, -2, 0, 1, 2, 3, 4, 5, 7)
 # channel's third update, so that its first three updates do not depend on them
 SWEEP_START = 1023 + 2 + BLOCK * 4
 SWEEP_STAMP = 1536
+# first landing edge of the writes at block ends 0, 1 and 2, counted in the same way
+TARGETS = (-1, 7, 6)
+
+
+def target_edge(case, period, offset):
+    """A request edge whose first landing edge is `offset` cycles from the block-end visit of a slot in the period,
+    and that slot. It is the first such edge from ten cycles into the period on, or else the last one before."""
+    def slot(edge):
+        return landing(edge)[0] - offset - case.cycle(period)
+
+    edge = case.edge_landing_from(case.cycle(period) + 10)[0]
+    step = -1 if slot(edge) >= SLOTS else 1
+    while not 0 <= slot(edge) < SLOTS:
+        edge += step
+    return edge, slot(edge)
 
 
 def gain_write():
@@ -793,14 +941,10 @@ def gain_write():
     case.noise = 0.5
     case.write(0, CONTROL, control_word(gain_shift=4))
     targets = []
-    # block ends 0, 1 and 2: a write landing around the update, before the visit and after it
-    for block, (before, after) in enumerate(((1, 1), (9, -5), (-6, 12))):
-        period = 1023 + 514 + BLOCK * block
-        edge, (low, high) = case.edge_landing_from(case.cycle(period, 0) + 10)
-        visit = low + before
-        slot = (visit - case.c0) % SLOTS
-        channel = slot + 16 * block
-        targets.append((channel, edge, block))
+    # block ends 0, 1 and 2: a write whose landing window holds the update's visit, and two that land after it
+    for block, offset in enumerate(TARGETS):
+        edge, slot = target_edge(case, 1023 + 514 + BLOCK * block, offset)
+        targets.append((slot + 16 * block, edge, block))
     signals = {}
     for channel, _, block in targets:
         signals[channel] = gps(channel, 1.5, 500.0 * channel - 3000, offset=0.3 * block)
@@ -817,8 +961,9 @@ def gain_write():
     starts = {}
     for channel, satellite in signals.items():
         starts[channel] = (0, 0) if channel == converging else true_gain(satellite, satellite.offset + 0.6)
-        configure(case, 0, channel, satellite, starts[channel])
+        setup = configure(case, 0, channel, satellite, starts[channel])
         case.send(case.cycle(300 + 4 * channel), channel, satellite, 0)
+        set_up(case, setup, channel, case.cycle(300 + 4 * channel), 0)
     for period in (1023 + 514 + 20, 1023 + 1026 + 20, 1023 + 1538 + 20):
         case.read(case.cycle(period), gain_address(converging))
     for channel, edge, block in targets:
@@ -856,10 +1001,14 @@ def sweep_targets(case, ends, used):
 def gain_sweep(case, ends, sweep):
     # each channel's gain is set before its block end, so the write can keep the top bytes
     activation = SWEEP_STAMP - 1 + VISIT_LAG
+    setup = []
     for number, (channel, _, satellite) in enumerate(sweep):
-        configure(case, case.cycle(activation - 260), channel, satellite, (0, 0))
+        setup.append(configure(case, case.cycle(activation - 260), channel, satellite, (0, 0)))
         case.send(case.cycle(activation - 100) + 4 * number, channel, satellite, SWEEP_STAMP)
-    case.write(case.cycle(SWEEP_START - 400), CONTROL, control_word(gain_shift=8))
+        set_up(case, setup[-1], channel, case.cycle(activation - 100) + 4 * number, SWEEP_STAMP)
+    in_time(case, [op for ops in setup for op in ops], case.cycle(activation - 100))
+    shift = case.write(case.cycle(SWEEP_START - 400), CONTROL, control_word(gain_shift=8))
+    case.require_landed([shift], case.cycle(ends[0]), "gain shift 8 is set before the sweep's first block end")
     for (channel, edge, satellite), period in zip(sweep, ends):
         gain_i, gain_q = (value & ~0xFF for value in true_gain(satellite))
         case.write(case.cycle(period - 60), gain_address(channel), gain_word(gain_i, gain_q))
@@ -921,7 +1070,7 @@ def missing_channels(case):
         case.send(case.cycle(200) + 8 * number, channel, gps(channel % 32), 500)
 
 
-def errors():
+def errors(delay=0):
     case = Case("errors", 2470, seed=22)
     case.noise = 0.6
     satellite = gps(2, 2.0, -1000.0, offset=0.1)
@@ -974,16 +1123,37 @@ def errors():
         rounds.append([Satellite(system, ((channel * 389 + 117) % 1021 + 1) ^ flip, CARRIER[SYSTEM_CA], 0.0,
                                  chips_per_sample=0.5 + 0.007 * channel, chip_offset=13.0 * channel,
                                  seed=500 + channel) for channel in range(case.channel_count)])
+    # Each round's sets apply once its configuration writes have landed, and the second round's sets follow
+    # its configuration. Where the writes take longer, as at a shorter clock period, the rounds move later and
+    # the run is lengthened. A set of the first round may pass its own channel's configuration write, as the
+    # last channel's does at 954.6 ps, and that channel then takes its G2 state from the configuration before.
+    channels = range(case.channel_count)
+    setup = [configure(case, case.cycle(700), channel, signal,
+                       (256 * (3 + channel % 3) + 17 * channel, -256 * (2 + channel % 4) - 5 * channel))
+             for channel, signal in enumerate(rounds[0])]
+    activation = delay + period_after(case, 1540, [op for ops in setup for op in ops],
+                                      [channel % SLOTS for channel in channels for _ in range(2)])
     for channel, signal in enumerate(rounds[0]):
-        configure(case, case.cycle(700), channel, signal,
-                  (256 * (3 + channel % 3) + 17 * channel, -256 * (2 + channel % 4) - 5 * channel))
-    for channel, signal in enumerate(rounds[0]):
-        case.send(case.cycle(1500) + 4 * channel, channel, signal, 1540 - VISIT_LAG + 1)
+        case.send(case.cycle(activation - 40) + 4 * channel, channel, signal, activation - VISIT_LAG + 1)
+        case.require_landed(setup[channel], case.visit(activation - VISIT_LAG, channel % SLOTS),
+                            f"channel {channel} is configured and has its gain before its first set applies")
+    changes = []
     for channel, signal in enumerate(rounds[1]):
-        case.write(case.cycle(1570), config_address(channel), config_word(0, signal.system, signal.code_select))
+        word = config_word(0, signal.system, signal.code_select)
+        changes.append(case.write(case.cycle(activation + 30), config_address(channel), word))
+    start = period_after(case, 2000, changes, [4 * channel for channel in channels])
+    enables = []
     for channel, signal in enumerate(rounds[1]):
-        case.send(case.cycle(2000) + 4 * channel, channel, signal, 2430 - VISIT_LAG + 1)
-        case.write(case.cycle(1980), config_address(channel), config_word(1, signal.system, signal.code_select))
+        word = config_word(1, signal.system, signal.code_select)
+        enables.append(case.write(case.cycle(start - 20), config_address(channel), word))
+    activation = delay + period_after(case, start + 430, enables, [channel % SLOTS for channel in channels])
+    for channel, signal in enumerate(rounds[1]):
+        case.send(case.cycle(start) + 4 * channel, channel, signal, activation - VISIT_LAG + 1)
+        case.require_landed(changes[channel:channel + 1], case.cycle(start) + 4 * channel,
+                            f"channel {channel} takes its second configuration before its second set arrives")
+        case.require_landed(enables[channel:channel + 1], case.visit(activation - VISIT_LAG, channel % SLOTS),
+                            f"channel {channel} is enabled again before its second set applies")
+    case.extend(activation + 40)
     return case
 
 
@@ -994,12 +1164,12 @@ CASES = {
     "pending": pending,
     "resets": resets,
     "gating": gating,
-    "codes": codes,
-    "signs": signs,
+    "codes": lambda: with_room(codes),
+    "signs": lambda: with_room(signs),
     "first_block": first_block,
     "saturation": saturation,
     "gain_write": gain_write,
-    "errors": errors,
+    "errors": lambda: with_delay(errors),
 }
 
 
@@ -1008,15 +1178,25 @@ def main():
     parser.add_argument("names", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--lanes", type=int, choices=(3, 4), default=Case.lanes, help="lanes of the block")
+    parser.add_argument("--period-ps", type=float, default=CLOCK_FS / 1000, help="core clock period in ps")
     parser.add_argument("--check", action="store_true", help="compare with the vectors in --out, and write nothing")
     arguments = parser.parse_args()
     Case.lanes = arguments.lanes
+    try:
+        set_clock_period(round(arguments.period_ps * 1000))
+    except ValueError as error:
+        parser.error(str(error))
     scratch = tempfile.TemporaryDirectory() if arguments.check else None
     folder = scratch.name if scratch else arguments.out
     for name in arguments.names:
         start = time.time()
-        case = CASES[name]()
-        block = case.build(folder)
+        try:
+            case = CASES[name]()
+            block = case.build(folder)
+        except ValueError as error:
+            message = str(error) if str(error).startswith(f"{name}: ") else f"{name}: {error}"
+            print(f"make_cases: {message}", file=sys.stderr)
+            return 1
         print(f"{name}: {len(block.residuals)} residuals, {len(case.scenario.ops)} APB transfers, "
               f"{len(case.scenario.beats)} beats, {case.scenario.end} cycles, {time.time() - start:.1f} s")
     if not scratch:

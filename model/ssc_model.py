@@ -6,7 +6,7 @@ from ssc_arith import (BLOCK, CARRIER_BITS, CHANNELS, CODE_BITS, CORR_BITS, COUN
 
 CLOCK_FS = 954_600
 PCLK_FS = 10_000_000
-# pclk edges sit 33 fs off the 200 fs grid of clk edges, so the two never meet
+# pclk edges sit 33 fs off the 50 fs grid of clk edges, so the two never meet
 PCLK_OFFSET_FS = 333
 APB_SPACING = 9
 # samples from a block start over which the residuals with the old and the new gains are given
@@ -20,6 +20,14 @@ COUNTERS = {0x010: "saturation", 0x014: "late", 0x018: "replace", 0x01C: "format
 def id_value(lanes):
     """ID of the block with this many lanes, which stand in bits 15:8."""
     return ID_VALUE & ~0xFF00 | lanes << 8
+
+
+def set_clock_period(period_fs):
+    """Core clock period of the scenarios. Whole 100 fs keep every clk edge on the 50 fs grid."""
+    global CLOCK_FS
+    if period_fs <= 0 or period_fs % 100:
+        raise ValueError(f"core clock period of {period_fs} fs is not a positive multiple of 100 fs")
+    CLOCK_FS = period_fs
 
 
 def clock_edge_fs(edge):
@@ -193,6 +201,11 @@ class Block:
         if entries and entries[-1][2] == value and not event:
             return
         entries.append((first, last, value, tag))
+
+    def change(self, key, value, after=0):
+        """The window of edges of the first change from `after` on in which a field takes a value, or None."""
+        entries = self.fields.get(key, [])
+        return next(((first, last) for first, last, entry, _ in entries if entry == value and first >= after), None)
 
     def _reset_core_state(self, first, last):
         for number, channel in enumerate(self.channels):

@@ -103,8 +103,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +                   SATURATION_COUNT, STATUS, STROBE_ERROR_COUNT, Case, config_address, config_word, control_word,
 +                   flags_address, gain_address, gain_word, request_landing_at)
  from signals import CARRIER, GLONASS_L1, GLONASS_STEP, Satellite, b1i_select, ca_select, mix
- from ssc_arith import BLOCK, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
- from ssc_model import (arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at, landing, pclk_edge_fs,
+ from ssc_arith import BLOCK, DELAY, SLOTS, SYSTEM_B1I, SYSTEM_CA, SYSTEM_GLONASS, VISIT_LAG
+ from ssc_model import (APB_SPACING, CLOCK_FS, arrange, clock_edge_fs, first_clock_edge_after, first_pclk_edge_at,
 @@ -346,6 +346,8 @@
      case.read(case.cycle(1050), 0x000)
      for period in (1500, 1560, 1780):
