@@ -15,12 +15,16 @@ HS_SDC_FUNC := constraints/$(HS_TOP).func.sdc
 HS_SDC_SHIFT := constraints/$(HS_TOP).shift.sdc
 HS_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=hs ECO_DIR=$(HS_DIR) ECO_PATCHES="$(ECO3_PATCHES)" \
 	ECO_ADDED_RTL="$(ECO3_ADDED_RTL)"
+# At the grade's period the level edges of the saturation run fall apart from the APB landings, so its
+# exact-edge transfers are split over a run of their own.
+HS_EXTRA_RUNS := level_edges
 HS_DERIVE = python3 l3/derive.py --copy $(HS_SRC) --top $(HS_TOP) --lanes $(HS_LANES) --cases $(HS_CASES) \
-	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC)
+	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC) \
+	$(foreach run,$(HS_EXTRA_RUNS),--add-run $(run))
 
 .PHONY: hs-source hs-sdc-check
 
-$(eval $(call STAMP_RULE,hs-derive,l3/derive.py))
+$(eval $(call STAMP_RULE,hs-derive,l3/derive.py hs/hs.mk))
 
 # the patched copy of release 1.4, then the grade's step on it
 hs-source: $(call stamp,hs-derive)
