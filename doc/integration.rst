@@ -106,6 +106,31 @@ For the layout:
   22.92 um of a group, and no spare in use. The revision field's tie pairs stand in the register block, so the
   derivative takes metal-only changes as ``mica_ssc`` did in release 1.4.
 
+Speed grade
+-----------
+
+``mica_ssc_hs`` (release 1.6) is release 1.4's four-lane block for an SoC whose core clock runs at 1178.496 MHz.
+It is a hard macro of its own: the LEF macro, the Liberty cell, the GDS top and the netlist's module are named
+``mica_ssc_hs``. Its register map, ``ID`` (0x55C0_0403), ports, pin names, modes and cycle rules are release 1.4's,
+so :doc:`interface` and the sections below hold for it except for what this section lists. Its views come from
+``make hs-handoff`` (``build/hs/handoff``).
+
+For the clock and the ports:
+
+- ``clk`` has a period of 848.5 ps in ``func`` (1178.5 MHz). ``pclk`` and the shift mode are unchanged.
+- The port budgets keep their share of the period: ``smp_*`` 338 ps, ``prm_*`` 423 ps in and out, ``res_*`` 383 ps,
+  counted from the mean clock arrival as before. The APB budgets stay at 4.5 ns.
+- The constraints to use at the top are ``mica_ssc_hs.func.sdc`` and ``mica_ssc_hs.shift.sdc`` of the hand-off, and
+  the Liberty views were timed at 848.5 ps. The views of ``mica_ssc`` must not be used for the grade, nor the other
+  way round.
+
+For the layout, the grade drops into release 1.4's place. Its outline (228.96 x 114.48 um), its pins with their
+edges, layers, sizes and places, and its supply stripes on M9 are release 1.4's: ``make hs-abstract-check`` compares
+the abstract LEF with release 1.4's shape by shape and finds no difference. The obstruction and the GDS inside are
+the grade's own, since it is laid out anew from synthesis. ``spares.txt`` lists 55 spare groups of release 1.3's cell
+mix with every standard cell within 22.52 um of a group and no spare in use, and the revision field's tie pairs stand
+in the register block, so the grade takes metal-only changes as release 1.4 did.
+
 Views
 -----
 

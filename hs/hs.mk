@@ -113,3 +113,18 @@ hs-paths: $(PLATFORM)/grade.tcl flow/grade_paths.tcl flow/path_classes.py
 		GRADE_PATHS_SPEF=$(HS_PATHS_SPEF) GRADE_PATHS_COUNT=20000 \
 		sta -no_init -no_splash -exit -threads $(THREADS) flow/grade_paths.tcl > $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt 2>&1
 	python3 flow/path_classes.py $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt --depth 3 | tee $(HS_PATHS_DIR)/$(HS_PATHS_TOP).classes.txt
+
+# Workload power of the grade against release 1.4's, by class, with the share that the clock ratio
+# alone explains (runs/hs-2.rst). Each run folder is a sign-off run with its power check.
+HS_POWER_BASE_RUN ?= $(BUILD)/signoff/$(TOP)_eco3
+HS_POWER_RUN ?= $(BUILD)/signoff/$(HS_TOP)
+HS_CLOCK_RATIO := $(shell python3 -c 'print(round(0.9546 / $(HS_PERIOD_NS), 4))')
+
+.PHONY: hs-power-compare
+hs-power-compare: flow/power_classes.py flow/power_compare.py
+	@mkdir -p $(HS_DIR)/power
+	python3 flow/power_classes.py --def $(BUILD)/eco3/layout/6_final.def --power $(HS_POWER_BASE_RUN) \
+		$(foreach lef,$(POWER_LEFS),--lef $(lef)) > $(HS_DIR)/power/base.txt
+	python3 flow/power_classes.py --def $(HS_WORK)/layout/6_final.def --power $(HS_POWER_RUN) \
+		$(foreach lef,$(POWER_LEFS),--lef $(lef)) > $(HS_DIR)/power/grade.txt
+	python3 flow/power_compare.py --base $(HS_DIR)/power/base.txt --grade $(HS_DIR)/power/grade.txt --ratio $(HS_CLOCK_RATIO)

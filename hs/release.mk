@@ -1,9 +1,9 @@
 # the grade's steps in make signoff
 HS_SIGNOFF_STEPS := hs-final hs-signoff-run $(addprefix hs-,$(SIGNOFF_CHECKS)) hs-check-spares hs-check-revision \
-	hs-handoff hs-abstract-check hs-period-check
+	hs-handoff hs-abstract-check hs-period-check hs-power-compare
 SIGNOFF_STEPS += $(HS_SIGNOFF_STEPS)
 
-.PHONY: step-hs-final step-hs-abstract-check step-hs-period-check
+.PHONY: step-hs-final step-hs-abstract-check step-hs-period-check step-hs-power-compare
 
 signoff-steps: $(addprefix step-,$(HS_SIGNOFF_STEPS))
 
@@ -18,6 +18,10 @@ step-hs-abstract-check: step-hs-handoff step-eco3-handoff
 
 step-hs-period-check: step-hs-handoff
 	@$(call SIGNOFF_STEP,hs-period-check,$(SIGNOFF_MAKE) hs-period-check)
+
+# the grade's workload power against release 1.4's, from both sign-off runs
+step-hs-power-compare: step-hs-signoff-run step-eco3-signoff-run
+	@$(call SIGNOFF_STEP,hs-power-compare,$(SIGNOFF_MAKE) hs-power-compare)
 
 # The sign-off run joins the first queue after release 1.4's mutants, and the hand-off follows the
 # derivative's. The checks run one at a time after the derivative's.

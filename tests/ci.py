@@ -91,6 +91,7 @@ HS_PERIOD_SOURCES = "timer design cases synthesis bench"
 # placement, so that check waits for it and comes last.
 GRADE = [
     ("hs-source", ["make", "hs-source"]),
+    ("hs-model", ["python3", "-m", "unittest", "discover", "-s", "build/hs/src/model", "-p", "test_*.py"]),
     ("hs-cases", ["make", "hs-cases-check"]),
     ("hs-bench-copy", ["make", "hs-bench-check"]),
     ("hs-constraints", ["make", "hs-sdc-check"]),
@@ -129,7 +130,7 @@ NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "
          "l3-synthesis": "l3-source", "l3-placement": "l3-synthesis", "l3-floorplan": "l3-placement",
          "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement",
          "l3-synthesis-sum": "l3-synthesis",
-         "hs-cases": "hs-source", "hs-function": "hs-source", "hs-synthesis": "hs-source",
+         "hs-model": "hs-source", "hs-cases": "hs-source", "hs-function": "hs-source", "hs-synthesis": "hs-source",
          "hs-netlist": "hs-synthesis", "hs-placement": "hs-synthesis", "hs-floorplan": "hs-placement",
          "hs-scan": "hs-placement", "hs-equivalence": "hs-placement", "hs-early": "hs-placement",
          "hs-period": "hs-synthesis", "hs-pins": "placement"}
