@@ -1,6 +1,6 @@
-# The grade's cases come from release 1.4's model at the grade's core period, and are committed in their own
-# folder. At the four-lane period the same generator must still give release 1.4's cases, and the block's own
-# generator the locked ones.
+# The grade's cases come from release 1.4's model with the grade's own model patch (hs/1-model.patch), at the
+# grade's core period, and are committed in their own folder. At the four-lane period the same generator
+# must still give release 1.4's cases, and the block's own generator the locked ones.
 HS_PERIOD_PS := $(shell python3 -c 'print(round($(HS_PERIOD_NS) * 1000, 3))')
 HS_CASES_MAKE = python3 $(HS_SRC)/model/make_cases.py --period-ps $(HS_PERIOD_PS) --out $(HS_CASES)
 HS_CASES_WORK ?= $(HS_DIR)/cases

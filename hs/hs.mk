@@ -13,14 +13,13 @@ HS_CASES := tests/cases/hs
 HS_BENCH := hs/tb/ssc_tb.sv
 HS_SDC_FUNC := constraints/$(HS_TOP).func.sdc
 HS_SDC_SHIFT := constraints/$(HS_TOP).shift.sdc
-HS_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=hs ECO_DIR=$(HS_DIR) ECO_PATCHES="$(ECO3_PATCHES)" \
+# At the grade's period the level edges of consecutive blocks fall apart from the APB landings, so the grade's
+# model patch moves three of the saturation run's exact landings into core epochs at the end of the run.
+HS_PATCHES := $(ECO3_PATCHES) hs/1-model.patch
+HS_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=hs ECO_DIR=$(HS_DIR) ECO_PATCHES="$(HS_PATCHES)" \
 	ECO_ADDED_RTL="$(ECO3_ADDED_RTL)"
-# At the grade's period the level edges of the saturation run fall apart from the APB landings, so its
-# exact-edge transfers are split over a run of their own.
-HS_EXTRA_RUNS := level_edges
 HS_DERIVE = python3 l3/derive.py --copy $(HS_SRC) --top $(HS_TOP) --lanes $(HS_LANES) --cases $(HS_CASES) \
-	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC) \
-	$(foreach run,$(HS_EXTRA_RUNS),--add-run $(run))
+	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC)
 
 .PHONY: hs-source hs-sdc-check
 

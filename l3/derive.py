@@ -25,7 +25,6 @@ def main():
     parser.add_argument("--period-ns", type=float, help="core period of a speed grade; the copy's period stays without it")
     parser.add_argument("--bench", help="functional bench that the design names in place of the copy's, from the project root")
     parser.add_argument("--sdc", help="functional constraints that the design names in place of the block's")
-    parser.add_argument("--add-run", action="append", default=[], help="bench run of the derivative's own cases")
     args = parser.parse_args()
 
     copy = Path(args.copy)
@@ -70,10 +69,6 @@ def main():
         design["bench"]["files"] = [args.bench]
     if args.sdc:
         design["flow"]["sdc"] = [args.sdc]
-    for run in args.add_run:
-        if f"+test={run}" in design["bench"]["plusargs"]:
-            raise SystemExit(f"derive: the bench already runs {run}")
-        design["bench"]["plusargs"].append(f"+test={run}")
     if args.period_ns is not None:
         clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
         if len(clocks) != 1:
