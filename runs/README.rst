@@ -294,3 +294,25 @@ record beside this table.
      - 0
      - every four-lane layout rebuilt bit for bit, the derivative's final DEF equal to l3-2's
      - 202.50 x 101.25 (20,503 um2) and 228.96 x 114.48 (26,211 um2)
+   * - :doc:`hs-1`
+     - 468aeed
+     - release 1.6's closure plan: release 1.4's routed netlist timed with the grade's constraints at 848.5 ps, 48
+       failing endpoints in eight classes, all logic depth
+     - -44.8 (release 1.4's netlist)
+     - -1.07
+     - not timed
+     - not routed (release 1.4's routes)
+     - not routed
+     - release 1.4's
+     - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`hs-2`
+     - 53d88ac
+     - the speed grade from synthesis at 848.5 ps to GDS on release 1.4's outline and pins, with spare groups and
+       revision cells; its sign-off and the project's checks, spare and revision checks and hand-off
+     - +27.6
+     - 0
+     - +2.1 (FF), +20.8 (SS)
+     - 0
+     - 0
+     - 67,844 placed cells
+     - 228.96 x 114.48 (26,211 um2)

@@ -67,6 +67,23 @@ mica_ssc_eco3,setup_slack_ns,0.061331
 mica_ssc_eco3,synth_cells,54201
 mica_ssc_eco3,timed_endpoints,49323
 mica_ssc_eco3,wire_length_um,438402
+mica_ssc_hs,bench_cycles,43280
+mica_ssc_hs,bench_cycles_per_residual,16
+mica_ssc_hs,bench_gain_apply_samples,3
+mica_ssc_hs,bench_latency_samples,1025
+mica_ssc_hs,cell_area_um2,10939.4
+mica_ssc_hs,core_area_um2,25474.2
+mica_ssc_hs,die_area_um2,26211.3
+mica_ssc_hs,excepted_endpoints,8820
+mica_ssc_hs,exceptions,16
+mica_ssc_hs,hold_slack_ns,0.002137
+mica_ssc_hs,max_delays_ns,10.8485
+mica_ssc_hs,period_ns,0.8485
+mica_ssc_hs,power_mw,129.46
+mica_ssc_hs,setup_slack_ns,0.027556
+mica_ssc_hs,synth_cells,54002
+mica_ssc_hs,timed_endpoints,49319
+mica_ssc_hs,wire_length_um,436998
 mica_ssc_l3,bench_cycles,43280
 mica_ssc_l3,bench_cycles_per_residual,16
 mica_ssc_l3,bench_gain_apply_samples,3

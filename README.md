@@ -6,7 +6,8 @@ gain, and subtracts the sum from the delayed 4-bit I/Q sample stream, so that ac
 signals beneath. Four replica lanes serve 64 channels at 65.472 MS/s, the residual leaves as 8-bit I/Q exactly 1,025
 sample periods after its input, and a prompt correlator per channel re-estimates each gain every 512 samples. The
 block is one flat level, `mica_ssc`, on ASAP7 at 1047.552 MHz, with 13 SRAM macros. Release 1.5 adds `mica_ssc_l3`, a derivative with three lanes
-(48 channels) and 10 macros on an outline of its own.
+(48 channels) and 10 macros on an outline of its own, and release 1.6 adds `mica_ssc_hs`, the four-lane block at
+1178.496 MHz on release 1.4's outline and pins.
 
 ![routed block](runs/routed.png)
 
@@ -15,6 +16,46 @@ one column per lane with its three memories stacked at the column's west side, p
 logic. Release 1.2 is an ECO on this layout; [runs/eco-1.png](runs/eco-1.png) marks the cells that it added,
 [runs/eco-2.png](runs/eco-2.png) the spare groups and revision cells of release 1.3, and
 [runs/eco-3.png](runs/eco-3.png) the spare cells that release 1.4 used and the nets that it rerouted.
+
+## Release 1.6
+
+Release 1.6 adds `mica_ssc_hs`, a faster speed grade of the four-lane block for a third SoC of the product line,
+whose front end samples at 73.656 MS/s: its core clock runs at 1178.496 MHz, a period of 848.5 ps. Its function is
+release 1.4's (64 channels, 13 macros, `ID` 0x55C0_0403), with the same ports, clocks, modes and targets apart from
+the period, the port budgets (338, 423 and 383 ps, the same share of the period) and the memory power of the drop
+analysis (scaled by nine eighths). Its RTL is release 1.4's patched copy with the top renamed (`make hs-source`), its
+constraints are generated from the four-lane ones (`hs/grade_sdc.py`), and it is laid out from synthesis in `build/hs`
+by the block's own rules with the settings in [hs/](hs/). The earlier releases build as before.
+
+![speed grade](runs/hs.png)
+
+| Product | Clock | Die | Setup, hold | Power, IR drop | Sign-off |
+|---|---|---|---|---|---|
+| `mica_ssc`, release 1.4 | 954.6 ps | 228.96 x 114.48 um (26,211 um2) | +61.3 ps, +4.8 ps | 116.15 mW, 1.25% | SIGNOFF PASS (eco-3, release-8, release-9) |
+| `mica_ssc_hs`, release 1.6 | 848.5 ps | 228.96 x 114.48 um, release 1.4's outline and pins | +27.6 ps, +2.1 ps | 129.46 mW, 1.41% | SIGNOFF PASS (hs-2, 28 checks) |
+
+- Release 1.4's routed netlist misses 848.5 ps by 44.8 ps on 48 endpoints, all of them logic depth inside a lane or
+  the staging unit ([runs/hs-1.rst](runs/hs-1.rst)). Synthesis at the grade's period and the flow's own repair close
+  them: the first routed layout meets every target with the four-lane flow unchanged
+  ([runs/hs-2.rst](runs/hs-2.rst)).
+- The grade keeps release 1.4's outline and every pin position, so it drops into release 1.4's place in an SoC
+  floorplan; the hand-off compares its abstract view with release 1.4's shape by shape. Its cells fill 54.8% of the
+  free area at placement.
+- The period reaches every tool that takes it, and `make hs-period-check` reads it back from each (the timer on the
+  constraints, the design JSON, the vectors, the synthesis and stage reports, the hand-off's constraints), naming the
+  two that cannot hold it, and fails on a copy of the constraints at 954.6 ps.
+- The case generator takes the period. At 954.6 ps it still writes the locked, release 1.4 and derivative cases byte
+  for byte; at 848.5 ps it writes `tests/cases/hs`, and every case states the conditions of its scenario and stops
+  when one is not met. At 848.5 ps consecutive level edges drift 912 ps against the APB landings, so the grade's own
+  model patch (`hs/1-model.patch`) keeps release 1.4's saturation scenario by moving three of its five exact landings
+  into core epochs at the end of the run.
+- Power on the same workload rises from 116.15 to 129.46 mW, less than the clock ratio alone would give
+  (runs/hs-2.rst).
+- The grade's figures come from hs-2: the layout made with the scripts of commit 53d88ac, signed off at commit
+  39ebe6a once the grade's cases were in.
+- The release sums now also hold the final DEFs of route-5 and releases 1.2 to 1.4 and the derivative's netlist and
+  final DEF, each checked as its layout ends in the release run; CI checks the derivative's netlist and runs the grade
+  as a third leg.
 
 ## Release 1.5
 
@@ -28,7 +69,7 @@ before.
 ![three-lane derivative](runs/l3.png)
 
 | Product | Lanes, channels | Macros | Die | Setup, hold | Power, IR drop | Sign-off |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | `mica_ssc`, release 1.4 | 4, 64 | 13 | 228.96 x 114.48 um (26,211 um2) | +61.3 ps, +4.8 ps | 116.15 mW, 1.25% | SIGNOFF PASS (eco-3, release-8) |
 | `mica_ssc_l3`, release 1.5 | 3, 48 | 10 | 202.50 x 101.25 um (20,503 um2) | +38.2 ps, +6.8 ps | 89.95 mW, 1.23% | SIGNOFF PASS (l3-2, 28 checks; release-9 at the release bars) |
 
@@ -233,27 +274,28 @@ The requirements' exit criteria and the runs that show them:
 
 Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
 the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only ECO layout on release 1.3 (eco-3,
-release-8); release 1.5's three-lane derivative is a layout of its own from synthesis (l3-2, release-9). Its column
-holds the derivative's own limits, which are the four-lane block's targets with its own size and die goal.
+release-8); release 1.5's three-lane derivative is a layout of its own from synthesis (l3-2, release-9), and so is
+release 1.6's speed grade (hs-2). Their columns hold their own limits, which are the four-lane block's targets with
+their own size and die goal, and for the grade its period, port budgets and memory power.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5, `mica_ssc_l3` |
-|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps | +61.3 ps | +38.2 ps |
-| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) | +4.8 ps (FF), +22.7 ps (SS) | +6.8 ps (FF), +16.0 ps (SS) |
-| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified | as specified | as specified |
-| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps | no pin over (58.1 ps worst); the changed leaf clock net 32.5 ps | no pin over; clock slew 27.3 ps |
-| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 | 1,025 | 1,025 |
-| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods |
-| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline | the same outline | 20,503 um2 (202.50 x 101.25 um; its own goal 19,000 to 22,600 um2) |
-| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) | die 54.3%; columns 53.4 to 55.5% (as release 1.3; no cell added) | die 53.4%; columns 52.0 to 54.1% (placed, with the spare groups) |
-| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% | 8.3% | 5.0% |
-| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW | 1.25% (8.8 mV) at 116.15 mW | 1.23% (8.6 mV) at 89.95 mW |
-| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 | 133 nets on M6/M7 |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught | 90% and 85% (27/30, 17/20); 99.6% and 98.6% |
-| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | at most 1.0 ps optimistic (0.8 at FF); abstract LEF and pin order byte-identical to release 1.3's | at most 1.0 ps optimistic (0.9 at FF); pin order in the four-lane sequence |
-| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 | 41,943 synthesized (the limit's ceiling is 84,000), 52,458 placed cells |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5, `mica_ssc_l3` | Release 1.6, `mica_ssc_hs` |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV and 4% aging | 954.6 ps, setup slack >= 0 (goal +28.5 ps) | +62.2 ps | +61.1 ps | +61.3 ps | +61.3 ps | +38.2 ps | 848.5 ps (its own limit), +27.6 ps |
+| Hold at SS and FF, both modes | slack >= 0 | +4.9 ps (FF), +21.3 ps (SS) | +4.9 ps (FF), +22.5 ps (SS) | +4.8 ps (FF), +22.6 ps (SS) | +4.8 ps (FF), +22.7 ps (SS) | +6.8 ps (FF), +16.0 ps (SS) | +2.1 ps (FF), +20.8 ps (SS) |
+| Uncertainty, port budgets | 30/300 ps setup, 8 ps hold; 380, 475, 430 ps, 4.5 ns | as specified, port skew 17.0 ps | as specified, port skew 16.9 ps | as specified | as specified | as specified | as specified, with its budgets of 338, 423 and 383 ps; port skew 15.1 ps |
+| Max transition | 60 ps data, 40 ps clock | no pin over (53.4 ps worst) | no pin over (58.1 ps worst); clock pins 34.2 ps at TT | no pin over (58.1 ps worst); clock pins 34.2 ps | no pin over (58.1 ps worst); the changed leaf clock net 32.5 ps | no pin over; clock slew 27.3 ps | no pin over (55.0 ps worst); clock slew 21.0 ps |
+| Throughput | one residual every 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| Latency | 1,025 sample periods | 1,025 | 1,025 | 1,025 | 1,025 | 1,025 | 1,025 |
+| Gain apply | within 16 sample periods of the next block's start | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods | 3 sample periods |
+| Die area | 25,600 to 26,400 um2 (release 1.1 cells at 54% +-1), 2:1 | 26,211 um2 (228.96 x 114.48 um) | the same outline | the same outline | the same outline | 20,503 um2 (202.50 x 101.25 um; its own goal 19,000 to 22,600 um2) | 26,211 um2, release 1.4's outline and pins (its own goal 25,600 to 28,800 um2) |
+| Utilization of free area | 54%, one point either side; lane columns two | die 53.4%; columns 52.7 to 53.8% (placed) | die 53.8%; columns 52.7 to 54.9% (placed, with the ECO's cells) | die 54.3%; columns 53.4 to 55.5% (placed, with both ECOs' cells) | die 54.3%; columns 53.4 to 55.5% (as release 1.3; no cell added) | die 53.4%; columns 52.0 to 54.1% (placed, with the spare groups) | die 54.8%; columns 53.1 to 55.6% (placed, with the spare groups) |
+| SLVT share | at most 25% of cells | 8.4% | 8.4% | 8.3% | 8.3% | 5.0% | 5.0% |
+| Static IR drop | at most 2% per rail | 1.25% at 116.0 mW | 1.25% (8.8 mV) at 116.1 mW | 1.25% (8.8 mV) at 116.15 mW | 1.25% (8.8 mV) at 116.15 mW | 1.23% (8.6 mV) at 89.95 mW | 1.41% (9.9 mV) at 129.46 mW, with the memories' power scaled by nine eighths |
+| Clock trunks on M6 or M7 | every root-to-cluster segment | 158 nets on M6/M7 | 158 nets on M6/M7 | on M6/M7 (check passed) | 158 nets on M6/M7 | 133 nets on M6/M7 | 162 nets on M6/M7 |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 90% and 85%; 99.5% and 98.5% | 90% and 85%; 99.6% and 98.6% | 90% and 85%; 99.6% and 98.6%; the revision patch's draw: 1 of 1 caught | 90% and 85%; 99.6% and 98.6%; the patch's draw: 3 of 3 caught | 90% and 85% (27/30, 17/20); 99.6% and 98.6% | 90% and 85% (27/30, 17/20); 99.6% and 98.6% |
+| Liberty views against flat timing | at most 2 ps optimistic | at most 1.0 ps optimistic | at most 1.0 ps optimistic; abstract LEF unchanged | at most 1.0 ps optimistic; abstract LEF and pin order unchanged | at most 1.0 ps optimistic (0.8 at FF); abstract LEF and pin order byte-identical to release 1.3's | at most 1.0 ps optimistic (0.9 at FF); pin order in the four-lane sequence | at most 0.1 ps optimistic (0.7 at FF); abstract LEF's outline and pins equal to release 1.4's |
+| Instances | about 48,000 planned | 53,722 synthesized, 70,995 routed cells | 53,624 synthesized (patched RTL), 71,519 routed cells | 53,852 synthesized (both patches), 67,880 cells (sign-off's count) | 54,201 synthesized (all patches), the cells of release 1.3 | 41,943 synthesized (the limit's ceiling is 84,000), 52,458 placed cells | 54,002 synthesized at 848.5 ps, 67,844 placed cells |
 
 Release 1.3 adds the spare list and its reach check with a failing copy (`make eco2-check-spares`), the revision
 check with a folded copy (`make eco2-check-revision`), the metal-only trial (`make eco2-trial`) and the revision
@@ -284,9 +326,31 @@ cases by lane with the bench-copy check, synthesis with the lane and macro check
 layout with spare groups and revision cells from the first placement and its sign-off (l3-2: SIGNOFF PASS, 28
 checks), the project's checks, spare and revision checks and hand-off on it, the late-flag read in release 1.4's
 model with its failing copy on both benches, the hand-off's view descriptions in variables, the release run as one
-make of its step graph with the sum gates, CI's derivative leg, and the release run (release-9).
+make of its step graph with the sum gates, CI's derivative leg, and the release run (release-9). For release 1.6:
+the grade's RTL by script with its period in the design JSON and the four-state bench, its constraints generated
+from the four-lane ones, the closure plan on release 1.4's netlist (hs-1), synthesis at the grade's period with the
+lane and macro check, the case generator at both periods with each scenario's conditions and the grade's saturation
+patch, the layout on release 1.4's outline and pins with spare groups and revision cells from the first placement
+and its sign-off (hs-2: SIGNOFF PASS, 28 checks), the project's checks, spare and revision checks and hand-off on
+it with the abstract view compared with release 1.4's, the period check, the power comparison by class, the release
+sums of every released layout as gates of the release run, and CI's grade leg.
 
 Open:
+
+- The grade's hold is +2.1 ps at FF, on a stream input into its first register (`prm_data[10]` into
+  `input_data[10]`), thinner than the four-lane block's +4.8 ps; its setup is +27.6 ps against the four-lane
+  block's +61.3 ps at its own period.
+- The grade's mutant survivors are the four-lane block's lines: 14, 15, 100 and 102 change power and no output, 107
+  is `access_done`, and 28 (`slot_distance` bit 2) was proved equal by `make mutant-proof` on the four-lane RTL,
+  not again on the grade's copy, which holds the same line.
+- At 848.5 ps three of the saturation run's five exact landings take core epochs at the end of the run, after core
+  resets, instead of blocks 2 to 4 of one epoch; the behaviours are those of release 1.4's case, the blocks are not.
+- Only one layout of the grade was routed. No useful skew, other floorplan or RTL change was tried, since the first
+  layout met every target.
+- The two equivalence proofs of the derivative that the review asked for (RR-29) are left to a later release.
+- `hs/config.mk` repeats the provision settings of `l3/config.mk` (the stock flow reads each as its configuration),
+  `hs/hs.mk` repeats the shape of the derivative's make settings, and `tests/checks/slow_period.py` makes its copy
+  as `tests/checks/no_aging_derate.py` does.
 
 - Release 1.5's derivative keeps six mutant survivors. Five are the four-lane block's (5, 13, 15, 100 and 107 of its
   draw); survivor 103, the east lane's chain register loading in every slot, is new with three lanes and has no
@@ -382,7 +446,7 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty at aged SS and at FF, netlist, SPEF, SDC, pin order, each view read back and the Liberty views compared with flat timing. |
 | `make handoff-picture` | A picture of the abstract in the placement test's top (`runs/placetest-6.png` for release 1.1). |
 | `make power-classes` | Cells, area and workload power by class from a sign-off run (`POWER_RUN=build/signoff/NAME`). |
-| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the layouts of releases 1.2, 1.3 and 1.4, and beside them the derivative from synthesis with `signoff/mica_ssc_l3.toml`, in one make of the step graph with the logs in `build/signoff/steps`. `L3_SIGNOFF_FLAGS=` runs the derivative's step without `--release`. |
+| `make signoff` | Rebuild route-5 to GDS, run `signoff run signoff/mica_ssc.toml`, the project's own checks and the hand-off, then the same for the layouts of releases 1.2, 1.3 and 1.4, and beside them the derivative and then the speed grade from synthesis with `signoff/mica_ssc_l3.toml` and `signoff/mica_ssc_hs.toml`, in one make of the step graph with the logs in `build/signoff/steps`. `L3_SIGNOFF_FLAGS=` runs the derivative's step without `--release`. |
 | `make eco-source` | The patched copy of the RTL, model, bench and vectors in `build/eco/src`. |
 | `make eco-synth`, `make eco-final` | The patched RTL's netlist, and the ECO on route-5 to `build/eco/layout/6_final.{def,v,gds}`. |
 | `make eco-check-floorplan`, `make eco-check-clock-layers`, `make eco-cases-check` | The floorplan, scan and clock-layer checks on the ECO layout, and the patched vectors against the patched model. |
@@ -392,11 +456,17 @@ in `build/stamps/`, which is rewritten only when the sum changes.
 | `make l3-place`, `make l3-final`, `make l3-global-route`, `make l3-memory-paths` | The derivative's layout in `build/l3/layout` by the block's rules; `L3_WORK=` and `L3_FLOORPLAN_OPTIONS=` give a trial its own folder and floorplan. |
 | `make l3-check-floorplan l3-scan-sim l3-equiv l3-check-spares l3-check-revision l3-handoff` | The block's checks on the derivative, its spare and revision checks with their failing copies, and its hand-off in `build/l3/handoff`. |
 | `make l3-cases-check`, `make l3-bench-check`, `make late-flag-check` | Both case sets against their generators, the derivative's bench against the locked bench with the patches, and the late-flag copy failing both benches. |
+| `make hs-source`, `make hs-synth`, `make hs-netlist-check`, `make hs-sdc-check` | The grade's RTL, model, bench and cases in `build/hs/src`; its synthesis at 848.5 ps with the lane and macro check; its constraints against their generator. |
+| `make hs-paths` | Release 1.4's routed netlist timed with the grade's constraints, the failing endpoints by class (runs/hs-1.rst). |
+| `make hs-place`, `make hs-final` | The grade's layout in `build/hs/layout` on release 1.4's outline and pins. |
+| `make hs-check-step CHECK=...`, `make hs-check-spares hs-check-revision hs-handoff hs-abstract-check` | The block's checks on the grade, its spare and revision checks, its hand-off in `build/hs/handoff` and its abstract view against release 1.4's, each with its failing copy. |
+| `make hs-cases-check`, `make hs-bench-check`, `make hs-period-check`, `make hs-power-compare` | Both periods' cases against the generator, the grade's bench against the locked bench with the patches, the period as each tool reads it, and the workload power against release 1.4's by class. |
 | `make signoff SIGNOFF_FLAGS=--release` | The release run: route-5 and its sign-off, checks and hand-off, then each ECO layout in turn (releases 1.2, 1.3 and 1.4) with its sign-off configuration, checks and hand-off, and the derivative with its own, each command at the release bars. |
 
 Only `signoff run` ending in SIGNOFF PASS signs a layout off: `signoff/mica_ssc.toml` for route-5 (release 1.1),
 `signoff/mica_ssc_eco1.toml` for release 1.2, `signoff/mica_ssc_eco2.toml` for release 1.3 and
-`signoff/mica_ssc_eco3.toml` for release 1.4.
+`signoff/mica_ssc_eco3.toml` for release 1.4, `signoff/mica_ssc_l3.toml` for the derivative and
+`signoff/mica_ssc_hs.toml` for the speed grade.
 
 ## Documents
 
