@@ -131,6 +131,17 @@ the grade's own, since it is laid out anew from synthesis. ``spares.txt`` lists 
 mix with every standard cell within 22.52 um of a group and no spare in use, and the revision field's tie pairs stand
 in the register block, so the grade takes metal-only changes as release 1.4 did.
 
+For power and timing at the top:
+
+- At the workload the grade draws 129.46 mW, of which the memories' stated power is 93.60 mW. The drop analysis
+  takes the memories' power of the grade's limits (1.125 mW a 256x32 memory and 1.35 mW a 64x64 memory, nine eighths
+  of the four-lane figures). Its own static drop is 1.41% (9.88 mV) on ``VDD`` and 1.11% (7.74 mV) on ``VSS`` (run hs-2). Both rest on the
+  memories' typical-only views and are estimates. Against release 1.4 on the same workload the block draws 13.3 mW
+  more, a little less than the clock ratio alone would give (runs/hs-2.rst).
+- The Liberty views are at most 0.1 ps (SS) and 0.7 ps (FF) optimistic against flat timing, and the placement test
+  placed the abstract and routed to its 213 signal pins. The views' ``minimum_period`` of ``clk`` is 808.4 ps at SS
+  aged and 461.6 ps at FF.
+
 Views
 -----
 

@@ -895,3 +895,23 @@ own netlist: 11,198 um2 of cells at a growth of 1.28 fill 54.1% of the free area
 (target 54 +- 1). The hand-off compares the grade's abstract view with release 1.4's, outline and every pin shape,
 and fails on a copy with ``clk`` moved by one track. The metal-ECO provisions of release 1.3 are part of the first
 layout as for the derivative (``hs/config.mk``).
+
+The grade's cases (``tests/cases/hs``) come from release 1.4's model at 848.5 ps. Every case states the conditions
+that its scenario needs (a channel configured before its set arrives, a transfer landing on a given edge, the
+underrun of a sign window), and the generator stops when one is not met, so a scenario cannot be lost to the other
+period unnoticed. Most cases keep their placement; ``codes``, ``signs``, ``errors``, ``first_block`` and
+``gain_write`` move a strobe, a round or a channel to meet their conditions at 848.5 ps. The saturation run is the
+exception. Its level edges lie 8,192 core cycles apart, which at 848.5 ps is 912 ps past a whole number of ``pclk``
+periods, more than one core period, while an APB transfer lands on only about one core edge in twelve. No first
+strobe then gives the five exact landings of release 1.4's case in consecutive blocks. The grade's own model patch
+(``hs/1-model.patch``, applied after release 1.4's) keeps the read after block 0's update and the read at block 1's
+level edge in the run, and adds three core epochs after core resets at its end, each with its first strobe chosen
+for one exact landing: a clear that loses to the update, a ``RESIDUAL_LEVEL`` read that returns the block before,
+and a ``STATUS`` read that returns 0 at the edge where the block sets the flag. The run takes 160,572 cycles, within
+the bench's limit of 200,000. At 954.6 ps the patch changes nothing, and the locked, release 1.4 and derivative
+cases stay byte-identical.
+
+Release 1.4's routed netlist, timed at 848.5 ps, misses by 44.8 ps on 48 endpoints, all of them logic depth inside a
+lane or the staging unit (run hs-1). Synthesis at the grade's period and the flow's own repair close them, and the
+first layout of the grade met every target with the four-lane flow unchanged: setup +27.6 ps, hold +2.1 ps at FF,
+5.0% SLVT and a drop of 1.41% (run hs-2).
