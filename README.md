@@ -333,7 +333,8 @@ lane and macro check, the case generator at both periods with each scenario's co
 patch, the layout on release 1.4's outline and pins with spare groups and revision cells from the first placement
 and its sign-off (hs-2: SIGNOFF PASS, 28 checks), the project's checks, spare and revision checks and hand-off on
 it with the abstract view compared with release 1.4's, the period check, the power comparison by class, the release
-sums of every released layout as gates of the release run, and CI's grade leg.
+sums of every released layout as gates of the release run, and CI's grade leg. CI runs its three legs side by side in about 17 minutes (54 checks passed in 992 s on a clean
+clone of 0f5069a with no home folder, on a quiet machine).
 
 Open:
 
@@ -362,8 +363,6 @@ Open:
   +7.4 ps.
 - The floorplan trials of l3-1 were judged on the flow's own estimates at global route, and the memory path figures
   on placement estimates; only the chosen floorplan was routed and signed off.
-- CI takes about 23 minutes with its two legs side by side (38 checks on a clean clone of 3f1244f, no home folder,
-  quiet machine), three over the aim of 20; the four-lane leg is the longer.
 - `tests/handoff/swapped_sequence.py` repeats the pin-copy part of `tests/handoff/swapped_pins.py`, the constraint
   file's stem is derived twice (`flow/checks.mk` and `flow/handoff.mk`), and `tests/checks/late_flag.py` moves a
   design's files into its copy as `eco/eco_design.py` does. They were not joined after the release run, because
