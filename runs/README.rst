@@ -316,3 +316,15 @@ record beside this table.
      - 0
      - 67,844 placed cells
      - 228.96 x 114.48 (26,211 um2)
+   * - :doc:`release-10`
+     - 0f5069a
+     - release 1.6: make signoff from a clean clone with the release bars, one make of the step graph in 67 minutes:
+       SIGNOFF PASS for route-5, the layouts of releases 1.2, 1.3 and 1.4, the derivative and the speed grade, every
+       own check and sum gate on each, and all six hand-offs
+     - +27.6 (grade), others as release-9
+     - 0
+     - +2.1 (FF), +20.8 (SS) (grade)
+     - as hs-2, l3-2 and eco-3
+     - 0
+     - every released layout rebuilt bit for bit through the sum gates, the grade's final DEF equal to hs-2's
+     - 228.96 x 114.48 (26,211 um2) and 202.50 x 101.25 (20,503 um2)

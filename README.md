@@ -32,7 +32,7 @@ by the block's own rules with the settings in [hs/](hs/). The earlier releases b
 | Product | Clock | Die | Setup, hold | Power, IR drop | Sign-off |
 |---|---|---|---|---|---|
 | `mica_ssc`, release 1.4 | 954.6 ps | 228.96 x 114.48 um (26,211 um2) | +61.3 ps, +4.8 ps | 116.15 mW, 1.25% | SIGNOFF PASS (eco-3, release-8, release-9) |
-| `mica_ssc_hs`, release 1.6 | 848.5 ps | 228.96 x 114.48 um, release 1.4's outline and pins | +27.6 ps, +2.1 ps | 129.46 mW, 1.41% | SIGNOFF PASS (hs-2, 28 checks) |
+| `mica_ssc_hs`, release 1.6 | 848.5 ps | 228.96 x 114.48 um, release 1.4's outline and pins | +27.6 ps, +2.1 ps | 129.46 mW, 1.41% | SIGNOFF PASS (hs-2, 28 checks; release-10 at the release bars) |
 
 - Release 1.4's routed netlist misses 848.5 ps by 44.8 ps on 48 endpoints, all of them logic depth inside a lane or
   the staging unit ([runs/hs-1.rst](runs/hs-1.rst)). Synthesis at the grade's period and the flow's own repair close
@@ -52,10 +52,16 @@ by the block's own rules with the settings in [hs/](hs/). The earlier releases b
 - Power on the same workload rises from 116.15 to 129.46 mW, less than the clock ratio alone would give
   (runs/hs-2.rst).
 - The grade's figures come from hs-2: the layout made with the scripts of commit 53d88ac, signed off at commit
-  39ebe6a once the grade's cases were in.
+  39ebe6a once the grade's cases were in. Release-10 gave the same figures.
 - The release sums now also hold the final DEFs of route-5 and releases 1.2 to 1.4 and the derivative's netlist and
   final DEF, each checked as its layout ends in the release run; CI checks the derivative's netlist and runs the grade
   as a third leg.
+
+Release 1.6 is commit 0f5069a. `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of it with an empty build
+folder and no home folder of its own (run release-10, [runs/release-10.rst](runs/release-10.rst)): all 81 steps passed
+in 67 minutes, with **SIGNOFF PASS** at the release bars for route-5, releases 1.2, 1.3 and 1.4, the derivative and
+the speed grade, every released layout rebuilt bit for bit through the sum gates, and the grade's final DEF equal to
+hs-2's.
 
 ## Release 1.5
 
@@ -275,7 +281,7 @@ The requirements' exit criteria and the runs that show them:
 Release 1.1 is route-5 (signoff-5, release-5); release 1.2 is the ECO layout on it (eco-1, release-6); release 1.3 is
 the ECO layout on release 1.2 (eco-2, release-7); release 1.4 is the metal-only ECO layout on release 1.3 (eco-3,
 release-8); release 1.5's three-lane derivative is a layout of its own from synthesis (l3-2, release-9), and so is
-release 1.6's speed grade (hs-2). Their columns hold their own limits, which are the four-lane block's targets with
+release 1.6's speed grade (hs-2, release-10). Their columns hold their own limits, which are the four-lane block's targets with
 their own size and die goal, and for the grade its period, port budgets and memory power.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5, `mica_ssc_l3` | Release 1.6, `mica_ssc_hs` |
@@ -333,7 +339,7 @@ lane and macro check, the case generator at both periods with each scenario's co
 patch, the layout on release 1.4's outline and pins with spare groups and revision cells from the first placement
 and its sign-off (hs-2: SIGNOFF PASS, 28 checks), the project's checks, spare and revision checks and hand-off on
 it with the abstract view compared with release 1.4's, the period check, the power comparison by class, the release
-sums of every released layout as gates of the release run, and CI's grade leg. CI runs its three legs side by side in about 17 minutes (54 checks passed in 992 s on a clean
+sums of every released layout as gates of the release run, CI's grade leg, and the release run (release-10). CI runs its three legs side by side in about 17 minutes (54 checks passed in 992 s on a clean
 clone of 0f5069a with no home folder, on a quiet machine).
 
 Open:
