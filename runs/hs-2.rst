@@ -115,7 +115,8 @@ release 1.4's 750, since the synthesized logic itself draws 3.20 against 2.98 mW
 The mutants that survive are those of the four-lane block's draw on the same lines: 14 (the delay memory's enable
 held on), 15, 100 and 102 (a lane's clock gate kept running), which change power and no output; 28 (bit 2 of
 ``slot_distance`` held at 0 where only its sign and bit 3 decide the compare), which ``make mutant-proof`` proves
-equal on the four-lane RTL (``tools/mutant_proof.mk`` gives the sed); and 107 (``access_done`` inverted at the
+equal on the four-lane RTL, whose ``ssc_staging.sv`` is byte-identical to the grade's (``tools/mutant_proof.mk``
+gives the sed; the checker's verdict was EQUIVALENT); and 107 (``access_done`` inverted at the
 response load), which no test at the specified clocks shows. The grade's RTL is release 1.4's, so these lines are
 unchanged. Lines 73 and 74 of ``ssc_apb_interface.sv`` and lines 118 and 119 of ``ssc_correlator.sv`` stay uncovered, as in
 release 1.4's sign-off.

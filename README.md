@@ -348,8 +348,8 @@ Open:
   `input_data[10]`), thinner than the four-lane block's +4.8 ps; its setup is +27.6 ps against the four-lane
   block's +61.3 ps at its own period.
 - The grade's mutant survivors are the four-lane block's lines: 14, 15, 100 and 102 change power and no output, 107
-  is `access_done`, and 28 (`slot_distance` bit 2) was proved equal by `make mutant-proof` on the four-lane RTL,
-  not again on the grade's copy, which holds the same line.
+  is `access_done`, and 28 (`slot_distance` bit 2) is proved equal by `make mutant-proof` on the four-lane RTL,
+  whose `ssc_staging.sv` is byte-identical to the grade's; the proof was not run on the grade's top.
 - At 848.5 ps three of the saturation run's five exact landings take core epochs at the end of the run, after core
   resets, instead of blocks 2 to 4 of one epoch; the behaviours are those of release 1.4's case, the blocks are not.
 - Only one layout of the grade was routed. No useful skew, other floorplan or RTL change was tried, since the first
