@@ -1,5 +1,27 @@
 # A block that is laid out from synthesis in a build folder of its own (the three-lane derivative, the
-# speed grade) takes the rules below, with $(1) the prefix of its targets and $(2) that of its
+# speed grade) makes its sources as below, from $(2)_SOURCE_MAKE, which makes the patched copy of release
+# 1.4 in $(2)_DIR, and $(2)_DERIVE, which turns it into the block's sources; $(2)_DERIVE_SOURCES are the
+# files whose change starts the copy again.
+define DERIVATIVE_SOURCE
+
+.PHONY: $(1)-source
+
+$$(eval $$(call STAMP_RULE,$(1)-derive,$$($(2)_DERIVE_SOURCES)))
+
+$(1)-source: $$(call stamp,$(1)-derive)
+	@# a changed derivative step starts again from a fresh patched copy
+	@if [ -f $$($(2)_DIR)/derived ] && [ $$(call stamp,$(1)-derive) -nt $$($(2)_DIR)/derived ]; then \
+		rm -f $$($(2)_DESIGN) $$($(2)_DIR)/derived; fi
+	@$$($(2)_SOURCE_MAKE) eco-source
+	@if [ ! -f $$($(2)_DIR)/derived ] || [ $$($(2)_DESIGN) -nt $$($(2)_DIR)/derived ] || \
+			[ $$(call stamp,$(1)-derive) -nt $$($(2)_DIR)/derived ]; then \
+		echo "$$($(2)_DERIVE)"; \
+		$$($(2)_DERIVE) || { rm -f $$($(2)_DESIGN); exit 1; }; \
+		touch $$($(2)_DIR)/derived; \
+	fi
+endef
+
+# Such a block then takes the rules below, with $(1) the prefix of its targets and $(2) that of its
 # variables. Its own fragment sets $(2)_TOP, $(2)_WORK, $(2)_MAKE, $(2)_SPARE_USED and $(2)_REVISION, and
 # $(3) is the step of make signoff after which its layout counts as built.
 define DERIVATIVE_RULES

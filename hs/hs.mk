@@ -21,27 +21,17 @@ HS_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=hs ECO_DIR=$(HS_DIR) ECO_
 HS_DERIVE = python3 l3/derive.py --copy $(HS_SRC) --top $(HS_TOP) --lanes $(HS_LANES) --cases $(HS_CASES) \
 	--config hs/config.mk --period-ns $(HS_PERIOD_NS) --bench $(HS_BENCH) --sdc $(HS_SDC_FUNC)
 
-.PHONY: hs-source hs-sdc-check
-
-$(eval $(call STAMP_RULE,hs-derive,l3/derive.py hs/hs.mk))
+HS_DERIVE_SOURCES := l3/derive.py hs/hs.mk
 
 # the patched copy of release 1.4, then the grade's step on it
-hs-source: $(call stamp,hs-derive)
-	@# a changed derivative step starts again from a fresh patched copy
-	@if [ -f $(HS_DIR)/derived ] && [ $(call stamp,hs-derive) -nt $(HS_DIR)/derived ]; then \
-		rm -f $(HS_DESIGN) $(HS_DIR)/derived; fi
-	@$(HS_SOURCE_MAKE) eco-source
-	@if [ ! -f $(HS_DIR)/derived ] || [ $(HS_DESIGN) -nt $(HS_DIR)/derived ] || [ $(call stamp,hs-derive) -nt $(HS_DIR)/derived ]; then \
-		echo "$(HS_DERIVE)"; \
-		$(HS_DERIVE) || { rm -f $(HS_DESIGN); exit 1; }; \
-		touch $(HS_DIR)/derived; \
-	fi
+$(eval $(call DERIVATIVE_SOURCE,hs,HS))
 
 # The grade's constraints are the four-lane block's with the grade's period and port budgets; the
 # committed files must be what the generator gives.
 HS_GRADE_SDC = python3 hs/grade_sdc.py --func constraints/$(TOP).func.sdc --shift constraints/$(TOP).shift.sdc \
 	--out-func $(HS_SDC_FUNC) --out-shift $(HS_SDC_SHIFT)
 
+.PHONY: hs-sdc-check
 hs-sdc-check:
 	$(HS_GRADE_SDC) --check
 
@@ -117,7 +107,10 @@ hs-paths: $(PLATFORM)/grade.tcl flow/grade_paths.tcl flow/path_classes.py
 # alone explains (runs/hs-2.rst). Each run folder is a sign-off run with its power check.
 HS_POWER_BASE_RUN ?= $(BUILD)/signoff/$(TOP)_eco3
 HS_POWER_RUN ?= $(BUILD)/signoff/$(HS_TOP)
-HS_CLOCK_RATIO := $(shell python3 -c 'print(round(0.9546 / $(HS_PERIOD_NS), 4))')
+# the four-lane block's core period over the grade's, from the four-lane design
+HS_BASE_DESIGN := design.json
+HS_CLOCK_RATIO = $(shell python3 -c 'import json; clocks = json.load(open("$(HS_BASE_DESIGN)"))["clocks"]; \
+	print(round(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk") / $(HS_PERIOD_NS), 4))')
 
 .PHONY: hs-power-compare
 hs-power-compare: flow/power_classes.py flow/power_compare.py

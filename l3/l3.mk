@@ -10,22 +10,12 @@ L3_CASES := tests/cases/l3
 L3_SOURCE_MAKE = $(MAKE) --no-print-directory ECO_NAME=l3 ECO_DIR=$(L3_DIR) ECO_PATCHES="$(ECO3_PATCHES)" \
 	ECO_ADDED_RTL="$(ECO3_ADDED_RTL)"
 
-.PHONY: l3-source
-
-$(eval $(call STAMP_RULE,l3-derive,l3/derive.py))
+L3_DERIVE = python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES) --cases $(L3_CASES) \
+	--config l3/config.mk
+L3_DERIVE_SOURCES := l3/derive.py
 
 # the patched copy of release 1.4, then the derivative step on it
-l3-source: $(call stamp,l3-derive)
-	@# a changed derivative step starts again from a fresh patched copy
-	@if [ -f $(L3_DIR)/derived ] && [ $(call stamp,l3-derive) -nt $(L3_DIR)/derived ]; then \
-		rm -f $(L3_DESIGN) $(L3_DIR)/derived; fi
-	@$(L3_SOURCE_MAKE) eco-source
-	@if [ ! -f $(L3_DIR)/derived ] || [ $(L3_DESIGN) -nt $(L3_DIR)/derived ] || [ $(call stamp,l3-derive) -nt $(L3_DIR)/derived ]; then \
-		echo "python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES)"; \
-		python3 l3/derive.py --copy $(L3_SRC) --top $(L3_TOP) --lanes $(L3_LANES) --cases $(L3_CASES) --config l3/config.mk \
-			|| { rm -f $(L3_DESIGN); exit 1; }; \
-		touch $(L3_DIR)/derived; \
-	fi
+$(eval $(call DERIVATIVE_SOURCE,l3,L3))
 
 # Settings of the derivative's layout. Everything else is the four-lane block's.
 L3_FLOORPLAN_GROWTH ?= 1.28

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Writes a copy of an abstract LEF with one pin moved along its edge, then runs a compare on it that must fail."""
 import argparse
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from bad_input import run_check  # noqa: E402
 
 
 def main():
@@ -33,8 +35,7 @@ def main():
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("".join(lines))
 
-    command = [word for word in args.command if word != "--"]
-    result = subprocess.run(command + [str(args.out)], capture_output=True, text=True)
+    result, _ = run_check(args.command, [str(args.out)])
     print(result.stdout.strip())
     if result.returncode == 0:
         sys.exit(f"moved_pin: the copy with {args.pin} moved by {args.step} um passed")
