@@ -355,9 +355,16 @@ Open:
 - Only one layout of the grade was routed. No useful skew, other floorplan or RTL change was tried, since the first
   layout met every target.
 - The two equivalence proofs of the derivative that the review asked for (RR-29) are left to a later release.
-- `hs/config.mk` repeats the provision settings of `l3/config.mk` (the stock flow reads each as its configuration),
-  `hs/hs.mk` repeats the shape of the derivative's make settings, and `tests/checks/slow_period.py` makes its copy
-  as `tests/checks/no_aging_derate.py` does.
+- `hs/config.mk` repeats the provision settings of `l3/config.mk` (the stock flow reads each as its configuration,
+  and a shared include would escape the stages' source sums), `hs/hs.mk` repeats the shape of the derivative's
+  make settings and step list, `tests/checks/slow_period.py` makes its copy as `tests/checks/no_aging_derate.py`
+  does, and the generator's `with_room` and `with_delay` retry in the same way. Every patched copy (`make
+  eco-source` and its users) also copies the derivative's and the grade's case folders, which none of them reads,
+  so regenerating those cases makes all copies again.
+- Commit 1452f9c, after the release run, joins the two source steps into one make template, reads the clock ratio
+  from the four-lane design, reuses the bad-input helper in the moved-pin copy and drops a leftover of the grade's
+  model patch. Their make -n output, the grade's cases and the abstract and power steps were compared before and
+  after and are unchanged; release-10 was not run again on it.
 
 - Release 1.5's derivative keeps six mutant survivors. Five are the four-lane block's (5, 13, 15, 100 and 107 of its
   draw); survivor 103, the east lane's chain register loading in every slot, is new with three lanes and has no
