@@ -26,6 +26,9 @@ module ssc_apb_interface (
   logic raised;
   logic raise_next;
   logic transfer_start;
+  logic ready_reg;
+  logic slverr_reg;
+  logic [31:0] rdata_reg;
 
   ssc_sync u_acknowledge_sync (
     .clk      (pclk),
@@ -50,7 +53,7 @@ module ssc_apb_interface (
   end
 
   // a new transfer is never taken in the cycle that completes the previous one
-  assign transfer_start = apb_sel && apb_enable && !waiting && !apb_ready;
+  assign transfer_start = apb_sel && apb_enable && !waiting && !ready_reg;
 
   always_ff @(posedge pclk) begin
     if (transfer_start) begin
@@ -82,35 +85,41 @@ module ssc_apb_interface (
     if (rst) begin
       waiting <= 1'b0;
       raised <= 1'b0;
-      apb_ready <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata <= 32'd0;
+      ready_reg <= 1'b0;
+      slverr_reg <= 1'b0;
+      rdata_reg <= 32'd0;
     end else begin
       raised <= raise_next;
-      apb_ready <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata <= 32'd0;
+      ready_reg <= 1'b0;
+      slverr_reg <= 1'b0;
+      rdata_reg <= 32'd0;
       if (transfer_start) begin
         if (core_in_reset) begin
-          apb_ready <= 1'b1;
-          apb_slverr <= 1'b1;
+          ready_reg <= 1'b1;
+          slverr_reg <= 1'b1;
         end else begin
           waiting <= 1'b1;
         end
       end else if (waiting) begin
         if (core_in_reset) begin
           waiting <= 1'b0;
-          apb_ready <= 1'b1;
-          apb_slverr <= 1'b1;
+          ready_reg <= 1'b1;
+          slverr_reg <= 1'b1;
         end else if (raised && acknowledge_sync) begin
           waiting <= 1'b0;
-          apb_ready <= 1'b1;
-          apb_slverr <= response_error;
-          apb_rdata <= response_read_data;
+          ready_reg <= 1'b1;
+          slverr_reg <= response_error;
+          rdata_reg <= response_read_data;
         end
       end
     end
   end
+
+  // The outputs are zero from the moment that the APB reset rises, before the registers take it at
+  // the next edge, so that no transfer completes while the interface is in reset.
+  assign apb_ready = ready_reg && !rst;
+  assign apb_slverr = slverr_reg && !rst;
+  assign apb_rdata = rst ? 32'd0 : rdata_reg;
 
   // asynchronous clear, so that the core never finds a request from before its reset
   always_ff @(posedge pclk or posedge core_reset) begin

@@ -26,6 +26,7 @@ module ssc_channel_state (
   output logic [15:0]       active,
   output logic [15:0]       first_block,
   output logic [15:0]       pending,
+  output logic [15:0]       pending_next,
   output logic [15:0][15:0] stamp,
   output logic [15:0]       bank,
   output logic [15:0]       late,
@@ -117,23 +118,34 @@ module ssc_channel_state (
     end
   end
 
-  // a write of enable 0 wins over a post in the same cycle
+  // The pending flags as they stand after this edge, which the visit control reads ahead of the
+  // flags; a write of enable 0 wins over a post in the same cycle.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      if (rst) begin
+        pending_next[c] = 1'b0;
+      end else if (config_write[c] && !reg_write_data[0]) begin
+        pending_next[c] = 1'b0;
+      end else if (post_hit[c]) begin
+        pending_next[c] = 1'b1;
+      end else if (visit_hit[c] && activate_s2) begin
+        pending_next[c] = 1'b0;
+      end else begin
+        pending_next[c] = pending[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending <= pending_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
       if (rst) begin
-        pending[c] <= 1'b0;
         bank[c] <= 1'b0;
-      end else begin
-        if (config_write[c] && !reg_write_data[0]) begin
-          pending[c] <= 1'b0;
-        end else if (post_hit[c]) begin
-          pending[c] <= 1'b1;
-        end else if (visit_hit[c] && activate_s2) begin
-          pending[c] <= 1'b0;
-        end
-        if (visit_hit[c] && activate_s2) begin
-          bank[c] <= ~bank[c];
-        end
+      end else if (visit_hit[c] && activate_s2) begin
+        bank[c] <= ~bank[c];
       end
     end
   end

@@ -57,6 +57,7 @@ module ssc_lane #(
 
   logic [15:0]       enable;
   logic [15:0]       pending;
+  logic [15:0]       pending_next;
   logic [15:0][1:0]  system;
   logic [15:0][10:0] code_select;
   logic [15:0][15:0] gain_i;
@@ -266,6 +267,7 @@ module ssc_lane #(
     .active          (active),
     .first_block     (first_block),
     .pending         (pending),
+    .pending_next    (pending_next),
     .stamp           (stamp),
     .bank            (bank),
     .late            (late),
@@ -300,6 +302,7 @@ module ssc_lane #(
     .running          (running_copy),
     .slot             (slot),
     .pending          (pending),
+    .pending_next     (pending_next),
     .stamp            (stamp),
     .bank             (bank),
     .active           (active),

@@ -23,6 +23,9 @@ module ssc_output (
   localparam logic [3:0] TAKE_SLOT = 4'd12;
 
   logic               running_copy;
+  logic               res_valid_reg;
+  logic [7:0]         res_i_reg;
+  logic [7:0]         res_q_reg;
   logic [3:0]         slot;
   logic               filled_copy;
   logic               cancel_copy;
@@ -109,19 +112,25 @@ module ssc_output (
   // output registers and broadcast head, loaded at the end of slot 15
   assign output_strobe = slot == 4'd15 && filled_copy;
 
+  // The ports are zero from the moment that the core reset rises, before the registers take it at the
+  // next edge.
+  assign res_valid = res_valid_reg && !rst;
+  assign res_i = rst ? 8'd0 : res_i_reg;
+  assign res_q = rst ? 8'd0 : res_q_reg;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
-      res_i <= 8'd0;
-      res_q <= 8'd0;
+      res_valid_reg <= 1'b0;
+      res_i_reg <= 8'd0;
+      res_q_reg <= 8'd0;
       residual_valid <= 1'b0;
       residual_i <= 8'd0;
       residual_q <= 8'd0;
       saturation <= 1'b0;
     end else begin
-      res_valid <= output_strobe;
-      res_i <= output_strobe ? rounded_i : 8'd0;
-      res_q <= output_strobe ? rounded_q : 8'd0;
+      res_valid_reg <= output_strobe;
+      res_i_reg <= output_strobe ? rounded_i : 8'd0;
+      res_q_reg <= output_strobe ? rounded_q : 8'd0;
       residual_valid <= output_strobe;
       residual_i <= output_strobe ? rounded_i : 8'd0;
       residual_q <= output_strobe ? rounded_q : 8'd0;

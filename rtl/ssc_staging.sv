@@ -123,6 +123,7 @@ module ssc_staging #(
   logic        set_due;
   logic        set_middle;
   logic        stall_next;
+  logic        ready_reg;
 
   // A set due within two periods has (stamp - 1 - v) mod 2^16 <= 2, where v = sample_count - 1023.
   // The copy of the count is one behind in the first cycle of a period.
@@ -465,10 +466,14 @@ module ssc_staging #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prm_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      prm_ready <= !stall_next;
+      ready_reg <= !stall_next;
     end
   end
+
+  // The port is low from the moment that the core reset rises, before the register takes it at the
+  // next edge, so that no beat is transferred while the unit is in reset.
+  assign prm_ready = ready_reg && !rst;
 
 endmodule

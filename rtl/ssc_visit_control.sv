@@ -5,6 +5,7 @@ module ssc_visit_control (
   input  logic              running,
   input  logic [3:0]        slot,
   input  logic [15:0]       pending,
+  input  logic [15:0]       pending_next,
   input  logic [15:0][15:0] stamp,
   input  logic [15:0]       bank,
   input  logic [15:0]       active,
@@ -44,6 +45,8 @@ module ssc_visit_control (
   logic        update_s4;
   logic [15:0] next_visit;
   logic [15:0] activation_distance;
+  logic [15:0] post_distance;
+  logic        post_soon;
   logic [15:0] soon;
 
   // The column counts the visits itself from its slot, so that no adder hangs on the long wires from
@@ -61,12 +64,21 @@ module ssc_visit_control (
     end
   end
 
-  // a pending set that activates in this period or one of the next two, registered before it
-  // leaves the column
+  // A pending set that activates in the next cycle's period or one of the two after it, registered
+  // before it leaves the column, so that the flag shows the cycle in which the set is due. It is
+  // formed from the pending flags and stamps as they stand after this edge, with the stamp of a post
+  // in this cycle in place of the channel's.
+  assign post_distance = post_stamp - activation_sample;
+  assign post_soon = post_distance <= 16'd2;
+
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      activation_distance = stamp[c] - next_visit;
-      soon[c] = pending[c] && activation_distance <= 16'd2;
+      activation_distance = stamp[c] - activation_sample;
+      if (post_valid && post_channel == 4'(c)) begin
+        soon[c] = pending_next[c] && post_soon;
+      end else begin
+        soon[c] = pending_next[c] && activation_distance <= 16'd2;
+      end
     end
   end
 
