@@ -74,7 +74,7 @@ block serves ``16 * LANES`` channels. ``mica_ssc`` has four lanes, and the deriv
      - out
      - 1
      - north
-     - Stream ready, driven by a flop.
+     - Stream ready, from a flop through a gate that holds it low while the core reset is asserted.
    * - ``apb_sel``, ``apb_enable``, ``apb_write``
      - in
      - 1 each
@@ -124,10 +124,11 @@ block serves ``16 * LANES`` channels. ``mica_ssc`` has four lanes, and the deriv
 Sample timing
 -------------
 
-The first ``smp_valid`` that the block samples after a core reset starts the slot counter. That cycle is slot 0,
-and every cycle after it has slot number ``(cycles since then) mod 16``. The 16 cycles that start at a slot 0 form one
-sample period. Input samples are numbered by the 16-bit sample counter, modulo 65,536. The sample taken in the first
-slot 0 after reset is sample 0, and period ``n`` is the period that starts with the slot 0 of sample ``n``.
+The first ``smp_valid`` that the block samples after a core reset starts the slot counter. That cycle, which ends at
+the edge that samples the strobe, is slot 0, and every cycle after it has slot number ``(cycles since then) mod 16``.
+The 16 cycles that start at a slot 0 form one sample period. Input samples are numbered by the 16-bit sample counter,
+modulo 65,536. The sample taken in the first slot 0 after reset is sample 0, and period ``n`` is the period that
+starts with the slot 0 of sample ``n``.
 
 A strobe in slot 0 delivers the sample of that period. A strobe in any other slot is dropped. A slot 0 without a
 strobe delivers the sample 0 + 0j. Both events set ``STATUS.strobe_error`` and count in ``STROBE_ERROR_COUNT``. Once
@@ -234,8 +235,9 @@ Pending sets
 ^^^^^^^^^^^^
 
 An on-time set is written into the channel's inactive parameter bank and becomes pending with its stamp. If the
-channel already has a pending set, the new set replaces it, and the replacement counts in ``REPLACE_COUNT``. A late set
-leaves a pending set untouched. Sets are accepted and activated whether or not the channel is enabled.
+channel already has a pending set, the new set replaces it, and the replacement counts in ``REPLACE_COUNT``. For this,
+an on-time set counts as pending from the edge after its last beat, although its ``pending`` flag is set later. A late
+set leaves a pending set untouched. Sets are accepted and activated whether or not the channel is enabled.
 
 A write of ``CHANNEL_CONFIG`` with ``enable`` 0 clears the channel's pending set and cancels its sets in the staging
 unit, whether or not the channel was enabled. Let ``W`` be the edge at which the write lands. A set for the channel
@@ -329,6 +331,12 @@ Counters are 16 bits in bits 15:0, stop at 65,535 and are cleared by any write (
 Where an event and a clearing write land in the same edge, the event wins (a counter reads 1, a flag stays set). Every register but ``CONTROL``
 resets to 0 on a core reset, apart from ``STATUS.restart``, which a core reset sets, and ``ID``.
 
+Each flag, counter and gain update takes its event within 8 ``clk`` edges of the edge that gives the event: the last
+beat of a set or the beat that discards it, the end of the slot cycle of the visit (``active`` and ``pending`` at an
+activation, ``underrun``, a gain update), the edge at which ``res_valid`` rises with the residual
+(``SATURATION_COUNT``), or the edge that samples a strobe (``strobe_error``, ``STROBE_ERROR_COUNT``). ``SAMPLE_COUNT``
+takes a sample's number one edge before its strobe is sampled.
+
 Revision field
 ^^^^^^^^^^^^^^
 
@@ -353,15 +361,19 @@ sum of block ``b``.
 ``STATUS.level_ready`` is set at the same edge for every block, whether or not it was cleared after the previous
 one. A read of ``STATUS`` that lands at that edge still finds the flag as it was before. Reads leave it, and only a
 write with bit 2 set clears it. A clearing write that lands at the edge where a block sets the flag leaves it set, as
-for every flag. To read each block's sum once, software waits for the flag, clears it and then reads
-``RESIDUAL_LEVEL``, so that a block that ends between the clear and the read sets the flag again.
+for every flag. Software that waits for the flag, clears it and then reads ``RESIDUAL_LEVEL`` reads each block's sum
+once if the clear and the read land before the next block ends. If a block ends between them, it sets the flag again
+and the read returns its sum, so that sum is read twice and the block before it not at all.
 
 A core reset clears the register, ``STATUS.level_ready`` and the partial sum of the current block. The sample count
 starts again at 0, so the first block after the reset holds the first 512 residuals presented after it, and the
 register reads 0 until that block ends. A block cut by a reset is never reported.
 
 A write of ``CONTROL`` lands at one edge like any other write, so the residual or gain update that it first
-affects depends on that edge. Change it while no channel is active, or accept a change at an unknown sample.
+affects depends on that edge. The residual with which ``res_valid`` rises at edge ``Y`` is formed with ``cancel`` as
+written up to edge ``Y - 4`` and ``scale`` as written up to edge ``Y - 3``, so one write can switch them one residual
+apart. A block-end visit uses ``gain_shift`` as it uses the channel's registers (see Transfers and their timing).
+Change ``CONTROL`` while no channel is active, or accept a change at an unknown sample.
 
 ``system`` selects the code: 0 for GPS, QZSS and SBAS L1 C/A, 1 for BeiDou B1I, 2 for GLONASS L1OF; 3 behaves as 0.
 For C/A, ``code_select[9:0]`` is the G2 register's state at the first chip. For B1I, ``code_select[10:0]`` is the mask
@@ -416,7 +428,9 @@ Outcomes where requests meet
    * - APB gain write and the gain update of the same channel
      - The gain update at the block-end visit is discarded if a write to that channel's gain has landed since the
        previous visit of the channel, or lands before the update writes the gain. The written value stands. This
-       includes a write in the same cycle as the update.
+       includes a write in the same cycle as the update. A write has landed since the previous visit if it lands
+       more than four edges after the end of that visit's slot cycle, and for one within four edges of it either
+       outcome is allowed.
    * - Staging write against an activation of the same channel
      - A set never writes the bank that is being activated. A new set for a channel whose pending set is due within
        two sample periods is held at ``prm_ready`` until that activation is done, and is then written to the new
@@ -452,7 +466,8 @@ Outcomes where requests meet
        nothing of it survives the reset: the core carries out no request after a reset that was raised before it,
        and a write carried out before the reset is undone by it.
    * - APB access in progress when ``presetn`` falls
-     - It is abandoned. Its write took effect only if the core had already carried it out.
+     - It is abandoned, with no completion. If the APB side had raised its request before the fall, the core still
+       carries the access out, so a write takes effect.
    * - APB access in the cycle after the previous one completed
      - Served like any other, in 3 to 6 ``pclk`` cycles, because the handshake is idle again by then (see Transfers and
        their timing).
@@ -470,20 +485,23 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through two flops in their own domain. The logic of a domain
-first samples its inputs at the third rising edge of its clock after its reset pin rises. In scan mode
-(``scan_mode`` high) the synchronizers are bypassed and the pins reset the logic directly.
+first samples its inputs at the third rising edge of its clock after its reset pin rises. ``prm_ready`` rises at the
+third ``clk`` edge after ``rst_n`` rises, so the first beat is transferred at the fourth edge at the earliest. In scan
+mode (``scan_mode`` high) the synchronizers are bypassed and the pins reset the logic directly.
 
 ``rst_n`` alone returns the datapath, configuration, gains, flags and counters to their reset values: every channel
 disabled and inactive, no set pending, gains zero, ``CONTROL`` at its reset value and ``STATUS.restart`` set.
-``prm_ready`` and ``res_valid`` are 0, and ``smp_valid`` is ignored. After the release the slot counter waits for the
-first strobe, the sample counter restarts at 0, ``res_valid`` stays low until the residual of the new sample 0, and the
-staging unit drops beats up to the first ``prm_first``. The tracking engine re-bases its stamps on the first
-``res_valid`` after the release, which carries sample 0 (see Sample timing). Power-up is a core reset too. The
-memories keep their contents, which are not read before they are written again.
+``prm_ready``, ``res_valid``, ``res_i`` and ``res_q`` are 0 from the moment ``rst_n`` falls, and ``smp_valid`` is
+ignored. After the release the slot counter waits for the first strobe, the sample counter restarts at 0,
+``res_valid`` stays low until the residual of the new sample 0, and the staging unit drops beats up to the first
+``prm_first``. The tracking engine re-bases its stamps on the first ``res_valid`` after the release, which carries
+sample 0 (see Sample timing). Power-up is a core reset too. The memories keep their contents, which are not read
+before they are written again.
 
 ``rst_n`` may be of any width. The APB side has its own synchronizer of ``rst_n``. Its fall clears the request to the
 core at once, and the request stays low until the APB side has seen the reset and ended the access in progress, so
 an access raised before a core reset is never carried out after it.
 
-``presetn`` alone resets the APB interface and its half of the handshake. The core keeps running with its
-configuration. An access in the first ``pclk`` cycle after the release is served normally.
+``presetn`` alone resets the APB interface and its half of the handshake, and ``apb_ready``, ``apb_slverr`` and
+``apb_rdata`` are 0 from the moment it falls. The core keeps running with its configuration. An access in the first
+``pclk`` cycle after the release is served normally.

@@ -470,11 +470,14 @@ and FF.
 
 An SDFHx1 at the 60 ps slew limit has about 105 ps of clock to output and 30 ps of setup. With the uncertainty, about
 700 ps of nominal gate delay remain inside a lane and about 680 ps on a path between columns, whose launch and capture
-clocks share only the spine. No path needs more than a 29-bit add or a 5-bit by 8-bit multiply in one cycle, every
-port is registered next to its pin (apart from the stream's ready flop and framing state, which the stall rule
-needs in the cycle of the beat), and every value that crosses a column or comes from a central unit is captured in
-a register at its destination before any logic. The two clocks are asynchronous. Every crossing passes a two-flop
-synchronizer, and the constraints bound each crossing path with a maximum delay of one ``clk`` period.
+clocks share only the spine. No path needs more than a 29-bit add or a 5-bit by 8-bit multiply in one cycle. Every
+input is registered next to its pin, apart from the stream inputs that the ready flop and the framing state take,
+which the stall rule needs in the cycle of the beat. Every functional output comes from a register next to its pin.
+``prm_ready``, ``res_*`` and the APB outputs then pass a gate that holds them at 0 while the reset of their domain is
+asserted, so that they are 0 from the moment the reset pin falls rather than from the next clock edge. Every value
+that crosses a column or comes from a central unit is captured in a register at its destination before any logic. The
+two clocks are asynchronous. Every crossing passes a two-flop synchronizer, and the constraints bound each crossing
+path with a maximum delay of one ``clk`` period.
 
 ``rst_n`` has a second reset synchronizer in the ``pclk`` domain. Its output clears the APB side's request flop
 asynchronously and marks the core reset until the APB side has seen it through a two-flop synchronizer. While it is
