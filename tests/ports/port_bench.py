@@ -11,17 +11,20 @@ import sys
 import time
 from pathlib import Path
 
-TESTS = "cbda"
+TESTS = "cbdea"
 TITLES = {
     "c": "power-up with pclk standing still",
     "b": "presetn against a completing transfer",
     "d": "last beat against the start of a due window, slots 0 to 15",
+    "e": "second set held open while a first set, not due, is posted",
     "a": "rst_n against an offered beat and a residual",
 }
+PAUSES = 5
 RUN_SECONDS = 120
-TEST_LINE = re.compile(r"^PORTS TEST ([a-d]) (PASS|FAIL)\b")
+TEST_LINE = re.compile(r"^PORTS TEST ([a-e]) (PASS|FAIL)\b")
 VERDICT = re.compile(r"^PORTS (PASS|FAIL)$")
 CASE = re.compile(r"^PORTS CASE d slot (\d+) channel (\d+) last beat (.*) (PASS|FAIL)$")
+REPLACE_CASE = re.compile(r"^PORTS CASE e lane (\d+) channel (\d+) pause (\d+) (PASS|FAIL)$")
 
 
 def copy_with_patch(source, patch, out):
@@ -98,7 +101,11 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command with {files}, {top} and {plusargs}")
     parser.add_argument("--patch", type=Path, help="patch applied forward to a copy of the source")
     parser.add_argument("--expect", choices=("pass", "fail"), default="pass")
+    parser.add_argument("--tests", default=TESTS, help=f"tests to run, in the order {TESTS}")
     args = parser.parse_args()
+    if not args.tests or any(name not in TESTS for name in args.tests) or len(set(args.tests)) != len(args.tests):
+        sys.exit(f"port_bench: --tests {args.tests!r} is not a selection of {TESTS}")
+    tests_run = "".join(name for name in TESTS if name in args.tests)
 
     if not (args.source / "design.json").is_file():
         sys.exit(f"port_bench: no design.json in {args.source}")
@@ -113,19 +120,26 @@ def main():
     failed = False
     if args.expect == "pass":
         log = args.out / "run.log"
-        code, seconds, lines = simulate(args.sim, listing, top, common + [f"+tests={TESTS}"], log)
+        code, seconds, lines = simulate(args.sim, listing, top, common + [f"+tests={tests_run}"], log)
         tests, verdict = outcome(lines)
-        if run_line.format(TESTS) not in lines:
+        if run_line.format(tests_run) not in lines:
             print(f"  the bench did not report the expected setup ({log})")
             failed = True
-        for name in TESTS:
+        for name in tests_run:
             state = tests.get(name, "NO VERDICT")
             print(f"  test {name} ({TITLES[name]}): {state}")
             failed |= state != "PASS"
-        cases = [CASE.match(line) for line in lines if CASE.match(line)]
-        passed = sum(1 for case in cases if case[4] == "PASS")
-        print(f"  test d cases passed: {passed} of {len(cases)}")
-        failed |= len(cases) != 32 or passed != len(cases)
+        if "d" in tests_run:
+            cases = [CASE.match(line) for line in lines if CASE.match(line)]
+            passed = sum(1 for case in cases if case[4] == "PASS")
+            print(f"  test d cases passed: {passed} of {len(cases)}")
+            failed |= len(cases) != 32 or passed != len(cases)
+        if "e" in tests_run:
+            cases = [REPLACE_CASE.match(line) for line in lines if REPLACE_CASE.match(line)]
+            passed = sum(1 for case in cases if case[4] == "PASS")
+            lanes_seen = sorted({int(case[1]) for case in cases})
+            print(f"  test e cases passed: {passed} of {len(cases)}, lanes {', '.join(map(str, lanes_seen))}")
+            failed |= len(cases) != PAUSES * args.lanes or passed != len(cases) or lanes_seen != list(range(args.lanes))
         if code is None:
             print(f"  the simulator ran past {RUN_SECONDS} s")
         elif code != 0:
@@ -136,7 +150,7 @@ def main():
             show_errors(lines)
     else:
         # each test runs alone on a faulty copy, so that every failure is the test's own
-        for name in TESTS:
+        for name in tests_run:
             log = args.out / f"run_{name}.log"
             code, seconds, lines = simulate(args.sim, listing, top, common + [f"+tests={name}"], log)
             tests, verdict = outcome(lines)
@@ -150,13 +164,17 @@ def main():
                 for case in cases:
                     if case[4] == "FAIL":
                         print(f"    slot {case[1]:>2} channel {case[2]:>2}, last beat {case[3]}: FAIL")
+            if name == "e":
+                for line in lines:
+                    if (case := REPLACE_CASE.match(line)) and case[4] == "FAIL":
+                        print(f"    lane {case[1]} channel {case[2]:>2}, pause {case[3]}: FAIL")
             if shown:
                 show_errors(lines, 2)
             failed |= not shown
     if args.expect == "pass":
         print(f"{args.name}: {'FAIL' if failed else 'PASS'}")
     else:
-        print(f"{args.name}: {'a test did not fail' if failed else 'every test fails'} on the copy")
+        print(f"{args.name}: {'a test did not fail' if failed else f'every test of {tests_run} fails'} on the copy")
     sys.exit(1 if failed else 0)
 
 

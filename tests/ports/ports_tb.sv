@@ -96,7 +96,7 @@ module ports_tb;
   localparam int RELEASE_CYCLES = 8;
 
   // in the order in which they run
-  localparam string TEST_NAMES[4] = '{"c", "b", "d", "a"};
+  localparam string TEST_NAMES[5] = '{"c", "b", "d", "e", "a"};
 
   string tests;
   real period_ns;
@@ -329,8 +329,8 @@ module ports_tb;
 
   // offer a beat from cycle n until it is transferred; returns the edge of the transfer
   task automatic offer_beat(input logic first, input logic last, input logic [63:0] data, input int n,
-                            input int limit, output int taken);
-    at_cycle(n, "d");
+                            input int limit, output int taken, input string name = "d");
+    at_cycle(n, name);
     prm_valid = 1'b1;
     prm_first = first;
     prm_last = last;
@@ -472,6 +472,97 @@ module ports_tb;
     apb_write_register("d", CONTROL, CONTROL_RESET & ~32'd1);
   endtask
 
+  // test e: a second set for a channel while the channel's first set, not due, is posted
+  localparam int PAUSES[5] = '{1, 3, 5, 7, 9};
+  localparam int STAMP_AHEAD = 400;
+  localparam int SECOND_LAST = 24;
+
+  logic replace_watch;
+  int first_end;
+
+  // no set in this test is ever due, so the stream must never stall
+  always @(negedge clk) begin
+    if (replace_watch)
+      expect_true("e", prm_ready === 1'b1, $sformatf("prm_ready %b in cycle %0d, %0d cycles after a first set ended",
+                                                  prm_ready, cycle, cycle - first_end));
+  end
+
+  task automatic replace_checks();
+    logic [31:0] rdata;
+    logic [31:0] replaced;
+    logic [31:0] late;
+    logic [31:0] format;
+    int channels[$];
+    int pauses[$];
+    int failed_before;
+    int taken;
+    int start;
+    logic [15:0] stamp;
+
+    // each lane takes every pause, on its own channel
+    foreach (PAUSES[index]) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        channels.push_back(16 * lane + 3 * index + lane);
+        pauses.push_back(PAUSES[index]);
+      end
+    end
+
+    // disabled, so that no pending set is left from an earlier test and no activation changes a residual
+    foreach (channels[index]) apb_write_register("e", 12'h400 + 12'(16 * channels[index]), 32'd0);
+    apb_read("e", REPLACE_COUNT, replaced);
+    apb_read("e", LATE_COUNT, late);
+    apb_read("e", FORMAT_COUNT, format);
+
+    first_end = 0;
+    at_cycle(cycle + 2, "e");
+    replace_watch = 1'b1;
+    foreach (channels[index]) begin
+      string what;
+      failed_before = failures["e"];
+      what = $sformatf("channel %0d, pause %0d", channels[index], pauses[index]);
+      start = cycle + 1;
+
+      // first set, stamped well ahead of the current visit
+      stamp = 16'((start - FIRST_STROBE - 1) / 16 - 1023 + 1 + STAMP_AHEAD);
+      offer_beat(1'b1, 1'b0, header(channels[index], stamp), start, 0, taken, "e");
+      offer_beat(1'b0, 1'b0, 64'd0, start + 1, 0, taken, "e");
+      offer_beat(1'b0, 1'b0, 64'd0, start + 2, 0, taken, "e");
+      offer_beat(1'b0, 1'b1, 64'd0, start + 3, 0, taken, "e");
+      expect_true("e", taken == start + 3, {what, ": first set not taken at once"});
+      first_end = start + 3;
+
+      // second set from the next cycle, its middle beats after the pause and its last beat well after the post
+      offer_beat(1'b1, 1'b0, header(channels[index], stamp + 16'd16), first_end + 1, 0, taken, "e");
+      expect_true("e", taken == first_end + 1, {what, ": header of the second set not taken at once"});
+      offer_beat(1'b0, 1'b0, 64'd0, first_end + 1 + pauses[index], 0, taken, "e");
+      expect_true("e", taken == first_end + 1 + pauses[index], {what, ": beat 1 of the second set not taken at once"});
+      offer_beat(1'b0, 1'b0, 64'd0, first_end + 2 + pauses[index], 0, taken, "e");
+      expect_true("e", taken == first_end + 2 + pauses[index], {what, ": beat 2 of the second set not taken at once"});
+      offer_beat(1'b0, 1'b1, 64'd0, first_end + SECOND_LAST, 0, taken, "e");
+      expect_true("e", taken == first_end + SECOND_LAST, {what, ": last beat of the second set not taken at once"});
+
+      // one replacement for the case, once the counter has taken it
+      at_cycle(first_end + SECOND_LAST + 12, "e");
+      apb_read("e", REPLACE_COUNT, rdata);
+      expect_true("e", rdata === replaced + 32'd1, $sformatf("%s: REPLACE_COUNT %0d, expected %0d", what, rdata,
+                                                           replaced + 32'd1));
+      replaced = rdata;
+      $display("PORTS CASE e lane %0d channel %0d pause %0d %s", channels[index] / 16, channels[index], pauses[index],
+               failures["e"] == failed_before ? "PASS" : "FAIL");
+    end
+    replace_watch = 1'b0;
+
+    foreach (channels[index]) begin
+      apb_read("e", 12'h408 + 12'(16 * channels[index]), rdata);
+      expect_true("e", rdata[2:0] === 3'b010, $sformatf("channel %0d: flags %b, expected pending and not active",
+                                                        channels[index], rdata[3:0]));
+    end
+    apb_read("e", LATE_COUNT, rdata);
+    expect_true("e", rdata === late, $sformatf("LATE_COUNT %0d, %0d before the test", rdata, late));
+    apb_read("e", FORMAT_COUNT, rdata);
+    expect_true("e", rdata === format, $sformatf("FORMAT_COUNT %0d, %0d before the test", rdata, format));
+  endtask
+
   // test a: rst_n falls 80 ps after an edge at which res_valid rises, while a beat is offered
   task automatic core_reset_checks();
     int fall;
@@ -528,7 +619,7 @@ module ports_tb;
   // run
   initial begin
     longint half_fs;
-    if (!$value$plusargs("tests=%s", tests)) tests = "cbda";
+    if (!$value$plusargs("tests=%s", tests)) tests = "cbdea";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9546;
     if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
     if (!$value$plusargs("id=%h", id_value)) id_value = 32'h55C0_0003 | (32'(lanes) << 8);
@@ -558,6 +649,7 @@ module ports_tb;
     scan_in = '0;
     cycle = 0;
     stream_watch = 1'b0;
+    replace_watch = 1'b0;
     held_first = -1;
     held_last = -2;
     held_taken = -1;
@@ -586,6 +678,7 @@ module ports_tb;
     else #(APB_START_FS * 1fs);
     if (selected("b")) apb_reset_checks();
     if (selected("d")) stream_checks();
+    if (selected("e")) replace_checks();
     if (selected("a")) core_reset_checks();
     finish_run();
   end
