@@ -39,7 +39,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: all grade synth equiv early cells ci clean
 
-all: synth
+all: four-final l3-final hs-final
 
 grade: $(PLATFORM)/grade.tcl
 
@@ -89,6 +89,12 @@ include tools/tools.mk
 
 # release 1.6, a faster speed grade of the four-lane block laid out from synthesis
 -include hs/hs.mk
+
+# directed port and stream tests of the three blocks
+-include tools/ports.mk
+
+# release 1.7, the four-lane block laid out from synthesis
+-include four/four.mk
 
 # the checks of every landing; prints one line a check and 'N passed, N failed'
 ci:

@@ -69,16 +69,16 @@ $(1)-check-revision: $$($(2)_FINAL_DEF) flow/check_revision.py flow/netlist.py t
 		--bit 0 -- $$($(2)_REVISION_CHECK) --revision $$($(2)_REVISION)
 
 # The views are made by the block's hand-off rules in the build folder, from the routed layout as it
-# stands. The spare list goes with them, and the pin order keeps the four-lane block's sequence on
-# every edge, which the hand-off's pin check holds.
+# stands. The spare list goes with them, and where $(2)_PIN_SEQUENCE names the four-lane block's pin
+# order, the hand-off's pin check holds the block's sequence to it on every edge.
 $(2)_AS_BUILT = $$(foreach file,$$($(2)_WORK)/synth/$$($(2)_TOP).v $$($(2)_WORK)/platform/asap7/grade.tcl \
 	$$(addprefix $$($(2)_WORK)/layout/,floorplan.tcl 3_place.def 3_place.v scan_chains.txt scan_chains_final.txt \
 	pin_order.csv 6_final.def 6_final.v 6_final.gds),-o $$(file))
 $(2)_HANDOFF_SPARES := $$($(2)_WORK)/layout/spares.txt
 
-$(1)-handoff: $$($(2)_HANDOFF_SPARES) $$(LAYOUT_DIR)/floorplan.tcl
+$(1)-handoff: $$($(2)_HANDOFF_SPARES)
 	$$($(2)_MAKE) $$($(2)_AS_BUILT) HANDOFF_SPARES=$$(abspath $$($(2)_HANDOFF_SPARES)) \
-		HANDOFF_PIN_SEQUENCE=$$(abspath $$(LAYOUT_DIR)/pin_order.csv) handoff
+		$$(if $$($(2)_PIN_SEQUENCE),HANDOFF_PIN_SEQUENCE=$$(abspath $$($(2)_PIN_SEQUENCE))) handoff
 
 # With an item of this block pending, --release fails its run. The release run is then make signoff
 # SIGNOFF_FLAGS=--release $(2)_SIGNOFF_FLAGS=, and the step keeps its SIGNOFF OPEN as not signed off
@@ -99,7 +99,7 @@ $(2)_BUILT_STEPS := $(1)-signoff-run $$(addprefix $(1)-,$$(SIGNOFF_CHECKS)) $(1)
 
 .PHONY: $$(addprefix step-,$$($(2)_BUILT_STEPS))
 
-step-$(1)-signoff-run: step-$(3) step-eco2-plan-sums
+step-$(1)-signoff-run: step-$(3)
 	@$$(call SIGNOFF_STEP,$(1)-signoff-run,$$($(2)_SIGNOFF_RUN),verdict)
 
 $$(addprefix step-$(1)-,$$(SIGNOFF_CHECKS)): step-$(1)-%: step-$(3)
@@ -108,6 +108,6 @@ $$(addprefix step-$(1)-,$$(SIGNOFF_CHECKS)): step-$(1)-%: step-$(3)
 $$(addprefix step-,$(1)-check-spares $(1)-check-revision): step-%: step-$(3)
 	@$$(call SIGNOFF_STEP,$$*,$$(SIGNOFF_MAKE) $$*)
 
-step-$(1)-handoff: step-$(3) step-$(1)-check-spares step-eco2-plan-sums
+step-$(1)-handoff: step-$(3) step-$(1)-check-spares
 	@$$(call SIGNOFF_STEP,$(1)-handoff,$$(SIGNOFF_MAKE) $(1)-handoff)
 endef

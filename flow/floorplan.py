@@ -55,6 +55,9 @@ def read_scan_twins(path):
     return twins
 
 
+RESET_SYNCHRONIZERS = ("u_core_reset.", "u_apb_reset.", "u_core_reset_apb.")
+
+
 def named_unit(name):
     lane = LANE_NAME.match(name)
     if lane:
@@ -72,7 +75,8 @@ def assign_units(netlist, lef, lane_count):
     Registers, clock gates and memories take the unit of their name. A gate without a hierarchical
     name belongs to a unit when every register, memory and port in its fan-in and fan-out cones does.
     A gate between units stands by the unit that drives it, where its fan-in cone lies in one unit,
-    because an unfenced cell is spread into whatever room the fences leave, far from its nets.
+    because an unfenced cell is spread into whatever room the fences leave, far from its nets. A
+    domain's reset reaches every unit, so the reset synchronizers decide no gate's unit.
     """
     units = [f"lane{lane}" for lane in range(lane_count)] + list(NORTH_UNITS) + ["west", "east", "shared"]
     bit = {unit: 1 << index for index, unit in enumerate(units)}
@@ -84,7 +88,9 @@ def assign_units(netlist, lef, lane_count):
         master = lef[cell]
         boundary = master.kind.startswith("BLOCK") or "CLK" in master.pins
         hierarchical = "." in name or "/" in name
-        if boundary or hierarchical:
+        if name.startswith(RESET_SYNCHRONIZERS):
+            fixed[index] = 0
+        elif boundary or hierarchical:
             fixed[index] = bit[named_unit(name)] if hierarchical else shared
         for pin, net in pins.items():
             if net.startswith("1'b"):

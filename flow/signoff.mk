@@ -2,16 +2,7 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 SIGNOFF_JOBS ?= 6
 # --release for the release run
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-ECO_SIGNOFF_RUN ?= signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-ECO2_SIGNOFF_RUN ?= signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-ECO3_SIGNOFF_RUN ?= signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS ?= check-floorplan check-clock-layers check-derate check-slvt scan-sim xcheck
-
-# The cell counts, the derate check and the scan shift read the netlist that is handed over, with
-# the chains as stitched again after the tree.
-SIGNOFF_CHECK_SETTINGS ?= NETLIST=$(LAYOUT_DIR)/6_final.v DERATE_NETLIST=$(LAYOUT_DIR)/6_final.v \
-	SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v SCAN_CHAIN_LIST=$(LAYOUT_DIR)/scan_chains_final.txt
 
 # Steps after the build take the layout as it stands. Where the build failed, they then fail on
 # what it left, rather than start the layout again.
@@ -61,27 +52,17 @@ SIGNOFF_SUM_CHECK = ( for file in $(1); do \
 	echo "$$sum  $$file" | md5sum --check --strict - || exit 1; \
 	done )
 
-# the check that step suffix $(1) runs on an ECO layout, as ECO_CHECKS names it
-signoff_eco_check = $(or $(filter eco-$(1) $(1),$(ECO_CHECKS)),$(1)-not-in-ECO_CHECKS)
-
 # order-only prerequisites that run the steps of a list one at a time, in the list's order
 signoff_queue = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,$(1)))$(call signoff_queue,$(wordlist 2,$(words $(1)),$(1))))
 
-# Build route-5 to GDS, with the placed design's views that the floorplan and scan checks read, run the
-# sign-off command, the project's own checks and the hand-off; then apply release 1.2's ECO to
-# route-5's database, release 1.3's to release 1.2's and release 1.4's to release 1.3's, and do the same
-# for each ECO layout with its own configuration. Every step runs and prints its verdict, also after a
-# step before it failed, and the target fails if any step failed. Only the sum gates stop the run.
-SIGNOFF_STEPS := place place-sums final final-sums signoff-run $(SIGNOFF_CHECKS) handoff \
-	eco-layout eco-layout-sums eco-signoff-run $(addprefix eco-,$(SIGNOFF_CHECKS)) eco-handoff \
-	eco2-plan eco2-plan-sums eco2-layout eco2-layout-sums eco2-signoff-run $(addprefix eco2-,$(SIGNOFF_CHECKS)) \
-	eco2-check-spares eco2-check-revision eco2-trial eco2-mutants eco2-handoff \
-	eco3-layout eco3-layout-sums eco3-signoff-run $(addprefix eco3-,$(SIGNOFF_CHECKS)) \
-	eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-leaf eco3-paths eco3-mutants eco3-handoff
+# Each block laid out from synthesis adds its steps: the layout and its sum gate, the sign-off run, the
+# project's checks and the hand-off. Every step runs and prints its verdict, also after a step before it
+# failed, and the target fails if any step failed. Only the sum gates stop the run.
+SIGNOFF_STEPS :=
 
-# The steps run in a make of their own with one job for each chain or queue of steps below: the two
-# layout chains with their sum gates, the two sign-off queues, the two hand-off queues and the two
-# check queues. The graph, not make's job count, then decides which steps run together.
+# The steps run in a make of their own with one job for each chain or queue of steps: the layout chains
+# with their sum gates, the two sign-off queues, the hand-off queue and the check queue. The graph, not
+# make's job count, then decides which steps run together.
 SIGNOFF_STEP_JOBS := 8
 
 .PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
@@ -105,105 +86,3 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
-
-# route-5, then the ECO layouts of releases 1.2, 1.3 and 1.4, each on the one before it
-
-step-place:
-	@$(call SIGNOFF_STEP,place,$(SIGNOFF_MAKE) place)
-
-step-place-sums: step-place
-	@$(call SIGNOFF_GATE,place-sums,$(call SIGNOFF_SUM_CHECK,$(SYNTH_NETLIST) $(LAYOUT_DIR)/3_place.def))
-
-step-final: step-place-sums
-	@$(call SIGNOFF_STEP,final,$(SIGNOFF_MAKE) final)
-
-step-final-sums: step-final
-	@$(call SIGNOFF_GATE,final-sums,$(call SIGNOFF_SUM_CHECK,$(LAYOUT_DIR)/6_final.def))
-
-step-eco-layout: step-final-sums
-	@$(call SIGNOFF_STEP,eco-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) eco-final)
-
-step-eco-layout-sums: step-eco-layout
-	@$(call SIGNOFF_GATE,eco-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO_FINAL_DEF)))
-
-step-eco2-plan: step-eco-layout-sums
-	@$(call SIGNOFF_STEP,eco2-plan,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) eco2-plan)
-
-step-eco2-plan-sums: step-eco2-plan
-	@$(call SIGNOFF_GATE,eco2-plan-sums,$(call SIGNOFF_SUM_CHECK,$(ECO2_SPARE_PLAN)))
-
-step-eco2-layout: step-eco2-plan-sums
-	@$(call SIGNOFF_STEP,eco2-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) -o $(ECO2_SPARE_PLAN) eco2-final)
-
-step-eco2-layout-sums: step-eco2-layout
-	@$(call SIGNOFF_GATE,eco2-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO2_LAYOUT)/6_final.def))
-
-step-eco3-layout: step-eco2-layout-sums
-	@$(call SIGNOFF_STEP,eco3-layout,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco3-final)
-
-step-eco3-layout-sums: step-eco3-layout
-	@$(call SIGNOFF_GATE,eco3-layout-sums,$(call SIGNOFF_SUM_CHECK,$(ECO3_LAYOUT)/6_final.def))
-
-# sign-off runs, each once its layout is built and the sums have passed
-
-step-signoff-run: step-final-sums step-eco2-plan-sums
-	@$(call SIGNOFF_STEP,signoff-run,$(SIGNOFF_RUN),verdict)
-
-step-eco-signoff-run: step-eco-layout-sums step-eco2-plan-sums
-	@$(call SIGNOFF_STEP,eco-signoff-run,$(ECO_SIGNOFF_RUN),verdict)
-
-step-eco2-signoff-run: step-eco2-layout-sums
-	@$(call SIGNOFF_STEP,eco2-signoff-run,$(ECO2_SIGNOFF_RUN),verdict)
-
-step-eco3-signoff-run: step-eco3-layout-sums
-	@$(call SIGNOFF_STEP,eco3-signoff-run,$(ECO3_SIGNOFF_RUN),verdict)
-
-# the project's checks on each layout
-
-$(addprefix step-,$(SIGNOFF_CHECKS)): step-%: step-final-sums
-	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(SIGNOFF_CHECK_SETTINGS) $*)
-
-$(addprefix step-eco-,$(SIGNOFF_CHECKS)): step-eco-%: step-eco-layout-sums
-	@$(call SIGNOFF_STEP,eco-$*,$(SIGNOFF_MAKE) eco-check-step CHECK=$(call signoff_eco_check,$*))
-
-$(addprefix step-eco2-,$(SIGNOFF_CHECKS)): step-eco2-%: step-eco2-layout-sums
-	@$(call SIGNOFF_STEP,eco2-$*,$(SIGNOFF_MAKE) eco2-step CHECK=$(call signoff_eco_check,$*))
-
-$(addprefix step-eco3-,$(SIGNOFF_CHECKS)): step-eco3-%: step-eco3-layout-sums
-	@$(call SIGNOFF_STEP,eco3-$*,$(SIGNOFF_MAKE) eco3-step CHECK=$(call signoff_eco_check,$*))
-
-$(addprefix step-,eco2-check-spares eco2-check-revision eco2-trial eco2-mutants): step-%: step-eco2-layout-sums
-	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $*)
-
-$(addprefix step-,eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-mutants): step-%: step-eco3-layout-sums
-	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) $*)
-
-# the leaf clock and path comparisons read the parasitics of both sign-off runs
-$(addprefix step-,eco3-leaf eco3-paths): step-%: step-eco2-signoff-run step-eco3-signoff-run
-	@$(call SIGNOFF_STEP,$*,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) $*)
-
-# hand-offs; the spare and mask lists that they carry are made by the checks
-
-step-handoff: step-final-sums step-eco2-plan-sums
-	@$(call SIGNOFF_STEP,handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) handoff)
-
-step-eco-handoff: step-eco-layout-sums step-eco2-plan-sums
-	@$(call SIGNOFF_STEP,eco-handoff,$(SIGNOFF_MAKE) eco-handoff-step)
-
-step-eco2-handoff: step-eco2-layout-sums step-eco2-check-spares
-	@$(call SIGNOFF_STEP,eco2-handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) eco2-handoff)
-
-step-eco3-handoff: step-eco3-layout-sums step-eco3-check-spares step-eco3-masks
-	@$(call SIGNOFF_STEP,eco3-handoff,$(SIGNOFF_MAKE) $(SIGNOFF_AS_BUILT) $(ECO_AS_BUILT) $(ECO2_AS_BUILT) $(ECO3_AS_BUILT) eco3-handoff)
-
-# The machine has 15 cores. A sign-off run takes 6 of them (-j 6) and fails any check whose tool times
-# out, so at most two run at once, beside the layout chain, two hand-offs (one to two cores each) and
-# one check. The order in each queue follows release-8's step times: 1,425 to 1,770 s a sign-off run
-# and 911 to 1,048 s a hand-off. Both sign-off queues start once release 1.3's spare plan has passed,
-# about 13 minutes in.
-$(call signoff_queue,signoff-run eco2-mutants eco2-signoff-run eco3-mutants)
-$(call signoff_queue,eco-signoff-run eco3-signoff-run)
-$(call signoff_queue,handoff eco2-handoff eco3-handoff)
-$(call signoff_queue,$(SIGNOFF_CHECKS) $(addprefix eco-,$(SIGNOFF_CHECKS)) $(addprefix eco2-,$(SIGNOFF_CHECKS)) \
-	eco2-check-spares eco2-check-revision eco2-trial $(addprefix eco3-,$(SIGNOFF_CHECKS)) \
-	eco3-check-spares eco3-check-revision eco3-masks eco3-lengths eco3-leaf eco3-paths)

@@ -1,8 +1,8 @@
 # The grade keeps release 1.4's outline and pins, so that it drops into the same place of the SoC
-# floorplan: its abstract view against release 1.4's, then a copy with clk moved one track, which
-# must fail.
+# floorplan: its abstract view against the four-lane block's, which keeps them too, then a copy with
+# clk moved one track, which must fail.
 HS_ABSTRACT := $(HS_WORK)/handoff/$(HS_TOP).lef
-HS_ABSTRACT_REFERENCE ?= $(BUILD)/eco3/handoff/$(TOP).lef
+HS_ABSTRACT_REFERENCE ?= $(BUILD)/four/handoff/$(TOP).lef
 
 .PHONY: hs-abstract-check
 hs-abstract-check:

@@ -75,8 +75,9 @@ hs-netlist-check: hs-synth
 # spare groups, revision field, checks, hand-off and sign-off steps as for every block laid out from
 # synthesis, then the grade's cases, period check, abstract check, CI and release steps
 HS_SPARE_USED := hs/used_spares.txt
+HS_PIN_SEQUENCE = $(FOUR_DIR)/layout/pin_order.csv
 HS_REVISION := 3
-$(eval $(call DERIVATIVE_RULES,hs,HS,hs-final))
+$(eval $(call DERIVATIVE_RULES,hs,HS,hs-final-sums))
 -include hs/cases.mk hs/period.mk hs/handoff.mk hs/ci.mk hs/release.mk
 
 # The kept pin table is a source of the grade's floorplan.
@@ -103,9 +104,9 @@ hs-paths: $(PLATFORM)/grade.tcl flow/grade_paths.tcl flow/path_classes.py
 		sta -no_init -no_splash -exit -threads $(THREADS) flow/grade_paths.tcl > $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt 2>&1
 	python3 flow/path_classes.py $(HS_PATHS_DIR)/$(HS_PATHS_TOP).txt --depth 3 | tee $(HS_PATHS_DIR)/$(HS_PATHS_TOP).classes.txt
 
-# Workload power of the grade against release 1.4's, by class, with the share that the clock ratio
+# Workload power of the grade against the four-lane block's, by class, with the share that the clock ratio
 # alone explains (runs/hs-2.rst). Each run folder is a sign-off run with its power check.
-HS_POWER_BASE_RUN ?= $(BUILD)/signoff/$(TOP)_eco3
+HS_POWER_BASE_RUN ?= $(BUILD)/signoff/$(TOP)_four
 HS_POWER_RUN ?= $(BUILD)/signoff/$(HS_TOP)
 # the four-lane block's core period over the grade's, from the four-lane design
 HS_BASE_DESIGN := design.json
@@ -115,7 +116,7 @@ HS_CLOCK_RATIO = $(shell python3 -c 'import json; clocks = json.load(open("$(HS_
 .PHONY: hs-power-compare
 hs-power-compare: flow/power_classes.py flow/power_compare.py
 	@mkdir -p $(HS_DIR)/power
-	python3 flow/power_classes.py --def $(BUILD)/eco3/layout/6_final.def --power $(HS_POWER_BASE_RUN) \
+	python3 flow/power_classes.py --def $(BUILD)/four/layout/6_final.def --power $(HS_POWER_BASE_RUN) \
 		$(foreach lef,$(POWER_LEFS),--lef $(lef)) > $(HS_DIR)/power/base.txt
 	python3 flow/power_classes.py --def $(HS_WORK)/layout/6_final.def --power $(HS_POWER_RUN) \
 		$(foreach lef,$(POWER_LEFS),--lef $(lef)) > $(HS_DIR)/power/grade.txt

@@ -19,7 +19,9 @@ $(eval $(call DERIVATIVE_SOURCE,l3,L3))
 
 # Settings of the derivative's layout. Everything else is the four-lane block's.
 L3_FLOORPLAN_GROWTH ?= 1.28
-L3_FLOORPLAN_OPTIONS ?= --stacks stacked --clock-pins centre
+# release 1.5's outline and pin positions, which the derivative's cells fill to the utilization target
+L3_KEPT_PINS := l3/release_1_5_pins.csv
+L3_FLOORPLAN_OPTIONS ?= --stacks stacked --clock-pins centre --pins-from $(L3_KEPT_PINS)
 
 # With three lanes the staging unit reads its pending flags at lane index 3 while its commit channel
 # holds the power-up value that no set has loaded yet, which the RTL leaves unknown. No output sees it,
@@ -59,6 +61,13 @@ l3-netlist-check: l3-synth
 # spare groups, revision field, checks, hand-off and sign-off steps as for every block laid out from
 # synthesis, then the derivative's cases, CI and release steps
 L3_SPARE_USED := l3/used_spares.txt
+L3_PIN_SEQUENCE = $(FOUR_DIR)/layout/pin_order.csv
 L3_REVISION := 3
 $(eval $(call DERIVATIVE_RULES,l3,L3,l3-final-sums))
 -include l3/cases.mk l3/ci.mk l3/release.mk
+
+# The kept pin table is a source of the derivative's floorplan.
+ifeq ($(TOP),$(L3_TOP))
+$(eval $(call STAMP_RULE,l3-kept-pins,$(L3_KEPT_PINS)))
+$(LAYOUT_DIR)/floorplan.tcl: $(call stamp,l3-kept-pins)
+endif

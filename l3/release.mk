@@ -13,9 +13,5 @@ step-l3-final:
 step-l3-final-sums: step-l3-final
 	@$(call SIGNOFF_GATE,l3-final-sums,$(call SIGNOFF_SUM_CHECK,$(L3_DIR)/synth/$(L3_TOP).v $(L3_DIR)/layout/6_final.def))
 
-# The sign-off run joins the queue without route-5's longer run, between releases 1.2 and 1.4, so that
-# the queues hold about 4,400 and 3,500 s at release-8's times with about 1,500 s for the derivative.
-# The hand-off follows release 1.2's, and the checks run one at a time beside the four-lane checks.
-$(call signoff_queue,eco-signoff-run l3-signoff-run eco3-signoff-run)
-$(call signoff_queue,eco-handoff l3-handoff)
+# the checks run one at a time after the four-lane block's
 $(call signoff_queue,$(addprefix l3-,$(SIGNOFF_CHECKS)) l3-check-spares l3-check-revision)

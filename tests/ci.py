@@ -19,8 +19,8 @@ LOGS = ROOT / "build" / "ci"
 RELEASE_THREADS = {"THREADS": "4", "PNR_THREADS": "8"}
 GRADE_THREADS = {"THREADS": "4", "PNR_THREADS": "4"}
 
-# Route-5's synthesized netlist and placed DEF and the derivative's synthesized netlist against the sums of their
-# release runs, so that a shared script that moves a released build fails here and not in the release run.
+# The synthesized netlists against the sums of the release run, so that a shared script that moves a released
+# build fails here and not in the release run.
 RELEASE_SUMS = "flow/release_sums.md5"
 
 
@@ -34,33 +34,24 @@ FOUR_LANE = [
     ("model", ["python3", "-m", "unittest", "discover", "-s", "model", "-p", "test_*.py"]),
     ("handoff-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/handoff", "-p", "test_*.py"]),
     ("layout-scripts", ["python3", "-m", "unittest", "discover", "-s", "tests/layout", "-p", "test_*.py"]),
-    ("function", ["signoff", "run", "signoff/mica_ssc.toml", "--only", "lock,design,bench,mutants,coverage",
-                  "-j", "4", "--out", "build/signoff/ci-function"]),
-    ("xcheck", ["make", "xcheck", "xcheck-broken"]),
-    ("eco-source", ["make", "eco-source"]),
-    ("eco-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco/src/model", "-p", "test_*.py"]),
-    ("eco-cases", ["make", "eco-cases-check"]),
-    ("eco-function", ["signoff", "run", "signoff/mica_ssc_eco1.toml", "--only", "design,bench,mutants,coverage",
-                      "-j", "4", "--out", "build/signoff/ci-eco-function"]),
-    ("eco2-function", ["make", "eco2-mutants"]),
-    ("eco3-function", ["make", "eco3-mutants"]),
-    ("eco3-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco3/src/model", "-p", "test_*.py"]),
-    ("eco3-cases", ["python3", "build/eco3/src/model/make_cases.py", "--check"]),
-    # Both legs would otherwise make release 1.4's patched copy at once. The derivative's copy, which this check
-    # also reads, is the first check of the other leg and is long made by now.
+    ("four-source", ["make", "four-source"]),
+    ("four-model", ["python3", "-m", "unittest", "discover", "-s", "build/eco3/src/model", "-p", "test_*.py"]),
+    ("four-cases", ["python3", "build/eco3/src/model/make_cases.py", "--check"]),
+    ("four-function", ["signoff", "run", "signoff/mica_ssc_four.toml", "--only", "lock,design,bench,mutants,coverage",
+                       "-j", "4", "--out", "build/signoff/ci-four-function"]),
+    ("four-xcheck", ["make", "four-xcheck", "four-xcheck-broken"]),
     ("late-flag", ["make", "late-flag-check"]),
-    ("synthesis", ["make", "synth"]),
-    ("synthesis-sum", sum_check("build/synth/mica_ssc.v")),
-    ("cells", ["make", "cells"]),
-    ("placement", ["make", "place"]),
-    ("placement-sum", sum_check("build/layout/3_place.def")),
-    ("floorplan", ["make", "check-floorplan"]),
-    ("scan", ["make", "scan-sim", "scan-sim-broken"]),
-    ("slvt", ["make", "check-slvt", "NETLIST=build/layout/3_place.v"]),
-    ("derate", ["make", "check-derate"]),
-    ("equivalence", ["make", "equiv", "EQUIV_NETLIST=build/layout/3_place.v"]),
-    ("early", ["signoff", "run", "signoff/mica_ssc.toml", "--early", "build/layout/3_place.def",
-               "-j", "4", "--out", "build/signoff/ci-early"]),
+    ("four-synthesis", ["make", "four-synth"]),
+    ("four-synthesis-sum", sum_check("build/four/synth/mica_ssc.v")),
+    ("four-cells", ["make", "four-cells"]),
+    ("four-placement", ["make", "four-place"]),
+    ("four-floorplan", ["make", "four-check-floorplan"]),
+    ("four-scan", ["make", "four-scan-sim", "four-scan-sim-broken"]),
+    ("four-slvt", ["make", "four-check-slvt", "NETLIST=build/four/layout/3_place.v"]),
+    ("four-derate", ["make", "four-check-derate"]),
+    ("four-equivalence", ["make", "four-equiv", "EQUIV_NETLIST=build/four/layout/3_place.v"]),
+    ("four-early", ["signoff", "run", "signoff/mica_ssc_four.toml", "--early", "build/four/layout/3_place.def",
+                    "-j", "4", "--out", "build/signoff/ci-four-early"]),
 ]
 
 # The make target l3-early would write the sign-off's default folder of the derivative, so the early run is
@@ -87,8 +78,6 @@ DERIVATIVE = [
 # layout, and the hand-off's constraints and views come with the release run.
 HS_PERIOD_SOURCES = "timer design cases synthesis bench"
 
-# The kept pin table is compared with the four-lane floorplan's pin order, which the four-lane leg writes in its
-# placement, so that check waits for it and comes last.
 GRADE = [
     ("hs-source", ["make", "hs-source"]),
     ("hs-model", ["python3", "-m", "unittest", "discover", "-s", "build/hs/src/model", "-p", "test_*.py"]),
@@ -98,6 +87,7 @@ GRADE = [
     ("hs-function", ["signoff", "run", "signoff/mica_ssc_hs.toml", "--only", "lock,design,bench,mutants,coverage",
                      "-j", "4", "--out", "build/signoff/ci-hs-function"]),
     ("hs-synthesis", ["make", "hs-synth"]),
+    ("hs-synthesis-sum", sum_check("build/hs/synth/mica_ssc_hs.v")),
     ("hs-netlist", ["make", "hs-netlist-check"]),
     ("hs-placement", ["make", "hs-place"]),
     ("hs-floorplan", ["make", "hs-check-floorplan"]),
@@ -106,7 +96,8 @@ GRADE = [
     ("hs-early", ["signoff", "run", "signoff/mica_ssc_hs.toml", "--early", "build/hs/layout/3_place.def",
                   "-j", "4", "--out", "build/signoff/ci-hs-early"]),
     ("hs-period", ["make", "hs-period-check", f"HS_PERIOD_SOURCES={HS_PERIOD_SOURCES}"]),
-    ("hs-pins", ["make", "hs-pins-check"]),
+    # The directed tests read the sources of all three blocks, which the first check of each leg has long made.
+    ("ports", ["make", "ports-check", "ports-unmended", "ports-mutant"]),
 ]
 
 LEGS = [(FOUR_LANE, RELEASE_THREADS), (DERIVATIVE, RELEASE_THREADS), (GRADE, GRADE_THREADS)]
@@ -120,20 +111,21 @@ TRANSIENT = "Text file busy"
 
 # A later check that needs an earlier one's result is not run when that one failed. Where the earlier one is in
 # another leg, the later one waits for it.
-NEEDS = {"eco-model": "eco-source", "eco-cases": "eco-source", "eco-function": "eco-source",
-         "eco2-function": "eco-source", "eco3-function": "eco-source", "eco3-model": "eco3-function",
-         "synthesis-sum": "synthesis", "cells": "synthesis", "placement": "synthesis",
-         "placement-sum": "placement", "floorplan": "placement", "scan": "placement",
-         "slvt": "placement", "derate": "placement", "equivalence": "placement", "early": "placement",
-         "eco3-cases": "eco3-function", "l3-model": "l3-source", "l3-cases": "l3-source", "late-flag": "eco3-function",
+NEEDS = {"four-model": "four-source", "four-cases": "four-source", "four-function": "four-source",
+         "four-xcheck": "four-source", "ports": "hs-source", "late-flag": "four-source",
+         "four-synthesis": "four-source", "four-synthesis-sum": "four-synthesis", "four-cells": "four-synthesis",
+         "four-placement": "four-synthesis", "four-floorplan": "four-placement", "four-scan": "four-placement",
+         "four-slvt": "four-placement", "four-derate": "four-placement", "four-equivalence": "four-placement",
+         "four-early": "four-placement",
+         "l3-model": "l3-source", "l3-cases": "l3-source",
          "l3-netlist": "l3-synthesis", "l3-bench-copy": "l3-source", "l3-function": "l3-source",
          "l3-synthesis": "l3-source", "l3-placement": "l3-synthesis", "l3-floorplan": "l3-placement",
          "l3-scan": "l3-placement", "l3-equivalence": "l3-placement", "l3-early": "l3-placement",
          "l3-synthesis-sum": "l3-synthesis",
          "hs-model": "hs-source", "hs-cases": "hs-source", "hs-function": "hs-source", "hs-synthesis": "hs-source",
-         "hs-netlist": "hs-synthesis", "hs-placement": "hs-synthesis", "hs-floorplan": "hs-placement",
+         "hs-netlist": "hs-synthesis", "hs-synthesis-sum": "hs-synthesis", "hs-placement": "hs-synthesis", "hs-floorplan": "hs-placement",
          "hs-scan": "hs-placement", "hs-equivalence": "hs-placement", "hs-early": "hs-placement",
-         "hs-period": "hs-synthesis", "hs-pins": "placement"}
+         "hs-period": "hs-synthesis"}
 
 report = threading.Lock()
 finished = {name: threading.Event() for leg, _ in [(FIRST, None)] + LEGS for name, _ in leg}
