@@ -564,6 +564,43 @@ reviewed the same way before it was filed. Five faults were shown, and the order
      - The bench reads ``tests/cases/hs``, and the generator writes there.
      - The lock check and the grade's bench runs.
 
+Release 1.7 faults
+------------------
+
+Two faults of the RTL of release 1.4, the derivative and the grade were shown by directed simulation of each block.
+Both lie in files that no release patch touches, so all three blocks had them. Release 1.7 mends them and lays the
+three blocks out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-11
+     - Serious
+     - ``rst_n`` falls 80 ps after an edge at which a beat is offered: ``prm_ready`` is still 1 at the next edge, so
+       the beat is transferred and dropped by the staging unit in reset. ``presetn`` falls 100 ps after the edge that
+       raises ``apb_ready``: the read completes while the interface is in reset. With ``pclk`` standing still after
+       power-up the APB outputs are unknown. The port registers took their reset only at a clock edge.
+     - ``prm_ready`` and ``res_*`` are their registers gated by the core domain's reset, the APB outputs theirs gated
+       by the APB domain's reset. The registers keep their synchronous resets, so scan is unchanged.
+     - ``make ports-check``, tests a, b and c on all three blocks; ``make ports-unmended`` shows each failing on copies
+       with the old files.
+   * - RV-12
+     - Serious
+     - A second set for a channel whose pending set, already held by its lane, becomes due: a last beat offered in
+       the first cycle of the due window is transferred, replaces the due set and counts in ``REPLACE_COUNT``, and
+       the due set is never activated. The lanes' soon flags reached ``prm_ready`` through two registers.
+     - The soon flags are formed from the next cycle's visit and from the pending flags and stamps as they stand
+       after the edge, so one register lies between the due cycle and ``prm_ready``.
+     - ``make ports-check``, test d: a last beat in the first cycle of the window in each of the 16 slots, held, and
+       one a cycle earlier, taken as a replacement; test e, a post of a set that is not due while the next set of its
+       channel streams, which the sign-off draw's surviving mutant 7 fails (``make ports-mutant``).
+
 Raised without a failing case
 -----------------------------
 

@@ -6,12 +6,14 @@ Integration
 macros, routed on M1 to M7 under a power grid that ends in supply pins on M9. The ports, their cycle rules and the
 registers are given in :doc:`interface`.
 
-``make handoff`` writes the views into ``build/handoff`` from the routed layout (``HANDOFF_DEF``, by default
-``build/layout/6_final.def``, with its netlist and GDS beside it). ``make signoff`` runs it after the sign-off run and
-the project's own checks. The folder's ``manifest.txt`` lists every view with the way it was made and its figures,
-and it is the reference for the layout at hand. The figures below are those of release 1.1, the signed-off layout
-route-5 (228.96 x 114.48 um, run signoff-5), from ``make handoff`` on it (record handoff-6 in ``runs/``). Figures
-that rest on the memories' typical-only timing views are estimates, as noted where they appear.
+The views of each block come from its hand-off target (``make four-handoff``, ``l3-handoff``, ``hs-handoff``),
+which writes them into ``build/four/handoff``, ``build/l3/handoff`` and ``build/hs/handoff`` from the block's routed
+layout. ``make signoff`` runs it after the block's sign-off run and the project's own checks. The folder's
+``manifest.txt`` lists every view with the way it was made and its figures, and it is the reference for the layout at
+hand. Release 1.7's views replace those of releases 1.4 to 1.6 (see Release 1.7). Where the sections below give
+figures without naming a release, they are those of release 1.1, the layout route-5 (record handoff-6 in
+``runs/``), and the manifest of each block gives its own. Figures that rest on the memories' typical-only timing views
+are estimates, as noted where they appear.
 
 Release 1.1 replaces the layout of release 1.0.1 (route-4) with a smaller one, from which repair buffers were removed
 at their causes (record recovery-1 in ``runs/``). The outline shrinks from 234.90 x 117.45 um (27,589 um2) to
@@ -77,7 +79,7 @@ Three-lane derivative
 not a setting of ``mica_ssc``: the LEF macro, the Liberty cell, the GDS top and the netlist's module are all named
 ``mica_ssc_l3``. Its ports, port names, clocks, modes, cycle rules and constraints are those of ``mica_ssc``, so
 :doc:`interface` and the sections below hold for it except for what this section lists. Its views come from ``make
-l3-handoff`` (``build/l3/handoff``; runs l3-2 and release-9).
+l3-handoff`` (``build/l3/handoff``; runs mend-2 and release-11).
 
 For software:
 
@@ -97,13 +99,13 @@ For the layout:
   pin check holds its sequence on every edge to ``mica_ssc``'s.
 - The supply pins are 46 stripes of ``VDD`` and 47 of ``VSS`` on M9, 0.8 um wide at a pitch of 4.32 um as in
   ``mica_ssc``, from y = 1.071 to 100.179 um.
-- At the workload the block draws 89.95 mW, of which the memories' stated power is 64.89 mW. Its own static drop is
-  1.23% (8.6 mV) on ``VDD`` and 1.01% (7.1 mV) on ``VSS`` (run l3-2). Both rest on the memories' typical-only views
+- At the workload the block draws 89.58 mW, of which the memories' stated power is 64.88 mW. Its own static drop is
+  1.23% (8.6 mV) on ``VDD`` and 1.11% (7.8 mV) on ``VSS`` (run mend-2). Both rest on the memories' typical-only views
   and are estimates.
-- The Liberty views are at most 1.0 ps (SS) and 0.9 ps (FF) optimistic against flat timing, and the placement test
-  placed the abstract and routed to its 213 signal pins.
-- ``spares.txt`` lists 50 spare groups of 14 cells, of release 1.3's cell mix, with every standard cell within
-  22.92 um of a group, and no spare in use. The revision field's tie pairs stand in the register block, so the
+- The Liberty views are at most 0.6 ps (SS) and 0.3 ps (FF) optimistic against flat timing, and the placement test
+  placed the abstract and routed to its 213 signal pins (run mend-2).
+- ``spares.txt`` lists 49 spare groups of 14 cells, of release 1.3's cell mix, with every standard cell within
+  22.65 um of a group, and no spare in use. The revision field's tie pairs stand in the register block, so the
   derivative takes metal-only changes as ``mica_ssc`` did in release 1.4.
 
 Speed grade
@@ -126,21 +128,54 @@ For the clock and the ports:
 
 For the layout, the grade drops into release 1.4's place. Its outline (228.96 x 114.48 um), its pins with their
 edges, layers, sizes and places, and its supply stripes on M9 are release 1.4's: ``make hs-abstract-check`` compares
-the abstract LEF with release 1.4's shape by shape and finds no difference. The obstruction and the GDS inside are
+the abstract LEF with the four-lane block's, which keeps them too, shape by shape and finds no difference. The obstruction and the GDS inside are
 the grade's own, since it is laid out anew from synthesis. ``spares.txt`` lists 55 spare groups of release 1.3's cell
-mix with every standard cell within 22.52 um of a group and no spare in use, and the revision field's tie pairs stand
+mix with every standard cell within 23.06 um of a group and no spare in use, and the revision field's tie pairs stand
 in the register block, so the grade takes metal-only changes as release 1.4 did.
 
 For power and timing at the top:
 
-- At the workload the grade draws 129.46 mW, of which the memories' stated power is 93.60 mW. The drop analysis
+- At the workload the grade draws 129.15 mW, of which the memories' stated power is 93.59 mW. The drop analysis
   takes the memories' power of the grade's limits (1.125 mW a 256x32 memory and 1.35 mW a 64x64 memory, nine eighths
-  of the four-lane figures). Its own static drop is 1.41% (9.88 mV) on ``VDD`` and 1.11% (7.74 mV) on ``VSS`` (run hs-2). Both rest on the
-  memories' typical-only views and are estimates. Against release 1.4 on the same workload the block draws 13.3 mW
-  more, a little less than the clock ratio alone would give (runs/hs-2.rst).
-- The Liberty views are at most 0.1 ps (SS) and 0.7 ps (FF) optimistic against flat timing, and the placement test
-  placed the abstract and routed to its 213 signal pins. The views' ``minimum_period`` of ``clk`` is 808.4 ps at SS
-  aged and 461.6 ps at FF.
+  of the four-lane figures). Its own static drop is 1.41% (9.87 mV) on ``VDD`` and 1.10% (7.73 mV) on ``VSS`` (run mend-2). Both rest on the
+  memories' typical-only views and are estimates. Against the four-lane block on the same workload the grade draws 12.9 mW
+  more, a little less than the clock ratio alone would give (``make hs-power-compare``, run mend-2).
+- The Liberty views are at most 0.2 ps (SS) and 0.8 ps (FF) optimistic against flat timing, and the placement test
+  placed the abstract and routed to its 213 signal pins. The views' ``minimum_period`` of ``clk`` is 829.7 ps at SS
+  aged and 491.3 ps at FF (run mend-2).
+
+Release 1.7
+-----------
+
+Release 1.7 lays the three blocks out again from synthesis with two mends of the RTL, and its views replace those of
+release 1.4 (``mica_ssc``), release 1.5 (``mica_ssc_l3``) and release 1.6 (``mica_ssc_hs``). Each keeps its outline,
+its pins with their edges, layers, sizes and places, and its supply stripes on M9, so a top that placed the earlier
+release places release 1.7 without edits. The four-lane block and the grade take release 1.4's pin table and the
+derivative release 1.5's, and ``make hs-abstract-check`` finds the grade's abstract equal to the four-lane block's
+shape by shape. The obstructions, the GDS inside, the netlist and the parasitics are new, and the views of one release
+must not be mixed with the abstract or GDS of another. The register map and ``ID`` are unchanged.
+
+What the SoC sees at the ports (:doc:`interface`):
+
+- ``prm_ready``, ``res_valid``, ``res_i`` and ``res_q`` are 0 from the moment ``rst_n`` falls, and ``apb_ready``,
+  ``apb_slverr`` and ``apb_rdata`` from the moment ``presetn`` falls, instead of from the next clock edge. Each of
+  these outputs comes from its register through a gate driven by the domain's reset synchronizer.
+- For a second set of a channel whose pending set becomes due, ``prm_ready`` falls one cycle earlier than before, in
+  the cycle that the stream rule gives.
+
+For timing at the top:
+
+- The clock-to-output arcs of the gated outputs include the gate. The views carry no arc from a reset pin to an
+  output: the timer does not follow the synchronizer flops' clear arcs, so the fall of an output after its reset pin
+  falls is not timed, and a top must not count on a bound for it.
+- The four-lane block's views are at most 0.8 ps (SS) and 0.5 ps (FF) optimistic against flat timing, and
+  pessimistic by up to 33.0 ps (SS) and 18.2 ps (FF) on the ``clk`` outputs, as before, where the budget captures
+  at the reference register's late arrival. The derivative's are at most 0.6 ps (SS) and 0.3 ps (FF) optimistic,
+  the grade's 0.2 ps (SS) and 0.8 ps (FF).
+- Each ``spares.txt`` lists the block's spare groups with no spare in use: 55 groups with every standard cell within
+  22.76 um of one in the four-lane block, 49 within 22.65 um in the derivative and 55 within 23.06 um in the
+  grade. The revision field's tie pairs stand in the register
+  block, so each block takes metal-only changes.
 
 Views
 -----

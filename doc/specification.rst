@@ -918,3 +918,52 @@ Release 1.4's routed netlist, timed at 848.5 ps, misses by 44.8 ps on 48 endpoin
 lane or the staging unit (run hs-1). Synthesis at the grade's period and the flow's own repair close them, and the
 first layout of the grade met every target with the four-lane flow unchanged: setup +27.6 ps, hold +2.1 ps at FF,
 5.0% SLVT and a drop of 1.41% (run hs-2).
+
+Release 1.7: port resets and the stream stall
+---------------------------------------------
+
+Release 1.7 mends two faults that release 1.4, the derivative and the grade share, and lays all three blocks out
+again from synthesis.
+
+The port registers of ``prm_ready``, ``res_*`` and the APB outputs take their synchronous reset at the first clock
+edge after their domain's reset rises, which left a window of up to one clock period after the reset pin fell in which
+a port still acted. Each of these outputs now passes a gate after its register that holds it at 0 while the domain's
+reset is high (the synchronizer's output, which rises as the pin falls through the synchronizer flops' clear). The
+registers keep their synchronous resets, so every one of them stays a scan flop, and the request flop of the APB
+handshake is unchanged. Synthesis places the 52 gates at the top level, and the floorplan generator assigns each to
+the fence of its register: the reset synchronizers reach every unit, so they are left out of the cones that decide a
+gate's unit.
+
+The lanes' soon flags, which hold the stream for a due pending set, were formed from the visit of the current cycle
+and registered, and the staging unit registered ``prm_ready`` from them again, so the hold began a cycle after the
+stream rule. The visit control now forms each flag from ``activation_sample``, the visit of the next cycle, and from
+the channel's pending flag and stamp as they stand after the edge: the channel state gives the pending flags' next
+state, and a post's stamp stands in for the channel's in the cycle of the post. The registered flag then shows the
+cycle in which the set is due, and ``prm_ready`` falls in the cycle after it. The staging unit's own checks of sets
+that the lanes do not show yet were a cycle ahead already and are unchanged.
+
+The four-lane block is laid out from release 1.4's patched copy in ``build/four`` by the block's rules, on release
+1.4's outline and pin positions (``--pins-from hs/release_1_4_pins.csv``), with the spare groups and revision field of
+the first layout as in the derivative and the grade. The derivative keeps release 1.5's outline and pin positions
+(``l3/release_1_5_pins.csv``). Route-5 and the ECO layouts of releases 1.2 to 1.4 are no longer built; their
+scripts, patches and configurations build them at commit 0f5069a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block (run mend-2)
+     - Cells synthesized
+     - Setup, hold at FF
+     - Utilization at placement
+   * - ``mica_ssc``
+     - 53,936
+     - +30.7 ps, +4.8 ps
+     - 54.3%, columns 52.8 to 55.0%
+   * - ``mica_ssc_l3``
+     - 41,465
+     - +27.3 ps, +2.7 ps
+     - 53.1%, columns 52.6 to 53.5%
+   * - ``mica_ssc_hs``
+     - 52,897
+     - +18.9 ps, +5.4 ps
+     - 54.1%, columns 52.4 to 54.8%

@@ -328,3 +328,26 @@ record beside this table.
      - 0
      - every released layout rebuilt bit for bit through the sum gates, the grade's final DEF equal to hs-2's
      - 228.96 x 114.48 (26,211 um2) and 202.50 x 101.25 (20,503 um2)
+   * - :doc:`mend-1`
+     - 7fd1d67 (RTL), flow before 59755d2
+     - release 1.7: the three blocks from synthesis with the mended RTL to GDS; sign-off of the four-lane block and
+       timing of the grade, with the 52 output gates unfenced
+     - +49.6 (four-lane), +18.4 (grade); the derivative +0.9 (flow)
+     - 0
+     - +5.0 and +6.5 (sign-off, FF); the derivative +1.9 (flow)
+     - 0
+     - 0; 1 and 2 pins over the slew limit at sign-off (four-lane, grade)
+     - 159,308 instances (four-lane, flow)
+     - 228.96 x 114.48; the derivative 201.42 x 100.71 from its own netlist
+   * - :doc:`mend-2`
+     - 59755d2
+     - release 1.7: the three blocks from synthesis to GDS with the gates fenced and the derivative on release 1.5's
+       outline and pins; sign-off of each (SIGNOFF PASS, 28 checks), the project's checks, spare and revision checks
+       and hand-offs, the grade's abstract, period and power steps
+     - +30.7 (four-lane), +27.3 (derivative), +18.9 (grade)
+     - 0
+     - +4.8, +2.7, +5.4 (FF)
+     - 0
+     - 0
+     - 67,356, 51,843 and 66,129 placed cells
+     - 228.96 x 114.48 (26,211 um2) and 202.50 x 101.25 (20,503 um2)
