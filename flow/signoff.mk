@@ -58,7 +58,7 @@ signoff_queue = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,
 # Each block laid out from synthesis adds its steps: the layout and its sum gate, the sign-off run, the
 # project's checks and the hand-off. Every step runs and prints its verdict, also after a step before it
 # failed, and the target fails if any step failed. Only the sum gates stop the run.
-SIGNOFF_STEPS :=
+SIGNOFF_STEPS := platform
 
 # The steps run in a make of their own with one job for each chain or queue of steps: the layout chains
 # with their sum gates, the two sign-off queues, the hand-off queue and the check queue. The graph, not
@@ -86,3 +86,9 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+# Every block's constraints read the grade settings from the project's own run-time platform, so it is
+# made before any layout starts.
+.PHONY: step-platform
+step-platform:
+	@$(call SIGNOFF_STEP,platform,$(SIGNOFF_MAKE) grade)

@@ -8,7 +8,7 @@ SIGNOFF_STEPS += $(FOUR_SIGNOFF_STEPS)
 signoff-steps: $(addprefix step-,$(FOUR_SIGNOFF_STEPS))
 
 # laid out from synthesis, beside the derivative from the start
-step-four-final:
+step-four-final: step-platform
 	@$(call SIGNOFF_STEP,four-final,$(SIGNOFF_MAKE) four-place four-final)
 
 step-four-final-sums: step-four-final

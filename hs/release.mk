@@ -9,7 +9,7 @@ signoff-steps: $(addprefix step-,$(HS_SIGNOFF_STEPS))
 
 # Laid out from synthesis once the derivative's layout has ended and passed its sums, so that at most
 # two layouts run at once beside the sign-off runs.
-step-hs-final: | step-l3-final-sums
+step-hs-final: step-platform | step-l3-final-sums
 	@$(call SIGNOFF_STEP,hs-final,$(SIGNOFF_MAKE) hs-place hs-final)
 
 step-hs-final-sums: step-hs-final

@@ -7,7 +7,7 @@ SIGNOFF_STEPS += $(L3_SIGNOFF_STEPS)
 signoff-steps: $(addprefix step-,$(L3_SIGNOFF_STEPS))
 
 # laid out from synthesis, beside the four-lane chain from the start
-step-l3-final:
+step-l3-final: step-platform
 	@$(call SIGNOFF_STEP,l3-final,$(SIGNOFF_MAKE) l3-place l3-final)
 
 step-l3-final-sums: step-l3-final
