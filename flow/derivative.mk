@@ -84,7 +84,8 @@ $(1)-handoff: $$($(2)_HANDOFF_SPARES)
 # SIGNOFF_FLAGS=--release $(2)_SIGNOFF_FLAGS=, and the step keeps its SIGNOFF OPEN as not signed off
 # while the other runs keep --release.
 $(2)_SIGNOFF_FLAGS ?= $$(SIGNOFF_FLAGS)
-$(2)_SIGNOFF_RUN ?= signoff run signoff/$$($(2)_TOP).toml -j $$(SIGNOFF_JOBS) $$($(2)_SIGNOFF_FLAGS)
+$(2)_SIGNOFF_CONFIG ?= signoff/$$($(2)_TOP).toml
+$(2)_SIGNOFF_RUN ?= signoff run $$($(2)_SIGNOFF_CONFIG) -j $$(SIGNOFF_JOBS) $$($(2)_SIGNOFF_FLAGS)
 
 # the checks read the netlist that is handed over, with the chains as stitched again after the tree
 $(2)_CHECK_SETTINGS = NETLIST=$$($(2)_WORK)/layout/6_final.v DERATE_NETLIST=$$($(2)_WORK)/layout/6_final.v \

@@ -38,6 +38,8 @@ $(addprefix four-,$(FOUR_STEPS)): four-%: $(FOUR_SOURCE_STEP)
 # spare groups, revision field, checks, hand-off and sign-off steps as for every block laid out from
 # synthesis
 FOUR_SPARE_USED := four/used_spares.txt
+# route-5's configuration keeps the block's own name, so this layout's has a name of its own
+FOUR_SIGNOFF_CONFIG := signoff/mica_ssc_four.toml
 FOUR_REVISION := 3
 $(eval $(call DERIVATIVE_RULES,four,FOUR,four-final-sums))
 -include four/release.mk
