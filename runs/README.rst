@@ -351,3 +351,15 @@ record beside this table.
      - 0
      - 67,356, 51,843 and 66,129 placed cells
      - 228.96 x 114.48 (26,211 um2) and 202.50 x 101.25 (20,503 um2)
+   * - :doc:`release-11`
+     - 60a9f91
+     - release 1.7: make signoff from a clean clone with the release bars, one make of the step graph in 52 minutes:
+       SIGNOFF PASS for the four-lane block, the derivative and the grade, every own check and sum gate on each, the
+       three hand-offs and the directed tests
+     - +30.7, +27.3, +18.9
+     - 0
+     - +4.8, +2.7, +5.4 (FF)
+     - 0
+     - 0
+     - the layouts of mend-2 bit for bit through the sum gates
+     - 228.96 x 114.48 (26,211 um2) and 202.50 x 101.25 (20,503 um2)
