@@ -78,10 +78,10 @@ against the previous visit, and when each flag and counter shows its event).
 | Mutants, lines and branches | 26 of 30 and 17 of 20, 99.57% and 98.64% | 27 of 30 and 17 of 20, 99.57% and 98.64% | 26 of 30 and 17 of 20, 99.57% and 98.64% |
 
 Release 1.7 is commit 60a9f91. `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of it with an empty
-build folder and no home folder of its own (run release-11, [runs/release-11.rst](runs/release-11.rst)): all 41 steps passed in 52 minutes, with
-**SIGNOFF PASS** at the release bars for the four-lane block, the derivative and the grade, each layout rebuilt bit
-for bit through the sum gates, the project's checks and hand-off on each, and the directed tests with their failing
-copies.
+build folder and no home folder of its own (run release-11, [runs/release-11.rst](runs/release-11.rst)): all 41 steps
+passed in 52 minutes, with **SIGNOFF PASS** at the release bars for the four-lane block, the derivative and the
+grade, each layout rebuilt bit for bit through the sum gates, the project's checks and hand-off on each, and the
+directed tests with their failing copies.
 
 ## Targets and results
 
