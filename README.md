@@ -168,7 +168,9 @@ Open:
   fragments; `tests/checks/slow_period.py` makes its copy as `tests/checks/no_aging_derate.py` does; the case
   generator's `with_room` and `with_delay` retry in the same way; every patched copy also copies the derivative's
   and the grade's case folders; `tests/handoff/swapped_sequence.py` repeats part of `tests/handoff/swapped_pins.py`;
-  the constraint file's stem is derived twice (`flow/checks.mk` and `flow/handoff.mk`).
+  the constraint file's stem is derived twice (`flow/checks.mk` and `flow/handoff.mk`); `tests/ports/ports_tb.sv`
+  declares and connects the block's ports as the locked benches do, which it cannot share since those are locked;
+  `tools/ports.mk` runs the three blocks in the same way in `ports-unmended` and `ports-mutant`.
 
 ## Earlier releases
 
