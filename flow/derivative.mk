@@ -23,7 +23,8 @@ endef
 
 # Such a block then takes the rules below, with $(1) the prefix of its targets and $(2) that of its
 # variables. Its own fragment sets $(2)_TOP, $(2)_WORK, $(2)_MAKE, $(2)_SPARE_USED and $(2)_REVISION, and
-# $(3) is the step of make signoff after which its layout counts as built.
+# $(2)_KEPT_PINS where its floorplan takes another layout's pins; $(3) is the step of make signoff after
+# which its layout counts as built.
 define DERIVATIVE_RULES
 
 # spare groups and revision field of the first layout; the checks below hold the final DEF to them,
@@ -42,6 +43,11 @@ $(2)_SPARE_SCRIPTS := l3/spare_place.tcl flow/spare_plan.py flow/spare_list.py f
 $$(eval $$(call STAMP_RULE,$(1)-spare-place,$$($(2)_SPARE_SCRIPTS)))
 $$(PNR_RESULTS)/2_floorplan.odb: $$(call stamp,$(1)-revision-keep)
 $$(PNR_RESULTS)/3_place.odb: $$(call stamp,$(1)-spare-place)
+# a kept pin table, where the block takes another layout's outline and pins
+ifneq ($$($(2)_KEPT_PINS),)
+$$(eval $$(call STAMP_RULE,$(1)-kept-pins,$$($(2)_KEPT_PINS)))
+$$(LAYOUT_DIR)/floorplan.tcl: $$(call stamp,$(1)-kept-pins)
+endif
 endif
 
 .PHONY: $(1)-check-spares $(1)-check-revision $(1)-handoff $(1)-check-step

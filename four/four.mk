@@ -1,7 +1,7 @@
 # The four-lane block of release 1.7 is laid out from synthesis of release 1.4's patched copy, on release
 # 1.4's outline and pin positions, in a build folder of its own. Route-5 and the ECO layouts of releases
 # 1.2 to 1.4 are no longer built (README, Earlier releases).
-FOUR_TOP := $(TOP)
+FOUR_TOP := mica_ssc
 FOUR_LANES := 4
 FOUR_MACROS := 13
 FOUR_DIR := $(BUILD)/four
@@ -22,7 +22,7 @@ FOUR_MAKE = $(MAKE) --no-print-directory TOP=$(FOUR_TOP) LANES=$(FOUR_LANES) BUI
 	SYNTH_CELL_OPTIONS="--lanes $(FOUR_LANES) --macros $(FOUR_MACROS)" \
 	FLOORPLAN_GROWTH=$(FOUR_FLOORPLAN_GROWTH) FLOORPLAN_OPTIONS="$(FOUR_FLOORPLAN_OPTIONS)" \
 	XCHECK_BENCH=$(FOUR_SRC)/tb/ssc_xcheck_tb.sv BENCH_CELLS="$(wildcard $(FOUR_SRC)/tb/cells/*.sv)" \
-	SPARE_USED=four/used_spares.txt FOUR_LAYOUT=1
+	SPARE_USED=four/used_spares.txt
 
 FOUR_STEPS := synth cells equiv early floorplan place cts global-route route final check-floorplan check-floorplan-final \
 	check-clock-layers check-derate check-slvt scan-sim scan-sim-broken xcheck xcheck-broken picture placed-picture memory-paths
@@ -43,9 +43,3 @@ FOUR_SIGNOFF_CONFIG := signoff/mica_ssc_four.toml
 FOUR_REVISION := 3
 $(eval $(call DERIVATIVE_RULES,four,FOUR,four-final-sums))
 -include four/release.mk
-
-# The kept pin table is a source of the block's floorplan.
-ifdef FOUR_LAYOUT
-$(eval $(call STAMP_RULE,four-kept-pins,$(FOUR_KEPT_PINS)))
-$(LAYOUT_DIR)/floorplan.tcl: $(call stamp,four-kept-pins)
-endif

@@ -80,12 +80,6 @@ HS_REVISION := 3
 $(eval $(call DERIVATIVE_RULES,hs,HS,hs-final-sums))
 -include hs/cases.mk hs/period.mk hs/handoff.mk hs/ci.mk hs/release.mk
 
-# The kept pin table is a source of the grade's floorplan.
-ifeq ($(TOP),$(HS_TOP))
-$(eval $(call STAMP_RULE,hs-kept-pins,$(HS_KEPT_PINS)))
-$(LAYOUT_DIR)/floorplan.tcl: $(call stamp,hs-kept-pins)
-endif
-
 # Closure plan: release 1.4's routed netlist and parasitics timed with the grade's constraints, and
 # the failing endpoints grouped by the units that they run between (runs/hs-1.rst).
 HS_PATHS_DIR := $(HS_DIR)/paths

@@ -65,9 +65,3 @@ L3_PIN_SEQUENCE = $(FOUR_DIR)/layout/pin_order.csv
 L3_REVISION := 3
 $(eval $(call DERIVATIVE_RULES,l3,L3,l3-final-sums))
 -include l3/cases.mk l3/ci.mk l3/release.mk
-
-# The kept pin table is a source of the derivative's floorplan.
-ifeq ($(TOP),$(L3_TOP))
-$(eval $(call STAMP_RULE,l3-kept-pins,$(L3_KEPT_PINS)))
-$(LAYOUT_DIR)/floorplan.tcl: $(call stamp,l3-kept-pins)
-endif
