@@ -11,34 +11,45 @@ PORTS_SIM = $(POPPY) sim -f {files} --top ports_tb +define+PORTS_TOP={top} --see
 PORTS_RUN = python3 tests/ports/port_bench.py --name $(1) --source $(2) --lanes $(3) --id $(4) \
 	--bench $(PORTS_BENCH) --sim '$(PORTS_SIM)' $(5)
 
+# each block's source folder, lanes and ID
+PORTS_SOURCE_four = $(ECO3_DIR)/src
+PORTS_SOURCE_l3 = $(L3_SRC)
+PORTS_SOURCE_hs = $(HS_SRC)
+PORTS_LANES_four = 4
+PORTS_LANES_l3 = $(L3_LANES)
+PORTS_LANES_hs = $(HS_LANES)
+PORTS_ID_four = 55C00403
+PORTS_ID_l3 = 55C00303
+PORTS_ID_hs = 55C00403
+PORTS_BLOCK = $(call PORTS_RUN,$(1),$(PORTS_SOURCE_$(1)),$(PORTS_LANES_$(1)),$(PORTS_ID_$(1)),$(2))
+
+# Copies of every block with patch $(2) in folder $(1), where tests $(3) must fail. Every block is tried
+# even after one fails, so that the report covers all three.
+PORTS_FAILING = status=0; \
+	$(foreach block,four l3 hs,$(call PORTS_BLOCK,$(block),--out $(PORTS_DIR)/$(1)/$(block) --patch $(2) --expect fail --tests $(3)) || status=1;)
+
 .PHONY: ports-check ports-four ports-l3 ports-hs ports-unmended ports-mutant
 
 ports-four: eco3-source
-	$(call PORTS_RUN,four,$(ECO3_DIR)/src,4,55C00403,--out $(PORTS_DIR)/four)
+	$(call PORTS_BLOCK,four,--out $(PORTS_DIR)/four)
 
 ports-l3: l3-source
-	$(call PORTS_RUN,l3,$(L3_SRC),$(L3_LANES),55C00303,--out $(PORTS_DIR)/l3)
+	$(call PORTS_BLOCK,l3,--out $(PORTS_DIR)/l3)
 
 ports-hs: hs-source
-	$(call PORTS_RUN,hs,$(HS_SRC),$(HS_LANES),55C00403,--out $(PORTS_DIR)/hs)
+	$(call PORTS_BLOCK,hs,--out $(PORTS_DIR)/hs)
 
 ports-check: ports-four ports-l3 ports-hs
 
-# Every block is tried even after one fails, so that the report covers all three. Test e is not run on
-# the unmended copies, because it aims at the soon flag of a post and is judged on the mutant copies.
+# Test e is not run on the unmended copies, because it aims at the soon flag of a post and is judged on
+# the mutant copies.
 ports-unmended: eco3-source l3-source hs-source
-	@status=0; \
-	$(call PORTS_RUN,four,$(ECO3_DIR)/src,4,55C00403,--out $(PORTS_DIR)/unmended/four --patch $(PORTS_PATCH) --expect fail --tests cbda) || status=1; \
-	$(call PORTS_RUN,l3,$(L3_SRC),$(L3_LANES),55C00303,--out $(PORTS_DIR)/unmended/l3 --patch $(PORTS_PATCH) --expect fail --tests cbda) || status=1; \
-	$(call PORTS_RUN,hs,$(HS_SRC),$(HS_LANES),55C00403,--out $(PORTS_DIR)/unmended/hs --patch $(PORTS_PATCH) --expect fail --tests cbda) || status=1; \
+	@$(call PORTS_FAILING,unmended,$(PORTS_PATCH),cbda) \
 	if [ $$status -eq 0 ]; then echo "ports-unmended: tests a to d fail on every unmended copy"; \
 	else echo "ports-unmended: a test did not fail on an unmended copy"; exit 1; fi
 
 # test e alone on copies whose soon flag is raised by every post, whatever the posted stamp
 ports-mutant: eco3-source l3-source hs-source
-	@status=0; \
-	$(call PORTS_RUN,four,$(ECO3_DIR)/src,4,55C00403,--out $(PORTS_DIR)/mutant/four --patch $(PORTS_MUTANT_PATCH) --expect fail --tests e) || status=1; \
-	$(call PORTS_RUN,l3,$(L3_SRC),$(L3_LANES),55C00303,--out $(PORTS_DIR)/mutant/l3 --patch $(PORTS_MUTANT_PATCH) --expect fail --tests e) || status=1; \
-	$(call PORTS_RUN,hs,$(HS_SRC),$(HS_LANES),55C00403,--out $(PORTS_DIR)/mutant/hs --patch $(PORTS_MUTANT_PATCH) --expect fail --tests e) || status=1; \
+	@$(call PORTS_FAILING,mutant,$(PORTS_MUTANT_PATCH),e) \
 	if [ $$status -eq 0 ]; then echo "ports-mutant: test e fails on every mutant copy"; \
 	else echo "ports-mutant: test e did not fail on a mutant copy"; exit 1; fi
