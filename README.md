@@ -164,13 +164,14 @@ Open:
 - The memories' figures rest on typical-only timing and power views and are estimates. The instance count is above
   the plan because placement adds taps, the planned trees, spare groups and repair buffers to the synthesized cells.
 - Repeated code: `four/four.mk` and `four/config.mk` repeat the shape of the grade's and the derivative's make
-  settings and provisions, as `hs/` repeats `l3/`; the three kept pin tables are read the same way in three
-  fragments; `tests/checks/slow_period.py` makes its copy as `tests/checks/no_aging_derate.py` does; the case
+  settings and provisions, as `hs/` repeats `l3/`; `tests/checks/slow_period.py` makes its copy as `tests/checks/no_aging_derate.py` does; the case
   generator's `with_room` and `with_delay` retry in the same way; every patched copy also copies the derivative's
   and the grade's case folders; `tests/handoff/swapped_sequence.py` repeats part of `tests/handoff/swapped_pins.py`;
   the constraint file's stem is derived twice (`flow/checks.mk` and `flow/handoff.mk`); `tests/ports/ports_tb.sv`
   declares and connects the block's ports as the locked benches do, which it cannot share since those are locked;
-  `tools/ports.mk` runs the three blocks in the same way in `ports-unmended` and `ports-mutant`.
+  the visit control decodes a post's channel again where the channel state already has it (`post_hit`), which a
+  later RTL change can pass across; `tests/ports/port_bench.py` makes its patched copy with its own copy and patch
+  steps rather than the patched-copy rule of `eco/eco.mk`.
 
 ## Earlier releases
 
