@@ -115,7 +115,7 @@ stream tests, constraints for both modes, synthesis, floorplan, power grid, scan
 trees, clock tree, routing and GDS of all three blocks, their sign-off with the project's own checks (mend-2), the
 hand-off views of each checked against flat timing, and the release run (release-11). CI runs three legs side by
 side, one a block: 49 checks passed in 931 s on a clean clone of 60a9f91 with no home folder, while the
-release run's last hand-off was still running.
+release run's last hand-off was still running, and in 944 s on c7be3b0, after the review's mends.
 
 Open:
 
